@@ -1,0 +1,174 @@
+"""Stimulus of the top-level testbench cases, and the host's choice of lambda."""
+
+import numpy as np
+
+import content
+import source
+
+
+def default_lambda(qp):
+    """SATD-domain lambda for 10-bit samples, four times the usual 8-bit figure."""
+    return min(1023, max(0, round(0.85 * 2 ** ((qp - 6) / 3))))
+
+
+class Stimulus:
+    """Source words of one case, built in order."""
+
+    def __init__(self):
+        self.words = []
+        self.notes = []
+
+    def packet(self, **fields):
+        cfg = dict(source.DEFAULTS, **fields)
+        if 'lambda' not in fields:
+            cfg['lambda'] = default_lambda(cfg['qp'])
+        self.words += source.config_words(cfg)
+        return cfg
+
+    def macroblocks(self, mbs, words=None):
+        flat = [word for mb in mbs for word in mb]
+        self.words += flat if words is None else flat[:words]
+
+    def extra_samples(self, count, seed):
+        rng = np.random.default_rng(seed)
+        self.words += [source.sample_word(*rng.integers(0, 1024, 3)) for _ in range(count)]
+
+    def end(self):
+        self.words.append(source.TAG_END << 30)
+
+    def picture(self, layout, seed, **fields):
+        """Packet, every macroblock and the end-of-picture word."""
+        cfg = self.packet(**fields)
+        self.macroblocks(make_mbs(cfg['width_mbs'], cfg['height_mbs'], layout, seed))
+        self.end()
+        return cfg
+
+
+def make_mbs(width, height, layout, seed):
+    if callable(layout):
+        kind_of = layout
+    else:
+        kind_of = lambda mb_x, mb_y: layout
+    luma, cb, cr = content.compose(width, height, kind_of, seed)
+    return content.planes_to_mbs(luma, cb, cr, width, height, source.mb_words)
+
+
+def mixed(mb_x, mb_y):
+    return ['gradient', 'texture', 'gradient', 'texture', 'texture'][(mb_x + 2 * mb_y) % 5]
+
+
+def workload_layout(mb_x, mb_y):
+    if (mb_x, mb_y) in ((9, 0), (88, 0), (113, 1)):
+        return 'noise'
+    if (mb_x, mb_y) == (47, 1):
+        return 'dark_noise'
+    if 36 <= mb_x < 64 or (96 <= mb_x < 104 and mb_y == 1):
+        return 'texture'
+    return 'gradient'
+
+
+def interlaced_fields(width, field_height, seed):
+    """Top and bottom field macroblocks of one frame with moving texture over a gradient."""
+    frame_height = 2 * field_height
+    luma, cb, cr = content.compose(width, frame_height, mixed, seed)
+    fields = []
+    for parity in range(2):
+        fields.append(content.planes_to_mbs(luma[parity::2], cb[parity::2], cr[parity::2],
+                                            width, field_height, source.mb_words))
+    return fields
+
+
+def build():
+    cases = {}
+
+    stim = Stimulus()
+    stim.picture(workload_layout, 11, width_mbs=120, height_mbs=2, qp=18)
+    stim.notes.append('Sustained workload: gradients (mostly Intra_16x16), textured columns 36 to 63 '
+                      'and 96 to 103 of row 1, and noise at (9,0), (47,1), (88,0) and (113,1), which '
+                      'must become I_PCM. The one at (47,1) has black top rows, so its samples need '
+                      'emulation prevention. A few textured macroblocks cross the bound as well.')
+    cases['workload'] = stim
+
+    stim = Stimulus()
+    stim.picture(mixed, 21, width_mbs=4, height_mbs=2, qp=28, idr_pic_id=0)
+    stim.picture(mixed, 22, width_mbs=4, height_mbs=2, qp=28, idr_pic_id=1, poc_lsb=2)
+    stim.notes.append('Run with random valid gaps on src and random bs_ready.')
+    cases['stalls'] = stim
+
+    for number, name in enumerate(('reset_core', 'reset_transport', 'reset_both')):
+        stim = Stimulus()
+        for k in range(3):
+            stim.picture(mixed, 30 + 3 * number + k, width_mbs=4, height_mbs=2, qp=24 + 4 * k,
+                         idr_pic_id=k, poc_lsb=2 * k)
+        stim.notes.append('The reset falls inside picture 1. Only picture 2, sent again from its '
+                          'packet after the reset, is compared exactly.')
+        cases[name] = stim
+
+    stim = Stimulus()
+    top, bottom = interlaced_fields(5, 2, 40)
+    stim.packet(width_mbs=5, height_mbs=2, qp=30, field_pic=1, bottom_field=0, frame_mbs_only=0,
+                      log2_max_poc_lsb_minus4=2)
+    stim.macroblocks(top)
+    stim.end()
+    stim.packet(width_mbs=5, height_mbs=2, qp=30, field_pic=1, bottom_field=1, frame_mbs_only=0, idr=0,
+                log2_max_poc_lsb_minus4=2, poc_lsb=1)
+    stim.macroblocks(bottom)
+    stim.end()
+    stim.notes.append('Top field (IDR) then bottom field (non-IDR) of one frame, field scans.')
+    cases['field'] = stim
+
+    stim = Stimulus()
+    stim.picture(lambda x, y: ['noise', 'black', 'dark_noise', 'black', 'white', 'faint_noise'][3 * y + x],
+                 50, width_mbs=3, height_mbs=2, qp=-12, pic_init_qp=-12)
+    stim.notes.append('Lowest QP: noise macroblocks become I_PCM. The white macroblock at (1,1) below and '
+                      'right of black ones gives chroma DC levels near 18,700, coded in 34 bits. The faint '
+                      'noise at (2,1) stays just under the bound.')
+    cases['qp_low'] = stim
+
+    stim = Stimulus()
+    stim.picture(mixed, 60, width_mbs=4, height_mbs=2, qp=51, pic_init_qp=51)
+    cases['qp_high'] = stim
+
+    stim = Stimulus()
+    stim.picture(mixed, 70, width_mbs=4, height_mbs=2, qp=20, frame_mbs_only=0, idr_pic_id=0,
+                 log2_max_frame_num_minus4=1)
+    stim.picture(mixed, 71, width_mbs=3, height_mbs=3, qp=35, field_pic=1, frame_mbs_only=0, idr_pic_id=1,
+                 log2_max_frame_num_minus4=1, poc_lsb=4)
+    stim.picture(mixed, 72, width_mbs=6, height_mbs=1, qp=10, field_pic=1, bottom_field=1,
+                 frame_mbs_only=0, idr=0, nal_ref_idc=2, log2_max_frame_num_minus4=1, poc_lsb=5)
+    stim.picture(mixed, 73, width_mbs=3, height_mbs=1, qp=45, idr=0, nal_ref_idc=0, frame_num=3,
+                 log2_max_frame_num_minus4=1, poc_lsb=6, chroma_qp_offset=-4, second_chroma_qp_offset=6)
+    stim.notes.append('Back-to-back pictures that change QP, structure, size and chroma offsets.')
+    cases['back_to_back'] = stim
+
+    stim = Stimulus()
+    stim.packet(width_mbs=2, height_mbs=2, qp=26)
+    stim.extra_samples(200, 80)
+    stim.end()
+    stim.packet(width_mbs=121, height_mbs=1, qp=26)
+    stim.extra_samples(200, 81)
+    stim.end()
+    stim.picture(mixed, 82, width_mbs=3, height_mbs=2, qp=26)
+    stim.notes.append('Packets of width 2 and 121 are rejected and their words discarded; '
+                      'the width-3 picture follows.')
+    cases['width'] = stim
+
+    stim = Stimulus()
+    stim.packet(width_mbs=3, height_mbs=2, qp=26, idr_pic_id=0)
+    stim.macroblocks(make_mbs(3, 2, mixed, 90), words=4 * source.MB_WORDS + 85)
+    stim.end()
+    stim.packet(width_mbs=3, height_mbs=2, qp=26, idr_pic_id=1, poc_lsb=2)
+    stim.macroblocks(make_mbs(3, 2, mixed, 91))
+    stim.extra_samples(40, 92)
+    stim.end()
+    stim.notes.append('Picture 0 ends 1.5 macroblocks early and is padded with 512. Picture 1 has 40 '
+                      'extra sample words before its end, which are discarded.')
+    cases['framing'] = stim
+
+    stim = Stimulus()
+    for k in range(3):
+        stim.picture(mixed, 100 + k, width_mbs=3, height_mbs=1, qp=30, idr_pic_id=k, poc_lsb=2 * k)
+    stim.notes.append('The bench resets the core after word k (1 to 5) of the packet of picture 1, '
+                      'then restarts at the packet of picture 2, which must come out exactly.')
+    cases['config_reset'] = stim
+    return cases
