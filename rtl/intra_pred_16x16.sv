@@ -1,0 +1,133 @@
+// Intra_16x16 prediction: setup of DC and plane terms, then one 4x4 a cycle
+//
+// Setup runs four edges: the refs and the plane differences are taken, then
+// the weighted sums H and V with the DC sums, then a, b, c and the DC, and
+// last the per-column and per-row plane terms. A plane sample is then the sum
+// of a column term, a row term and the in-block offsets b*dx and c*dy, formed
+// by the plane adders that chroma shares.
+module intra_pred_16x16 (
+  input  logic              clk,
+  input  logic              setup,
+  input  logic [15:0][9:0]  ref_left,
+  input  logic [15:0][9:0]  ref_top,
+  input  logic [9:0]        ref_topleft,
+  input  logic              avail_left,
+  input  logic              avail_top,
+  input  logic [1:0]        mode,
+  input  logic [3:0]        block,
+  output logic [15:0][9:0]  pred,
+  output logic signed [20:0] plane_col,
+  output logic signed [20:0] plane_row,
+  output logic signed [13:0] plane_b,
+  output logic signed [13:0] plane_c,
+  output logic signed [14:0] plane_b3,
+  output logic signed [14:0] plane_c3
+);
+
+  logic [15:0][9:0]         left;
+  logic [15:0][9:0]         top;
+  logic                     has_left;
+  logic                     has_top;
+  logic [2:0]               stage;
+  logic signed [7:0][10:0]  diff_h;
+  logic signed [7:0][10:0]  diff_v;
+  logic signed [16:0]       weight_h;
+  logic signed [16:0]       weight_v;
+  logic [13:0]              sum_left;
+  logic [13:0]              sum_top;
+  logic signed [20:0]       plane_a;
+  logic [9:0]               dc;
+  logic signed [3:0][20:0]  col_term;
+  logic signed [3:0][20:0]  row_term;
+
+  // refs and differences
+  always_ff @(posedge clk) begin
+    if (setup) begin
+      left <= ref_left;
+      top <= ref_top;
+      has_left <= avail_left;
+      has_top <= avail_top;
+      for (int k = 0; k < 8; k++) begin
+        diff_h[k] <= signed'({1'b0, ref_top[8+k]}) - signed'({1'b0, (k == 7) ? ref_topleft : ref_top[6-k]});
+        diff_v[k] <= signed'({1'b0, ref_left[8+k]}) - signed'({1'b0, (k == 7) ? ref_topleft : ref_left[6-k]});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage <= {stage[1:0], setup};
+  end
+
+  // H, V and the DC sums
+  always_ff @(posedge clk) begin
+    if (stage[0]) begin
+      weight_h <= weighted(diff_h);
+      weight_v <= weighted(diff_v);
+      sum_left <= sum16(left);
+      sum_top <= sum16(top);
+    end
+  end
+
+  // a, b, c and DC
+  always_ff @(posedge clk) begin
+    if (stage[1]) begin
+      plane_b <= 14'((19'(weight_h) * 19'sd5 + 19'sd32) >>> 6);
+      plane_c <= 14'((19'(weight_v) * 19'sd5 + 19'sd32) >>> 6);
+      plane_a <= 21'(signed'({1'b0, left[15], 4'b0000}) + signed'({1'b0, top[15], 4'b0000}) + 21'sd16);
+      if (has_left && has_top) begin
+        dc <= 10'((15'(sum_left) + 15'(sum_top) + 15'd16) >> 5);
+      end else if (has_left) begin
+        dc <= 10'((sum_left + 14'd8) >> 4);
+      end else if (has_top) begin
+        dc <= 10'((sum_top + 14'd8) >> 4);
+      end else begin
+        dc <= 10'd512;
+      end
+    end
+  end
+
+  // terms of each block column and row
+  always_ff @(posedge clk) begin
+    if (stage[2]) begin
+      for (int k = 0; k < 4; k++) begin
+        col_term[k] <= plane_a + 21'(plane_b) * 21'(4 * k - 7);
+        row_term[k] <= 21'(plane_c) * 21'(4 * k - 7);
+      end
+      plane_b3 <= 15'(plane_b) * 15'sd3;
+      plane_c3 <= 15'(plane_c) * 15'sd3;
+    end
+  end
+
+  // V, H and DC of one 4x4; plane goes through the shared plane adders
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      case (mode)
+        2'd0: pred[s] = top[4 * block[1:0] + 2'(s % 4)];
+        2'd1: pred[s] = left[4 * block[3:2] + 2'(s / 4)];
+        default: pred[s] = dc;
+      endcase
+    end
+  end
+
+  assign plane_col = col_term[block[1:0]];
+  assign plane_row = row_term[block[3:2]];
+
+  function automatic logic signed [16:0] weighted(input logic signed [7:0][10:0] diff);
+    logic signed [16:0] total;
+    total = '0;
+    for (int k = 0; k < 8; k++) begin
+      total = total + 17'(signed'(diff[k])) * 17'(k + 1);
+    end
+    return total;
+  endfunction
+
+  function automatic logic [13:0] sum16(input logic [15:0][9:0] samples);
+    logic [13:0] total;
+    total = '0;
+    for (int k = 0; k < 16; k++) begin
+      total = total + 14'(samples[k]);
+    end
+    return total;
+  endfunction
+
+endmodule

@@ -1,0 +1,102 @@
+// Filtered reference line and DC of one Intra_8x8 block
+//
+// The setup edge substitutes the top-right samples, filters the whole line
+// with the three-tap filter and keeps it in the 4x4 engine's order (left from
+// the bottom up, top-left, top). An unavailable neighbor of a filter tap is
+// replaced by the tap's own sample. The DC follows one edge later.
+module intra_pred_8x8 (
+  input  logic              clk,
+  input  logic              setup,
+  input  logic [7:0][9:0]   ref_left,
+  input  logic [15:0][9:0]  ref_top,
+  input  logic [9:0]        ref_topleft,
+  input  logic              avail_left,
+  input  logic              avail_top,
+  input  logic              avail_topright,
+  input  logic              avail_topleft,
+  output logic [24:0][9:0]  line,
+  output logic [9:0]        dc
+);
+
+  logic [24:0][9:0] raw;
+  logic [24:0][9:0] tap_low;
+  logic [24:0][9:0] tap_high;
+  logic [24:0][9:0] filtered;
+  logic             has_left;
+  logic             has_top;
+  logic             setup_late;
+  logic [12:0]      sum_left;
+  logic [12:0]      sum_top;
+
+  // raw line with the top-right substitution
+  always_comb begin
+    for (int y = 0; y < 8; y++) begin
+      raw[7-y] = ref_left[y];
+    end
+    raw[8] = ref_topleft;
+    for (int x = 0; x < 16; x++) begin
+      raw[9+x] = (x >= 8 && !avail_topright) ? ref_top[7] : ref_top[x];
+    end
+  end
+
+  // tap neighbors, each replaced by the center when it is not available
+  always_comb begin
+    for (int i = 0; i < 25; i++) begin
+      tap_low[i] = (i == 0) ? raw[0] : raw[i-1];
+      tap_high[i] = (i == 24) ? raw[24] : raw[i+1];
+    end
+    if (!avail_topleft) begin
+      tap_low[9] = raw[9];
+      tap_high[7] = raw[7];
+    end
+    if (!avail_left) begin
+      tap_low[8] = raw[8];
+    end
+    if (!avail_top) begin
+      tap_high[8] = raw[8];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 25; i++) begin
+      filtered[i] = 10'((12'(tap_low[i]) + {1'b0, raw[i], 1'b0} + 12'(tap_high[i]) + 12'd2) >> 2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (setup) begin
+      line <= filtered;
+      has_left <= avail_left;
+      has_top <= avail_top;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    setup_late <= setup;
+  end
+
+  // DC from the filtered samples
+  always_comb begin
+    sum_left = '0;
+    sum_top = '0;
+    for (int i = 0; i < 8; i++) begin
+      sum_left = sum_left + 13'(line[i]);
+      sum_top = sum_top + 13'(line[9+i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (setup_late) begin
+      if (has_left && has_top) begin
+        dc <= 10'((14'(sum_left) + 14'(sum_top) + 14'd8) >> 4);
+      end else if (has_left) begin
+        dc <= 10'((sum_left + 13'd4) >> 3);
+      end else if (has_top) begin
+        dc <= 10'((sum_top + 13'd4) >> 3);
+      end else begin
+        dc <= 10'd512;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,232 @@
+// 4:2:2 chroma prediction (8 wide, 16 tall) with setup registers for Cb and Cr
+//
+// One setup pipeline serves both components and carries the component along,
+// so Cb and Cr can be set up on consecutive cycles. The edges are: refs, block
+// sums and plane differences; H, V and the eight block DCs; a, b, c; the
+// column and row plane terms. Plane uses xCF = 0 and yCF = 4.
+module intra_pred_chroma (
+  input  logic              clk,
+  input  logic              setup,
+  input  logic              setup_comp,
+  input  logic [15:0][9:0]  ref_left,
+  input  logic [7:0][9:0]   ref_top,
+  input  logic [9:0]        ref_topleft,
+  input  logic              avail_left,
+  input  logic              avail_top,
+  input  logic              comp,
+  input  logic [1:0]        mode,
+  input  logic [2:0]        block,
+  output logic [15:0][9:0]  pred,
+  output logic signed [20:0] plane_col,
+  output logic signed [20:0] plane_row,
+  output logic signed [13:0] plane_b_now,
+  output logic signed [13:0] plane_c_now,
+  output logic signed [14:0] plane_b3_now,
+  output logic signed [14:0] plane_c3_now
+);
+
+  // per-component registers
+  logic [15:0][9:0]         left [2];
+  logic [7:0][9:0]          top [2];
+  logic [7:0][9:0]          dc [2];
+  logic [1:0][20:0]         col_term [2];
+  logic [3:0][20:0]         row_term [2];
+  logic [13:0]              plane_b [2];
+  logic [13:0]              plane_c [2];
+  logic [14:0]              plane_b3 [2];
+  logic [14:0]              plane_c3 [2];
+  logic [7:0][9:0]          dc_next;
+  logic [1:0][20:0]         col_next;
+  logic [3:0][20:0]         row_next;
+  logic signed [13:0]       b_last;
+  logic signed [13:0]       c_last;
+
+  // selected component
+  logic [15:0][9:0]         left_now;
+  logic [7:0][9:0]          top_now;
+  logic [7:0][9:0]          dc_now;
+  logic [1:0][20:0]         col_now;
+  logic [3:0][20:0]         row_now;
+
+  // setup pipeline
+  logic [2:0]               stage;
+  logic [2:0]               stage_comp;
+  logic                     has_left;
+  logic                     has_top;
+  logic [1:0][11:0]         sum_top;
+  logic [3:0][11:0]         sum_left;
+  logic signed [3:0][10:0]  diff_h;
+  logic signed [7:0][10:0]  diff_v;
+  logic [10:0]              corner_sum;
+  logic [10:0]              corner_sum_late;
+  logic signed [14:0]       weight_h;
+  logic signed [16:0]       weight_v;
+  logic [10:0]              corner_sum_last;
+  logic signed [20:0]       plane_a;
+  logic signed [13:0]       b_next;
+  logic signed [13:0]       c_next;
+
+  always_ff @(posedge clk) begin
+    stage <= {stage[1:0], setup};
+    stage_comp <= {stage_comp[1:0], setup_comp};
+  end
+
+  // refs, block sums and differences
+  always_ff @(posedge clk) begin
+    if (setup) begin
+      has_left <= avail_left;
+      has_top <= avail_top;
+      for (int k = 0; k < 2; k++) begin
+        sum_top[k] <= 12'(ref_top[4*k]) + 12'(ref_top[4*k+1]) + 12'(ref_top[4*k+2]) + 12'(ref_top[4*k+3]);
+      end
+      for (int k = 0; k < 4; k++) begin
+        sum_left[k] <= 12'(ref_left[4*k]) + 12'(ref_left[4*k+1]) + 12'(ref_left[4*k+2]) + 12'(ref_left[4*k+3]);
+      end
+      for (int k = 0; k < 4; k++) begin
+        diff_h[k] <= signed'({1'b0, ref_top[4+k]}) - signed'({1'b0, (k == 3) ? ref_topleft : ref_top[2-k]});
+      end
+      for (int k = 0; k < 8; k++) begin
+        diff_v[k] <= signed'({1'b0, ref_left[8+k]}) - signed'({1'b0, (k == 7) ? ref_topleft : ref_left[6-k]});
+      end
+      corner_sum <= 11'(ref_left[15]) + 11'(ref_top[7]);
+    end
+  end
+
+  // H, V and the block DCs
+  always_ff @(posedge clk) begin
+    if (stage[0]) begin
+      weight_h <= weighted_h(diff_h);
+      weight_v <= weighted_v(diff_v);
+      corner_sum_late <= corner_sum;
+    end
+  end
+
+  // a, b, c
+  assign b_next = 14'((21'(weight_h) * 21'sd34 + 21'sd32) >>> 6);
+  assign c_next = 14'((19'(weight_v) * 19'sd5 + 19'sd32) >>> 6);
+
+  always_ff @(posedge clk) begin
+    if (stage[1]) begin
+      b_last <= b_next;
+      c_last <= c_next;
+      corner_sum_last <= corner_sum_late;
+    end
+  end
+
+  assign plane_a = signed'({6'b000000, corner_sum_last, 4'b0000}) + 21'sd16;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      dc_next[k] = block_dc(k % 2, k / 2, sum_top[k % 2], sum_left[k / 2], has_left, has_top);
+    end
+    col_next[0] = plane_a - 21'(b_last) * 21'sd3;
+    col_next[1] = plane_a + 21'(b_last);
+    for (int k = 0; k < 4; k++) begin
+      row_next[k] = 21'(c_last) * 21'(4 * k - 7);
+    end
+  end
+
+  // component registers: refs, DCs, then the plane terms
+  for (genvar c = 0; c < 2; c++) begin : g_comp
+    always_ff @(posedge clk) begin
+      if (setup && setup_comp == c) begin
+        left[c] <= ref_left;
+        top[c] <= ref_top;
+      end
+      if (stage[0] && stage_comp[0] == c) begin
+        dc[c] <= dc_next;
+      end
+      if (stage[2] && stage_comp[2] == c) begin
+        col_term[c] <= col_next;
+        row_term[c] <= row_next;
+        plane_b[c] <= b_last;
+        plane_c[c] <= c_last;
+        plane_b3[c] <= 15'(b_last) * 15'sd3;
+        plane_c3[c] <= 15'(c_last) * 15'sd3;
+      end
+    end
+  end
+
+  assign left_now = left[comp];
+  assign top_now = top[comp];
+  assign dc_now = dc[comp];
+  assign col_now = col_term[comp];
+  assign row_now = row_term[comp];
+
+  // DC, H and V of one 4x4; plane goes through the shared plane adders
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      case (mode)
+        2'd1: pred[s] = left_now[4 * block[2:1] + 2'(s / 4)];
+        2'd2: pred[s] = top_now[4 * block[0] + 2'(s % 4)];
+        default: pred[s] = dc_now[block];
+      endcase
+    end
+  end
+
+  assign plane_col = col_now[block[0]];
+  assign plane_row = row_now[block[2:1]];
+  assign plane_b_now = plane_b[comp];
+  assign plane_c_now = plane_c[comp];
+  assign plane_b3_now = plane_b3[comp];
+  assign plane_c3_now = plane_c3[comp];
+
+  // DC of chroma block (bx, by) by its position
+  function automatic logic [9:0] block_dc(
+    input int         bx,
+    input int         by,
+    input logic [11:0] top_sum,
+    input logic [11:0] left_sum,
+    input logic       left_ok,
+    input logic       top_ok
+  );
+    logic [9:0] both;
+    logic [9:0] from_left;
+    logic [9:0] from_top;
+    both = 10'((13'(top_sum) + 13'(left_sum) + 13'd4) >> 3);
+    from_left = 10'((left_sum + 12'd2) >> 2);
+    from_top = 10'((top_sum + 12'd2) >> 2);
+    if (bx == 1 && by == 0) begin
+      if (top_ok) begin
+        return from_top;
+      end else if (left_ok) begin
+        return from_left;
+      end
+      return 10'd512;
+    end else if (bx == 0 && by > 0) begin
+      if (left_ok) begin
+        return from_left;
+      end else if (top_ok) begin
+        return from_top;
+      end
+      return 10'd512;
+    end
+    if (left_ok && top_ok) begin
+      return both;
+    end else if (left_ok) begin
+      return from_left;
+    end else if (top_ok) begin
+      return from_top;
+    end
+    return 10'd512;
+  endfunction
+
+  function automatic logic signed [14:0] weighted_h(input logic signed [3:0][10:0] diff);
+    logic signed [14:0] total;
+    total = '0;
+    for (int k = 0; k < 4; k++) begin
+      total = total + 15'(signed'(diff[k])) * 15'(k + 1);
+    end
+    return total;
+  endfunction
+
+  function automatic logic signed [16:0] weighted_v(input logic signed [7:0][10:0] diff);
+    logic signed [16:0] total;
+    total = '0;
+    for (int k = 0; k < 8; k++) begin
+      total = total + 17'(signed'(diff[k])) * 17'(k + 1);
+    end
+    return total;
+  endfunction
+
+endmodule
