@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan.
+They worked cases through it by hand and reported only faults they could show. A second reading
+of the plan later added the cases R13 to R18. The table keeps each failing case, its severity,
+what was done about it, and the test or run that covers it. The status of each test is in the
+README's results table and in tb/pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - One configuration record served stages L, E and C. At a picture boundary (1080i field,
+       macroblocks 4,078 and 4,079) the next packet rewrote it while E and C still worked on the
+       old picture, giving a wrong QP, the wrong scan and bs_last on the wrong word.
+     - serious
+     - Two-entry picture record file in src_in. Each source buffer and level buffer record
+       carries its picture's index. A third packet waits with src_ready low.
+     - Bench run back_to_back (pictures that change QP, parity and size while the previous one is
+       in E and C), compared word for word with the model.
+   * - R2
+     - The slice header needs SPS and PPS fields that the engine never received
+       (frame_mbs_only_flag, the lengths of frame_num and pic_order_cnt_lsb, pic_init_qp,
+       chroma_qp_index_offset), so 1080p and 1080i streams could not both be right.
+     - serious
+     - The configuration packet carries them. transform_8x8_mode_flag is 1 and the scaling lists
+       are flat. The host's SPS and PPS must match (see the interface).
+     - make model: model streams decoded by ffmpeg, frame-only and field sequences; bench runs
+       field and back_to_back.
+   * - R3
+     - No I_PCM. At QP -12 on a noisy residual a macroblock needs about 6,000 bits against the
+       5,248-bit limit, and stage C cannot change the type after E has written the neighbors.
+     - serious
+     - Stage E bounds the coded length while quantizing and codes I_PCM above 5,248 bits, with
+       the source as the reconstruction and the samples in the level buffer.
+     - Bench run qp_low; make model checks the actual length of every macroblock against the
+       bound and the limit, and decodes I_PCM macroblocks.
+   * - R4
+     - A reset of one domain alone broke the bitstream: an asynchronous reset copy cleared a FIFO
+       pointer under C's handshake, C resumed mid-slice after a transport reset, a core reset
+       could withdraw a presented word or leave a picture without bs_last, and src_in had no
+       configuration for the rest of a cut picture.
+     - serious
+     - Reset copies asserted and released synchronously in the other domain; C restarts at a
+       slice; presented words are never withdrawn; an open picture is closed by an all-zero word
+       with bs_last; src_in discards until a packet; minimum reset lengths in the specification.
+     - Bench runs reset_core, reset_transport and reset_both at the minimum length, with a
+       transfer in the first cycle after each release; bs_out unit bench.
+   * - R5
+     - The stage rule of 12.6 ns and ten logic levels left out clock-to-Q, setup and the 5%
+       derate, so ten levels needed 14.2 ns. At 8 lanes an 8-sample predictor took two cycles
+       and left the 13-cycle loop no spare.
+     - serious
+     - Nine levels (11.2 ns of logic) a stage. The loop is 16 samples wide at every LANES, and
+       LANES sets only the width of the decision.
+     - Placed timing at ss with scan flops, clock gates, OCV and uncertainty (runs/); the loop
+       latency unit bench.
+   * - R6
+     - The final pass was budgeted 120 cycles, but the level buffer takes one word a cycle, so
+       256 words when I_16x16 wins, about 270 cycles.
+     - serious
+     - Chroma levels and the 4x4 candidate's luma levels are written during the decision, so the
+       final pass writes at most 128 words.
+     - FIGURE mb_cycles of the workload run, whose content makes I_16x16 win often.
+   * - R7
+     - With both band macros 150 um in from the edges the datapath sat at 67% density (82% with
+       its neighbors) in 825 by 650 um.
+     - serious
+     - Band macros 25 um from the edges, so the middle of the band is about 1,015 by 650 um.
+     - Congestion map and placement density at the first global placement (runs/).
+   * - R8
+     - The source buffers read through both ports, but in the rows port 1's read data faced the
+       22 um strip at the die edge.
+     - serious
+     - The source buffers take the band places, where both long edges face logic; the
+       port-0-only macros move into the rows.
+     - Floorplan check of orientations; routed source read paths in the first full pass.
+   * - R9
+     - At widths of 1 or 2 macroblocks a fetch read a column whose write-back was still queued;
+       from 128 the 8-bit row address wraps.
+     - minor
+     - Widths of 3 to 120 macroblocks; other packets are rejected.
+     - Bench run width (widths 2 and 121 rejected, width 3 coded); nbr_store assertion that no
+       write-back targets the column being fetched.
+   * - R10
+     - A saturated level needs a 36-bit codeword, more than a 32-bit packer cycle.
+     - minor
+     - The packer takes up to 48 bits a cycle.
+     - Bench run qp_low (largest levels).
+   * - R11
+     - Sign-off's utilisation_pct counts the macros and reads about 79% for 46% of standard cells
+       over the free area.
+     - minor
+     - The project's floorplan check measures standard-cell utilization over the free core; the
+       outline is locked as a die area at RTL freeze.
+     - Floorplan check in CI.
+   * - R12
+     - The half-cycle SRAM read leaves 5.3 ns, not 6.
+     - minor
+     - Figure corrected; the capture register sits in the SRAM wrapper beside each macro.
+     - Placed timing of the SRAM read paths (an estimate, typical-only SRAM view).
+   * - R13
+     - A core reset alone can send a stale FIFO word. With the FIFO empty at pointer 5, the
+       cleared write pointer can reach the read side one transport edge before the reset copy
+       does, so the read side sees a non-empty FIFO and presents old entry 5, which is then never
+       withdrawn. Zero-delay simulation catches both on one edge and passes.
+     - serious
+     - The write pointer's synchronizer into the transport domain has three flops and the reset
+       copy two, and FIFO reads are blocked while the copy is asserted. The copy is then always
+       seen no later than the cleared pointer.
+     - bs_out unit bench with a core reset at every phase of the transport clock; bench run
+       reset_core.
+   * - R14
+     - The packet had no second_chroma_qp_index_offset, which a PPS with transform_8x8_mode_flag
+       carries, so Cr could be quantized with another QP than the decoder uses.
+     - serious
+     - The packet and the picture record carry it, and Cr uses it in the quantizer, the
+       dequantizer and the model.
+     - make model decodes a stream with unequal offsets; bench run back_to_back.
+   * - R15
+     - The I_PCM test summed only the levels' lengths. A noisy macroblock with 5,200 bits of
+       levels also needs a coeff_token a block, so an illegal macroblock could be sent.
+     - serious
+     - The bound adds coeff_token, total_zeros, run_before and a 128-bit header allowance before
+       the comparison.
+     - make model checks every macroblock's actual length against the bound; bench run qp_low.
+   * - R16
+     - I_PCM after the final pass wrote 256 more words through the level buffer port, 1,082
+       cycles at 16 lanes against 1,000.
+     - serious
+     - The 171 packed source words are copied instead, and the final pass is abandoned once the
+       bound is crossed.
+     - FIGURE mb_cycles of the workload run, which contains I_PCM macroblocks.
+   * - R17
+     - After a core reset inside a configuration packet, its remaining words were parsed as a new
+       packet with every field shifted.
+     - serious
+     - The fourth tag value marks the first word of a packet, and parsing starts only there.
+     - Bench run config_reset (a reset after each word of a packet); src_in unit bench.
+   * - R18
+     - A picture that ends early (end of picture before width times height macroblocks) left
+       stage C waiting for the last macroblock, so the record was never freed and the source
+       port hung.
+     - serious
+     - The configured count governs. A short picture is padded with samples of 512, and excess
+       samples are discarded.
+     - Bench run framing (early end and excess samples).

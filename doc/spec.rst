@@ -1,0 +1,393 @@
+Guadix-VENC engine specification
+================================
+
+The venc engine is one intra encoder of the chip's four. It takes 4:2:2 10-bit macroblocks from a
+valid/ready source stream, chooses an intra mode for each, reconstructs it, and writes an H.264
+High 4:2:2 Intra slice onto a 32-bit bitstream port in the transport clock domain. The four engines
+take every fourth picture each, so together they carry 1080i60 or 1080p30 at 10 bits. The block is
+hardened as one level, venc, on sky130hd at 75 MHz, with ten sky130_sram_1kbyte_1rw1r_32x256_8
+macros. The ports, word formats and reset behaviour seen from outside are in the interface
+document; this one describes how the engine works and why its sizes are what they are.
+
+Throughput
+----------
+
+At 1080i60 or 1080p30 a second holds 8,160 macroblocks a picture times 30 pictures, 244,800
+macroblocks, or 61,200 for each of four engines. At 75 MHz that is 1,225 cycles a macroblock. The
+engine's budget is 1,000 cycles at 16 sample lanes, which leaves 18% spare. With fewer lanes the
+budget is 1,000 plus 37.5 cycles for each lane below 16 (1,300 at 8 lanes), and the chip then carries
+a fifth engine (48,960 macroblocks a second each, 1,532 cycles with none spare).
+
+Pipeline
+--------
+
+Three macroblock stages overlap, with a double buffer between each pair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Units
+     - Work
+     - Cycles a macroblock
+   * - L (load)
+     - src_in, src_buf
+     - Parse the source stream and write one macroblock into a free source buffer
+     - 171
+   * - E (encode)
+     - enc_seq, nbr_store, intra_pred, mode_decide, xform, quant
+     - Decide the modes, reconstruct, write the levels into a free level buffer
+     - at most 1,000
+   * - C (code)
+     - cavlc, bs_out
+     - Code the full level buffer with CAVLC and write the words into the output FIFO
+     - under 750
+
+mb_ctrl keeps a full flag for each of the two source buffers (SB0, SB1) and the two level buffers
+(LS0, LS1). Each stage walks its buffers in the order 0, 1, 0 and so on from reset. L fills a source
+buffer when it is empty and marks it full with the macroblock's position and picture index. E starts
+when its source buffer is full and its level buffer is empty. When E finishes, it frees the source
+buffer and marks the level buffer full, with a macroblock record beside it. C starts when its level
+buffer is full and frees it when it is done. No buffer is ever read and written by two stages at once.
+
+Because L, E and C can work on three macroblocks of two pictures, the configuration lives in a
+two-entry picture record file in src_in. Each source buffer carries the index of its macroblock's
+record, and the macroblock record carries it on to C. E and C read only their own macroblock's
+record. A record is freed when C has written the last word of its picture.
+
+Stage E
+-------
+
+Stage E handles one macroblock at a time, in this order. The figures are for 16 lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Source block register load (2 words a cycle, both source buffer ports), overlapped with the
+       neighbor fetch and the column store read
+     - 86
+   * - Intra_4x4 candidate: 16 blocks of up to 9 modes, SATD drain 5, loop 13
+     - 432
+   * - Intra_8x8 candidate: 4 blocks of up to 9 modes at 4 cycles each, drain 5, loop 20
+     - 244
+   * - Intra_16x16 (4 modes) and chroma (4 modes), 16 blocks each, issued in the cycles left idle by
+       the 4x4 and 8x8 loops
+     - 0 extra (128 issue cycles)
+   * - Final pass: rerun of the chosen luma type if it is not Intra_4x4, DC paths, at most 128 level
+       words
+     - at most 140
+   * - Total
+     - at most 902
+
+The level buffer takes one word (two levels) a cycle. The 4x4 candidate's luma levels are written
+while it is decided, and the chroma levels during the 8x8 pass, so the final pass writes at most the
+128 luma words of an Intra_8x8 or Intra_16x16 winner. When the macroblock becomes I_PCM, the final
+pass is abandoned and the 171 source words are copied into the level buffer instead (171 cycles in
+place of at most 140).
+
+The 16 lanes are the width of the decision datapath: the candidate prediction and SATD tree handle
+one 4x4 block a cycle. The reconstruction loop is 16 samples wide at every LANES, so the loop keeps
+its 13 cycles. LANES is set in venc_pkg.
+
+Mode decision
+-------------
+
+Every candidate is costed by the Hadamard SATD of its residual plus lambda times its mode bits. For
+a 4x4 residual r (source minus prediction), t = H r H with
+H = [[1, 1, 1, 1], [1, 1, -1, -1], [1, -1, -1, 1], [1, -1, 1, -1]], and SATD4 is the sum of the 16
+magnitudes of t, shifted right by one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate
+     - Cost of one choice
+     - Mode bits
+   * - Intra_4x4, each of the 16 blocks in decoding order
+     - SATD4 + lambda x bits
+     - 1 if the mode equals predIntra4x4PredMode, else 4
+   * - Intra_8x8, each of the 4 blocks
+     - sum of the SATD4 of its four quarters + lambda x bits
+     - 1 if the mode equals predIntra8x8PredMode, else 4
+   * - Intra_16x16
+     - sum of the SATD4 of its 16 blocks + lambda x bits
+     - 1
+   * - Chroma (Cb and Cr together)
+     - sum of the SATD4 of the 8 Cb and 8 Cr blocks + lambda x bits
+     - 1, 3, 3, 5 for DC, horizontal, vertical, plane
+
+Within a block the lowest cost wins, and a tie goes to the lowest mode number. Only the modes that
+ITU-T H.264 allows for the available neighbors are tried. Each Intra_4x4 block is reconstructed with
+its chosen mode before the next block is predicted, and likewise each Intra_8x8 block, so that each
+candidate predicts from its own reconstruction. The predicted modes follow ITU-T H.264, clauses
+8.3.1.1 and 8.3.2.1, with the candidate's own modes inside the macroblock. J4 and J8 are the sums of
+the chosen costs, J16 is the lowest 16x16 cost, and the luma type is the lowest of J4, J8 and J16, a
+tie going to the earlier of that list. The chroma mode is chosen on its own.
+
+Example: with lambda 10, a 4x4 block whose vertical prediction (mode 0) has SATD4 120 while the
+predicted mode is DC (mode 2, SATD4 126) costs 120 + 40 = 160 for vertical and 126 + 10 = 136 for
+DC, so DC is chosen.
+
+Predictions are exactly those of ITU-T H.264: Intra_4x4 (clause 8.3.1.2), Intra_8x8 with reference
+sample filtering (8.3.2.2), Intra_16x16 (8.3.3) and 4:2:2 chroma (8.3.4, 8 samples wide and 16 tall,
+plane prediction with xCF = 0 and yCF = 4). The slice is the picture, so a neighbor macroblock is
+available when it lies inside the picture.
+
+Transform and quantization
+--------------------------
+
+The forward transforms and the quantizer are the encoder's own choice. The dequantizer and the
+inverse transforms are exactly the decoder's, so the engine's reconstruction equals a decoder's.
+Positions are (row i, column j). QP' is QP + 12 for luma. For chroma, qPI = Clip3(-12, 51, QP +
+offset), with chroma_qp_index_offset for Cb and second_chroma_qp_index_offset for Cr, is mapped
+through the table of ITU-T H.264, clause 8.5.8, and 12 is added. The 4:2:2 chroma DC uses QP'c + 3.
+
+* 4x4 forward transform: W = Cf X Cf^T, Cf = [[1, 1, 1, 1], [2, 1, -1, -2], [1, -1, -1, 1],
+  [1, -2, 2, -1]].
+* 4x4 quantization: qbits = 15 + QP'/6, f = 682 << (qbits - 11), level = sign(W) x ((|W| x
+  MF4[QP'%6][k] + f) >> qbits), where k is 0 when i and j are both even, 1 when both are odd and 2
+  otherwise, and MF4 is [[13107, 5243, 8066], [11916, 4660, 7490], [10082, 4194, 6554],
+  [9362, 3647, 5825], [8192, 3355, 5243], [7282, 2893, 4559]]. The factor 682/2048 (about 1/3) is
+  the usual rounding offset for intra blocks.
+* 8x8 forward transform: the butterfly below on each row, then on each column of the result
+  (arithmetic shifts)::
+
+    a0 = p0 + p7   a1 = p1 + p6   a2 = p2 + p5   a3 = p3 + p4
+    a4 = p0 - p7   a5 = p1 - p6   a6 = p2 - p5   a7 = p3 - p4
+    b0 = a0 + a3   b1 = a1 + a2   b2 = a0 - a3   b3 = a1 - a2
+    b4 = a5 + a6 + ((a4 >> 1) + a4)    b5 = a4 - a7 - ((a6 >> 1) + a6)
+    b6 = a4 + a7 - ((a5 >> 1) + a5)    b7 = a5 - a6 + ((a7 >> 1) + a7)
+    out0 = b0 + b1          out1 = b4 + (b7 >> 2)   out2 = b2 + (b3 >> 1)   out3 = b5 + (b6 >> 2)
+    out4 = b0 - b1          out5 = b6 - (b5 >> 2)   out6 = (b2 >> 1) - b3   out7 = (b4 >> 2) - b7
+
+* 8x8 quantization: qbits = 16 + QP'/6, f = 682 << (qbits - 11), with MF8 =
+  [[13107, 11428, 20972, 12222, 16777, 15481], [11916, 10826, 19174, 11058, 14980, 14290],
+  [10082, 8943, 15978, 9675, 12710, 11985], [9362, 8228, 14913, 8931, 11984, 11259],
+  [8192, 7346, 13159, 7740, 10486, 9777], [7282, 6428, 11570, 6830, 9118, 8640]] and k = 0 when i%4
+  and j%4 are 0, 1 when i and j are odd, 2 when i%4 and j%4 are 2, 3 when one of i, j is 0 modulo 4
+  and the other odd, 4 when one is 0 and the other 2 modulo 4, and 5 otherwise.
+* Intra_16x16 luma DC: the W[0][0] of the 16 blocks form dc[i][j] by block row and column.
+  Y = (H dc H) >> 1, level = sign(Y) x ((|Y| x MF4[QP'%6][0] + 2f) >> (qbits + 1)).
+* 4:2:2 chroma DC, each component: dc[i][j] with i the block row (0 to 3) and j the block column,
+  Y = H dc H2 with H2 = [[1, 1], [1, -1]], level = sign(Y) x ((|Y| x MF4[q%6][0] + 2f) >> (qbits + 1))
+  with q = QP'c + 3 and qbits = 15 + q/6.
+* Every level is saturated to -32,768 to 32,767, and the reconstruction uses the saturated level,
+  so the encoder and the decoder stay matched.
+
+The dequantizer and the inverse transforms follow ITU-T H.264, clauses 8.5.6 to 8.5.14, with flat
+scaling lists. Reconstructed samples are clipped to 0 to 1023.
+
+The 4x4 loop
+------------
+
+From the chosen mode to the reconstructed neighbor registers a 4x4 block takes 12 cycles, within
+the 13 that the decision schedule allows, and no stage can be added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 1
+     - Prediction of 16 samples in the chosen mode (intra_pred)
+   * - 2
+     - Residual, forward transform rows (recon4x4)
+   * - 3
+     - Forward transform columns
+   * - 4, 5
+     - Quantization multiply, split over two stages, and rounding
+   * - 6
+     - Shift, saturate to 16 bits, level out
+   * - 7, 8
+     - Dequantization multiply and shift
+   * - 9
+     - Inverse transform rows
+   * - 10
+     - Inverse transform columns
+   * - 11
+     - Add prediction, (x + 32) >> 6, clip to 10 bits
+   * - 12
+     - Neighbor register write (enc_seq)
+   * - 13
+     - Spare
+
+A stage holds about nine adder or mux4 levels. At ss, 1.60 V and 100 C a scan flop takes 0.72 ns
+from clock to Q and 0.45 ns of setup, and the 5% derate and 0.4 ns of uncertainty apply, which
+leaves (13.333 - 0.4 - 0.45) / 1.05 - 0.72 = 11.2 ns of logic and wire. A full adder or mux4 takes
+0.9 to 1.3 ns there.
+
+I_PCM
+-----
+
+A macroblock layer may not exceed 128 + RawMbBits = 128 + 256 x 10 + 2 x 8 x 16 x 10 = 5,248 bits.
+Stage E cannot leave the choice to C, because E has already written the neighbors. So E forms an
+upper bound B of the coded length from the levels of the chosen type and chroma mode:
+
+B = 128 + the sum of a list bound over every luma and chroma coefficient list.
+
+A list of N coefficients with TC nonzero levels, the largest of magnitude M, is bounded by
+16 (coeff_token) + 9 (total_zeros) + 11 x min(TC - 1, N - TC) (run_before), the last two only when
+TC > 0, plus Lb(|l|) for each nonzero level. Lb(v) is the longest level_prefix plus level_suffix
+that v can take at any suffixLength from 0 up to smax, and smax = min(6, 1 + (M > 3) + (M > 6) +
+(M > 12) + (M > 24) + (M > 48)), because suffixLength only grows past a level above 3, 6, 12, 24 or
+48. An 8x8 block counts as one group of 64 with 4 x 16 coeff_token bits and 4 x 9 total_zeros bits.
+When B exceeds 5,248 the macroblock is coded as I_PCM. Its source samples become its reconstruction
+and neighbors, its modes count as DC and its coefficient counts as 16 for its neighbors, and the 171
+source words go into the level buffer in place of levels.
+
+Memories and the bank map
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Contents
+     - Words used
+   * - SB0, SB1
+     - Source macroblock, ping-pong; both ports used
+     - 171 of 256
+   * - RB0 to RB4
+     - Reconstructed bottom row for 1,920 samples
+     - 240 of 256 each
+   * - CS
+     - Per-column record: bottom 4x4 modes, coefficient counts, macroblock kind
+     - 240 of 256
+   * - LS0, LS1
+     - Levels, two 16-bit levels a word, or the source words of an I_PCM macroblock; ping-pong
+     - 256 of 256
+
+A macroblock column's bottom row is 16 Y, 8 Cb and 8 Cr samples, 320 bits or exactly ten words.
+The bank map interleaves by low-order address, the scheme that gives concurrent access to adjacent
+words (H. Bustos Torres, "Arbitraje en el bus del sistema multiprocesador, GPU Theia", section 2.4.1,
+"Memoria interleaved"): word k (0 to 9) of column m goes to bank k mod 5 at row 2m + k div 5. One row address sent to all five banks returns 160 bits, the 16 luma samples of a
+column (even rows) or its 8 Cb and 8 Cr samples (odd rows). There is no bank select on the read
+data, and a fetch never conflicts with itself. For example, column 7's luma sits at row 14 of every
+bank and its chroma at row 15. The row banks use port 0 only.
+
+The fetch takes 3 cycles from the read address register to the neighbor register: the address
+reaches all five banks at the first edge, the read data (valid after the falling edge) is captured
+beside each bank at the second, and it reaches the neighbor register at the third. For macroblock m
+the engine fetches the luma of columns m and m + 1 (above and above-right) and the chroma of
+column m. The above-left samples are kept from the previous macroblock's fetch, because the previous
+macroblock's write-back has since overwritten that column. Writes of a finished column wait in a
+two-entry queue and go in cycles without a fetch, two rows a column, so fetches are never delayed.
+At widths of 3 or more, a queued write-back always lands a whole macroblock before the next row's
+fetch of that column.
+
+The column store holds two words for column m. Word 2m has the modes of the bottom four 4x4 blocks
+(4 bits each, DC for Intra_16x16 and I_PCM) in bits 15:0, the macroblock kind in 17:16 and the Cr
+counts of chroma blocks 6 and 7 in 24:20 and 29:25. Word 2m + 1 has the luma counts of the bottom
+four 4x4 blocks in 19:0 (5 bits each, left first) and the Cb counts of blocks 6 and 7 in 24:20 and
+29:25. E reads column m's record at the start of macroblock m and writes the new one at its end.
+E passes the counts on to C in the macroblock record, because C codes macroblock m after E has
+already overwritten that column.
+
+The level buffer holds a macroblock's levels at fixed places: the luma in words 0 to 127 (a 4x4
+block b in words 8b to 8b + 7 in raster order, or an 8x8 block in words 32b to 32b + 31), the Cb
+blocks in words 128 to 191 and the Cr blocks in 192 to 255 (block k of a component in 8 words, k
+in raster order of the 2 by 4 block arrangement). The DC levels of Intra_16x16 and of chroma sit in
+the DC places of their blocks.
+
+Resets
+------
+
+Each reset asserts asynchronously and is released through a two-flop synchronizer in its own
+domain. test_mode bypasses both synchronizers so that the tester controls every flop. The
+bitstream FIFO is the only crossing of data. Its Gray pointers pass through synchronizers (three
+flops for the write pointer into the transport domain, two for the read pointer into the core
+domain), and each side's reset is synchronized into the other domain as well, where it is asserted
+and released synchronously, so no handshake sees a pointer cleared in mid-cycle. The write pointer
+has one flop more than the core reset's copy, and FIFO reads are blocked while the copy is asserted,
+so the transport side always sees the reset no later than the cleared pointer. Without this, a
+cleared pointer seen one edge early makes an empty FIFO look full, and a stale word is presented
+and can never be withdrawn.
+
+The minimum length of either reset is 8 transport_clk cycles (160 ns). The release synchronizer
+takes 2 cycles of its own clock, the copy in the other domain 2 cycles of that clock (and the write
+pointer 3 transport cycles), and 3 cycles of the slower clock are left for the handshakes on the far
+side to settle: 2 + 3 + 3 = 8 transport cycles covers the slowest combination.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - core_clk
+     - transport_clk
+     - Held by case analysis
+   * - func
+     - 13.333 ns
+     - 20 ns
+     - scan_en = 0, test_mode = 0
+   * - shift
+     - 40 ns
+     - 40 ns
+     - scan_en = 1, test_mode = 1
+
+Capture uses the func timing. Setup uncertainty is 3% of the period and hold uncertainty 50 ps.
+The source port leaves the engine 35% of the cycle: 13.333 - 8.7 - 0.4 = 4.2 ns, so the input
+register sits at the west edge with no logic ahead of it, and src_ready comes straight from a
+register. The bitstream port leaves 20 - 9 - 0.6 = 10.4 ns inside. An SRAM's read data arrives
+after the falling edge plus 0.53 ns (typical view, 10% derate), which leaves about 5.3 ns to the
+capture register, so that register sits in the wrapper beside each macro; this is an estimate,
+because the SRAM has only a typical view.
+
+core_clk drives about 9,000 flops and the SRAM clock pins. The SRAM clock pins are balanced with the
+flops, because both the half-cycle read and the address setup depend on them. Register groups of 16
+bits or more with an enable are clock-gated by the clock_gate wrapper (sky130_fd_sc_hd__sdlclkp,
+with its test enable on scan_en). transport_clk has a small tree of its own.
+
+Scan
+----
+
+Every flop is a scan flop. Eight chains are stitched by placement: chains 0 to 6 on core_clk, of
+balanced lengths, and chain 7 on transport_clk. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+Utilization is standard-cell area over the core less the macro footprints. Ten macros of 479.78 by
+397.5 um take 1,907,126 um2. At the planned 0.55 mm2 of cells and 46% utilization the core needs
+1.907 + 0.55 / 0.46 = 3.10 mm2, a 1.4:1 rectangle of about 2,085 by 1,490 um. The outline is fixed
+at RTL freeze from the measured cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Macros, west to east
+     - Port 0 data faces
+   * - North row
+     - CS, RB0, RB1, LS0
+     - South, into the band
+   * - South row
+     - RB4, RB2, RB3, LS1
+     - North, into the band
+   * - Band, west end, 25 um from the edge
+     - SB0
+     - Both long edges face the band
+   * - Band, east end, 25 um from the edge
+     - SB1
+     - Both long edges face the band
+
+Macros stay in R0, MX, MY or R180, so that their vertical met4 supply straps cross the block's met5
+straps. The band between the rows is about 650 um high. The 16-lane datapath fills its middle,
+about 1,015 by 650 um; src_in sits beside SB0 at the west end, and CAVLC and bs_out beside SB1 at
+the east end. Channels between macros are at least 30 um. Pins: src_*, core_clk and core_rst_n on
+the west edge; bs_*, transport_clk and transport_rst_n on the east edge; scan_* and test_mode on the
+south edge.
+
+Power grid
+----------
+
+Supplies are VDD and VSS. Met1 rails follow the rows, met4 straps run north to south, and met5
+straps east to west over the macros; the macros' vccd1 and vssd1 join VDD and VSS. The chip's met5
+straps continue through the block, so the block is fed only at the west and east ends of its met5
+straps. The static drop limit is 3% a rail, 54 mV at 1.80 V, with each SRAM counted at 6 mW on top
+of its Liberty figure. About 100 mW gives 55 mA. Met5 straps 3.2 um wide at a 100 um pitch for each
+net drop about 10 mV from the edge to the middle, which leaves room for met4, the vias and the rails.
