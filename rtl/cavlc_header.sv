@@ -1,0 +1,168 @@
+// Start code, NAL unit header and slice header of a picture, one field a step (ITU-T H.264 clause 7.3.3)
+module cavlc_header
+  import venc_pkg::*;
+  import cavlc_pkg::*;
+(
+  input  logic     clk,
+  input  logic     rst_n,
+  input  logic     start,
+  input  pic_cfg_t cfg,
+  output logic     done,
+
+  output logic     item_valid,
+  output item_t    item,
+  input  logic     item_ready
+);
+
+  typedef enum logic [3:0] {
+    STEP_START,
+    STEP_NAL,
+    STEP_SLICE,
+    STEP_FRAME_NUM,
+    STEP_FIELD,
+    STEP_IDR_ID,
+    STEP_POC,
+    STEP_MARKING,
+    STEP_QP_DELTA,
+    STEP_DEBLOCK,
+    STEP_ALPHA,
+    STEP_BETA,
+    STEP_DONE
+  } step_t;
+
+  step_t       step;
+  logic        prepared;
+  logic        present;
+  logic        exp_golomb;
+  logic [16:0] code_num;
+  logic [16:0] code_num_q;
+  logic [17:0] ue_bits;
+  logic [5:0]  ue_length;
+  logic [4:0]  frame_num_length;
+  logic [4:0]  poc_length;
+  logic signed [7:0] qp_delta;
+  logic [47:0] fixed_bits;
+  logic [5:0]  fixed_length;
+
+  // se(v) maps v > 0 to 2v - 1 and v <= 0 to -2v
+  function automatic logic [16:0] signed_code(input logic signed [7:0] value);
+    if (value > 8'sd0) begin
+      signed_code = 17'(2 * value - 1);
+    end else begin
+      signed_code = 17'(-2 * value);
+    end
+  endfunction
+
+  assign frame_num_length = 5'(cfg.log2_max_frame_num_minus4) + 5'd4;
+  assign poc_length = 5'(cfg.log2_max_poc_lsb_minus4) + 5'd4;
+  assign qp_delta = {cfg.qp[6], cfg.qp} - {cfg.pic_init_qp[6], cfg.pic_init_qp};
+
+  always_comb begin
+    present = 1'b1;
+    exp_golomb = 1'b0;
+    code_num = 17'd0;
+    fixed_bits = 48'd0;
+    fixed_length = 6'd0;
+    case (step)
+      STEP_NAL: begin
+        fixed_bits = {40'd0, 1'b0, cfg.nal_ref_idc, cfg.idr ? 5'd5 : 5'd1};
+        fixed_length = 6'd8;
+      end
+      // first_mb_in_slice ue(0), slice_type ue(7), pic_parameter_set_id ue(0)
+      STEP_SLICE: begin
+        fixed_bits = {39'd0, 9'b1_0001000_1};
+        fixed_length = 6'd9;
+      end
+      STEP_FRAME_NUM: begin
+        fixed_bits = {32'd0, cfg.frame_num & ((16'd1 << frame_num_length) - 16'd1)};
+        fixed_length = 6'(frame_num_length);
+      end
+      STEP_FIELD: begin
+        present = !cfg.frame_mbs_only;
+        fixed_bits = cfg.field_pic ? {46'd0, 1'b1, cfg.bottom_field} : 48'd0;
+        fixed_length = cfg.field_pic ? 6'd2 : 6'd1;
+      end
+      STEP_IDR_ID: begin
+        present = cfg.idr;
+        exp_golomb = 1'b1;
+        code_num = {1'b0, cfg.idr_pic_id};
+      end
+      STEP_POC: begin
+        fixed_bits = {32'd0, cfg.poc_lsb & ((16'd1 << poc_length) - 16'd1)};
+        fixed_length = 6'(poc_length);
+      end
+      // no_output_of_prior_pics_flag and long_term_reference_flag, or adaptive_ref_pic_marking_mode_flag
+      STEP_MARKING: begin
+        present = (cfg.nal_ref_idc != 2'd0);
+        fixed_length = cfg.idr ? 6'd2 : 6'd1;
+      end
+      STEP_QP_DELTA: begin
+        exp_golomb = 1'b1;
+        code_num = signed_code(qp_delta);
+      end
+      STEP_DEBLOCK: begin
+        present = cfg.deblock_present;
+        exp_golomb = 1'b1;
+        code_num = {15'd0, cfg.disable_deblock_idc};
+      end
+      STEP_ALPHA: begin
+        present = cfg.deblock_present && (cfg.disable_deblock_idc != 2'd1);
+        exp_golomb = 1'b1;
+        code_num = signed_code({{4{cfg.alpha_offset_div2[3]}}, cfg.alpha_offset_div2});
+      end
+      STEP_BETA: begin
+        present = cfg.deblock_present && (cfg.disable_deblock_idc != 2'd1);
+        exp_golomb = 1'b1;
+        code_num = signed_code({{4{cfg.beta_offset_div2[3]}}, cfg.beta_offset_div2});
+      end
+      default: ;
+    endcase
+  end
+
+  cavlc_ue ue (
+    .code_num(code_num_q),
+    .bits(ue_bits),
+    .length(ue_length)
+  );
+
+  // Every step takes a cycle to prepare its code number, so the Exp-Golomb codeword starts from a register
+  always_ff @(posedge clk) begin
+    code_num_q <= code_num;
+  end
+
+  always_comb begin
+    item = '0;
+    item_valid = prepared && present && (step != STEP_DONE);
+    if (step == STEP_START) begin
+      item.kind = ITEM_START;
+    end else if (exp_golomb) begin
+      item.kind = ITEM_RAW;
+      item.bits = {30'd0, ue_bits};
+      item.length = ue_length;
+    end else begin
+      item.kind = ITEM_RAW;
+      item.bits = fixed_bits;
+      item.length = fixed_length;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= STEP_DONE;
+      prepared <= 1'b0;
+    end else if (start) begin
+      step <= STEP_START;
+      prepared <= 1'b0;
+    end else if (step != STEP_DONE) begin
+      if (!prepared) begin
+        prepared <= 1'b1;
+      end else if (!present || item_ready) begin
+        step <= step_t'(step + 4'd1);
+        prepared <= 1'b0;
+      end
+    end
+  end
+
+  assign done = (step == STEP_DONE);
+
+endmodule
