@@ -175,6 +175,7 @@ module cavlc
   cavlc_pcm pcm (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(start && is_pcm),
     .done(pcm_done),
     .rd_request(pcm_request),
@@ -343,6 +344,7 @@ module cavlc
   cavlc_format format (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(item_valid),
     .in_item(item),
     .in_ready(item_ready),
@@ -372,6 +374,7 @@ module cavlc
   cavlc_emulation emulation (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .flush(bs_flush),
     .chunk_valid(chunk_valid),
     .chunk_data(chunk_data),

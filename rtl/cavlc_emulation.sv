@@ -5,6 +5,7 @@
 module cavlc_emulation (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        flush,
 
   input  logic        chunk_valid,
@@ -74,15 +75,15 @@ module cavlc_emulation (
   assign chunk_ready = !grown_valid || push;
   assign push = grown_valid && (count <= 5'd10);
 
+  logic take;
+  logic grown_clk;
+
+  assign take = chunk_ready && chunk_valid && !flush;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       zeros <= 2'd0;
       grown_valid <= 1'b0;
-      grown_count_q <= 3'd0;
-      grown_last <= 1'b0;
-      for (int i = 0; i < 6; i++) begin
-        grown_q[i] <= 8'd0;
-      end
     end else if (flush) begin
       zeros <= 2'd0;
       grown_valid <= 1'b0;
@@ -90,13 +91,23 @@ module cavlc_emulation (
       grown_valid <= chunk_valid;
       if (chunk_valid) begin
         zeros <= zeros_next;
-        for (int i = 0; i < 6; i++) begin
-          grown_q[i] <= grown[i];
-        end
-        grown_count_q <= grown_count;
-        grown_last <= chunk_last;
       end
     end
+  end
+
+  clock_gate grown_gate (
+    .clk(clk),
+    .enable(take),
+    .scan_en(scan_en),
+    .gated_clk(grown_clk)
+  );
+
+  always_ff @(posedge grown_clk) begin
+    for (int i = 0; i < 6; i++) begin
+      grown_q[i] <= grown[i];
+    end
+    grown_count_q <= grown_count;
+    grown_last <= chunk_last;
   end
 
   // pop a word once a byte behind it is known, or the picture has ended
@@ -109,17 +120,40 @@ module cavlc_emulation (
   assign fifo_wr_data = {queue[0], queue[1], queue[2], queue[3]};
   assign fifo_wr_last = final_word;
 
-  // bytes past the count stay zero, which pads the last word
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= 5'd0;
       tail_last <= 1'b0;
+    end else if (flush) begin
+      count <= 5'd0;
+      tail_last <= 1'b0;
+    end else begin
+      count <= base + (push ? 5'(grown_count_q) : 5'd0);
+      if (pop && final_word) begin
+        tail_last <= 1'b0;
+      end
+      if (push && grown_last) begin
+        tail_last <= 1'b1;
+      end
+    end
+  end
+
+  // bytes past the count stay zero, which pads the last word
+  logic queue_clk;
+
+  clock_gate queue_gate (
+    .clk(clk),
+    .enable(push || pop || flush),
+    .scan_en(scan_en),
+    .gated_clk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int i = 0; i < 16; i++) begin
         queue[i] <= 8'd0;
       end
     end else if (flush) begin
-      count <= 5'd0;
-      tail_last <= 1'b0;
       for (int i = 0; i < 16; i++) begin
         queue[i] <= 8'd0;
       end
@@ -134,13 +168,6 @@ module cavlc_emulation (
         end else begin
           queue[i] <= kept;
         end
-      end
-      count <= base + (push ? 5'(grown_count_q) : 5'd0);
-      if (pop && final_word) begin
-        tail_last <= 1'b0;
-      end
-      if (push && grown_last) begin
-        tail_last <= 1'b1;
       end
     end
   end

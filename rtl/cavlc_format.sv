@@ -4,6 +4,7 @@ module cavlc_format
 (
   input  logic  clk,
   input  logic  rst_n,
+  input  logic  scan_en,
 
   input  logic  in_valid,
   input  item_t in_item,
@@ -56,17 +57,55 @@ module cavlc_format
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!advance && in_valid && !skid_valid) begin
-      skid <= in_item;
-    end
+  // Each stage register is clocked only when a valid item moves into it
+  logic skid_clk;
+  logic a_clk;
+  logic b_clk;
+  logic c_clk;
+  logic d_clk;
+
+  clock_gate skid_gate (
+    .clk(clk),
+    .enable(!advance && in_valid && !skid_valid),
+    .scan_en(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  clock_gate a_gate (
+    .clk(clk),
+    .enable(advance && (skid_valid || in_valid)),
+    .scan_en(scan_en),
+    .gated_clk(a_clk)
+  );
+
+  clock_gate b_gate (
+    .clk(clk),
+    .enable(advance && a_valid),
+    .scan_en(scan_en),
+    .gated_clk(b_clk)
+  );
+
+  clock_gate c_gate (
+    .clk(clk),
+    .enable(advance && b_valid),
+    .scan_en(scan_en),
+    .gated_clk(c_clk)
+  );
+
+  clock_gate d_gate (
+    .clk(clk),
+    .enable(advance && c_valid),
+    .scan_en(scan_en),
+    .gated_clk(d_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid <= in_item;
   end
 
   // A: item as sent
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      a <= skid_valid ? skid : in_item;
-    end
+  always_ff @(posedge a_clk) begin
+    a <= skid_valid ? skid : in_item;
   end
 
   // B: table lookups and levelCode
@@ -115,20 +154,22 @@ module cavlc_format
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      b <= b_next;
-    end
+  always_ff @(posedge b_clk) begin
+    b <= b_next;
   end
 
   // C: token and zeros items become bits, the level code takes its first half
+  logic        level_enable;
   logic [35:0] level_bits;
   logic [5:0]  level_length;
   item_t       c_next;
 
+  assign level_enable = advance && b_valid && (b.kind == ITEM_LEVEL);
+
   cavlc_level level_table (
     .clk(clk),
-    .advance(advance),
+    .scan_en(scan_en),
+    .enable(level_enable),
     .level_code(b.bits[16:0]),
     .suffix_length(b.bits[19:17]),
     .code(level_bits),
@@ -152,21 +193,17 @@ module cavlc_format
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      c <= c_next;
-    end
+  always_ff @(posedge c_clk) begin
+    c <= c_next;
   end
 
   // D: level codeword
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      d <= c;
-      if (c.kind == ITEM_LEVEL) begin
-        d.kind <= ITEM_RAW;
-        d.bits <= {12'd0, level_bits};
-        d.length <= level_length;
-      end
+  always_ff @(posedge d_clk) begin
+    d <= c;
+    if (c.kind == ITEM_LEVEL) begin
+      d.kind <= ITEM_RAW;
+      d.bits <= {12'd0, level_bits};
+      d.length <= level_length;
     end
   end
 

@@ -328,20 +328,33 @@ module cavlc_gather
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       string_done <= 2'b00;
-      for (int b = 0; b < 2; b++) begin
-        run_string[b] <= 25'd0;
-        run_length[b] <= 5'd0;
-      end
     end else begin
       string_done <= string_done & ~free;
-      if (g4_valid) begin
-        run_string[g4_buffer] <= base_string | (25'(g4_code) << base_length);
-        run_length[g4_buffer] <= base_length + 5'(g4_length);
-        if (g4_last) begin
-          string_done[g4_buffer] <= 1'b1;
-        end
+      if (g4_valid && g4_last) begin
+        string_done[g4_buffer] <= 1'b1;
       end
     end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : gen_string
+    logic string_clk;
+    logic [24:0] string_value;
+    logic [4:0] length_value;
+
+    clock_gate gate (
+      .clk(clk),
+      .enable(g4_valid && (g4_buffer == 1'(b))),
+      .scan_en(scan_en),
+      .gated_clk(string_clk)
+    );
+
+    always_ff @(posedge string_clk) begin
+      string_value <= base_string | (25'(g4_code) << base_length);
+      length_value <= base_length + 5'(g4_length);
+    end
+
+    assign run_string[b] = string_value;
+    assign run_length[b] = length_value;
   end
 
   // The longest run_before string of a 16-coefficient list is 25 bits

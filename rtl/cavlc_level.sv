@@ -1,7 +1,8 @@
 // level_prefix and level_suffix of one level, ITU-T H.264 clause 9.2.2.1, over two pipeline stages
 module cavlc_level (
   input  logic        clk,
-  input  logic        advance,
+  input  logic        scan_en,
+  input  logic        enable,
   input  logic [16:0] level_code,
   input  logic [2:0]  suffix_length,
   output logic [35:0] code,
@@ -44,13 +45,20 @@ module cavlc_level (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      escape_q <= escape;
-      escape_value_q <= escape_value;
-      short_code_q <= short_code;
-      short_length_q <= short_length;
-    end
+  logic stage_clk;
+
+  clock_gate stage_gate (
+    .clk(clk),
+    .enable(enable),
+    .scan_en(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    escape_q <= escape;
+    escape_value_q <= escape_value;
+    short_code_q <= short_code;
+    short_length_q <= short_length;
   end
 
   // escape value lies in 4096..69631

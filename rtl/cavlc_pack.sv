@@ -63,16 +63,39 @@ module cavlc_pack
   assign fill_taken = (fill >= 7'd32) ? 7'd32 : fill;
   assign window = 32'({accumulator, 32'd0} >> fill);
 
+  // chunk register, loaded with the start code or a window of the accumulator
+  logic start_code;
+  logic chunk_clk;
+
+  assign start_code = accept && (in_item.kind == ITEM_START);
+
+  clock_gate chunk_gate (
+    .clk(clk),
+    .enable((start_code || extract) && !flush),
+    .scan_en(scan_en),
+    .gated_clk(chunk_clk)
+  );
+
+  always_ff @(posedge chunk_clk) begin
+    if (start_code) begin
+      chunk_data <= 32'h0000_0001;
+      chunk_bytes <= 3'd4;
+      chunk_raw <= 1'b1;
+      chunk_last <= 1'b0;
+    end else begin
+      chunk_data <= window;
+      chunk_bytes <= 3'(fill_taken >> 3);
+      chunk_raw <= 1'b0;
+      chunk_last <= end_pending && (fill <= 7'd32);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop <= 1'b1;
       fill <= 7'd0;
       end_pending <= 1'b0;
       chunk_valid <= 1'b0;
-      chunk_data <= 32'd0;
-      chunk_bytes <= 3'd0;
-      chunk_raw <= 1'b0;
-      chunk_last <= 1'b0;
     end else if (flush) begin
       drop <= 1'b1;
       fill <= 7'd0;
@@ -83,19 +106,11 @@ module cavlc_pack
         chunk_valid <= 1'b0;
       end
 
-      if (accept && (in_item.kind == ITEM_START)) begin
+      if (start_code) begin
         drop <= 1'b0;
         chunk_valid <= 1'b1;
-        chunk_data <= 32'h0000_0001;
-        chunk_bytes <= 3'd4;
-        chunk_raw <= 1'b1;
-        chunk_last <= 1'b0;
       end else if (extract) begin
         chunk_valid <= 1'b1;
-        chunk_data <= window;
-        chunk_bytes <= 3'(fill_taken >> 3);
-        chunk_raw <= 1'b0;
-        chunk_last <= end_pending && (fill <= 7'd32);
         if (fill <= 7'd32) begin
           end_pending <= 1'b0;
         end

@@ -4,6 +4,7 @@ module cavlc_pcm
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   output logic        done,
 
@@ -67,10 +68,22 @@ module cavlc_pcm
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_valid[2]) begin
-      held[write_pointer] <= rd_data;
+  for (genvar i = 0; i < 4; i++) begin : gen_held
+    logic held_clk;
+    logic [29:0] value;
+
+    clock_gate gate (
+      .clk(clk),
+      .enable(tag_valid[2] && (write_pointer == 2'(i))),
+      .scan_en(scan_en),
+      .gated_clk(held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      value <= rd_data;
     end
+
+    assign held[i] = value;
   end
 
   // the first sample of a word goes out first, and the last word carries two samples
