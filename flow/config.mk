@@ -1,0 +1,73 @@
+# OpenROAD-flow-scripts settings for the venc engine
+
+VENC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+VENC_BUILD ?= $(VENC_ROOT)/build
+
+export DESIGN_NAME = venc
+export DESIGN_NICKNAME = venc
+export PLATFORM = sky130hd
+export PLATFORM_DIR = $(VENC_BUILD)/platform/sky130hd
+
+SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_LIB = $(PLATFORM_DIR)/sram/$(SRAM)_TT_1p8V_25C.lib
+
+# Sources
+VENC_SOURCES ?= $(VENC_BUILD)/flow/rtl/venc.sv
+export VERILOG_FILES = $(VENC_SOURCES)
+export SDC_FILE = $(VENC_ROOT)/constraints/func.sdc
+export VENC_SDC = $(SDC_FILE)
+
+# scan_en stays free in the flow SDC, so that hold repair covers the shift paths too.
+export VENC_SCAN_FREE = 1
+
+# Libraries
+# Synthesis maps at the slow corner. The SRAM has a typical view only, which serves both corners.
+export LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/sram/$(SRAM).lef
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+# Synthesis
+# An empty adder map keeps full adders out of long sums, which would otherwise become ripple chains.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ADDER_MAP_FILE :=
+# ABC runs inside synth too: on recon4x4 skipping it (-noabc) cost 27% more area and 52% more cells
+# for no gain at 13.3 ns, so SYNTH_ARGS stays empty.
+export SYNTH_ARGS =
+export ABC_CLOCK_PERIOD_IN_PS = 13333
+
+# Floorplan
+# The outline follows the synthesized area (mk/flow.mk runs flow/outline.tcl).
+# Until the first synthesis it comes from the planned 0.55 mm2 of cells.
+VENC_OUTLINE ?= $(VENC_BUILD)/flow/outline-base.mk
+-include $(VENC_OUTLINE)
+export DIE_AREA ?= 0 0 2097.14 1498.72
+export CORE_AREA ?= 5.06 5.44 2092.08 1493.28
+export POST_FLOORPLAN_TCL = $(VENC_ROOT)/flow/scan.tcl
+export MACRO_PLACEMENT_TCL = $(VENC_ROOT)/flow/floorplan.tcl
+export TAPCELL_TCL = $(VENC_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(VENC_ROOT)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met5
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(VENC_ROOT)/flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(VENC_ROOT)/flow/io_placement.tcl
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(VENC_ROOT)/flow/place_repair.tcl
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.15
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(VENC_ROOT)/flow/post_cts.tcl
