@@ -1,0 +1,27 @@
+Runs
+====
+
+One row a run that decided something; each run's record carries its number in its title. Slack in ns at ss 1.60 V 100 C (setup) and ff (hold); areas are
+standard cells only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Cells
+     - Area (um2)
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+   * - R01
+     - synthesis (-noabc); global placement stopped
+     - 540,950
+     - 3,116,347
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
