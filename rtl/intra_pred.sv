@@ -52,14 +52,12 @@ module intra_pred (
   logic [15:0][9:0]  pred_chroma;
   logic [15:0][9:0]  pred_plane;
   logic              plane_chroma;
-  logic signed [20:0] i16_col;
-  logic signed [20:0] i16_row;
+  logic signed [17:0] i16_base;
   logic signed [13:0] i16_b;
   logic signed [13:0] i16_c;
   logic signed [14:0] i16_b3;
   logic signed [14:0] i16_c3;
-  logic signed [20:0] chroma_col;
-  logic signed [20:0] chroma_row;
+  logic signed [17:0] chroma_base;
   logic signed [13:0] chroma_b;
   logic signed [13:0] chroma_c;
   logic signed [14:0] chroma_b3;
@@ -141,8 +139,7 @@ module intra_pred (
     .mode        (mode[1:0]),
     .block       (sub_idx),
     .pred        (pred_16x16),
-    .plane_col   (i16_col),
-    .plane_row   (i16_row),
+    .plane_base  (i16_base),
     .plane_b     (i16_b),
     .plane_c     (i16_c),
     .plane_b3    (i16_b3),
@@ -162,8 +159,7 @@ module intra_pred (
     .mode        (mode[1:0]),
     .block        (sub_idx[2:0]),
     .pred         (pred_chroma),
-    .plane_col    (chroma_col),
-    .plane_row    (chroma_row),
+    .plane_base   (chroma_base),
     .plane_b_now  (chroma_b),
     .plane_c_now  (chroma_c),
     .plane_b3_now (chroma_b3),
@@ -173,8 +169,7 @@ module intra_pred (
   assign plane_chroma = kind[0];
 
   intra_pred_plane u_plane (
-    .col_term (plane_chroma ? chroma_col : i16_col),
-    .row_term (plane_chroma ? chroma_row : i16_row),
+    .base     (plane_chroma ? chroma_base : i16_base),
     .plane_b  (plane_chroma ? chroma_b : i16_b),
     .plane_c  (plane_chroma ? chroma_c : i16_c),
     .plane_b3 (plane_chroma ? chroma_b3 : i16_b3),

@@ -2,9 +2,9 @@
 //
 // Setup runs four edges: the refs and the plane differences are taken, then
 // the weighted sums H and V with the DC sums, then a, b, c and the DC, and
-// last the per-column and per-row plane terms. A plane sample is then the sum
-// of a column term, a row term and the in-block offsets b*dx and c*dy, formed
-// by the plane adders that chroma shares.
+// last the plane value at the top-left sample of every 4x4. A plane sample is
+// then that value plus the in-block offsets b*dx and c*dy, formed by the plane
+// adders that chroma shares.
 module intra_pred_16x16 (
   input  logic              clk,
   input  logic              setup,
@@ -16,8 +16,7 @@ module intra_pred_16x16 (
   input  logic [1:0]        mode,
   input  logic [3:0]        block,
   output logic [15:0][9:0]  pred,
-  output logic signed [20:0] plane_col,
-  output logic signed [20:0] plane_row,
+  output logic signed [17:0] plane_base,
   output logic signed [13:0] plane_b,
   output logic signed [13:0] plane_c,
   output logic signed [14:0] plane_b3,
@@ -37,8 +36,9 @@ module intra_pred_16x16 (
   logic [13:0]              sum_top;
   logic signed [20:0]       plane_a;
   logic [9:0]               dc;
-  logic signed [3:0][20:0]  col_term;
-  logic signed [3:0][20:0]  row_term;
+  logic signed [17:0]       column_term [4];
+  logic signed [17:0]       row_term [4];
+  logic signed [15:0][17:0] block_base;
 
   // refs and differences
   always_ff @(posedge clk) begin
@@ -86,12 +86,17 @@ module intra_pred_16x16 (
     end
   end
 
-  // terms of each block column and row
+  // Plane value at the top-left sample of each 4x4, before the shift. Every
+  // plane value lies within +-80,000, so 18 bits hold it.
+  for (genvar k = 0; k < 4; k++) begin : g_terms
+    assign column_term[k] = 18'(plane_a) + 18'(plane_b) * 18'(4 * k - 7);
+    assign row_term[k] = 18'(plane_c) * 18'(4 * k - 7);
+  end
+
   always_ff @(posedge clk) begin
     if (stage[2]) begin
-      for (int k = 0; k < 4; k++) begin
-        col_term[k] <= plane_a + 21'(plane_b) * 21'(4 * k - 7);
-        row_term[k] <= 21'(plane_c) * 21'(4 * k - 7);
+      for (int k = 0; k < 16; k++) begin
+        block_base[k] <= column_term[k % 4] + row_term[k / 4];
       end
       plane_b3 <= 15'(plane_b) * 15'sd3;
       plane_c3 <= 15'(plane_c) * 15'sd3;
@@ -109,8 +114,7 @@ module intra_pred_16x16 (
     end
   end
 
-  assign plane_col = col_term[block[1:0]];
-  assign plane_row = row_term[block[3:2]];
+  assign plane_base = block_base[block];
 
   function automatic logic signed [16:0] weighted(input logic signed [7:0][10:0] diff);
     logic signed [16:0] total;

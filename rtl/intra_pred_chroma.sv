@@ -3,7 +3,8 @@
 // One setup pipeline serves both components and carries the component along,
 // so Cb and Cr can be set up on consecutive cycles. The edges are: refs, block
 // sums and plane differences; H, V and the eight block DCs; a, b, c; the
-// column and row plane terms. Plane uses xCF = 0 and yCF = 4.
+// plane value at the top-left sample of every 4x4. Plane uses xCF = 0 and
+// yCF = 4.
 module intra_pred_chroma (
   input  logic              clk,
   input  logic              setup,
@@ -17,8 +18,7 @@ module intra_pred_chroma (
   input  logic [1:0]        mode,
   input  logic [2:0]        block,
   output logic [15:0][9:0]  pred,
-  output logic signed [20:0] plane_col,
-  output logic signed [20:0] plane_row,
+  output logic signed [17:0] plane_base,
   output logic signed [13:0] plane_b_now,
   output logic signed [13:0] plane_c_now,
   output logic signed [14:0] plane_b3_now,
@@ -29,15 +29,15 @@ module intra_pred_chroma (
   logic [15:0][9:0]         left [2];
   logic [7:0][9:0]          top [2];
   logic [7:0][9:0]          dc [2];
-  logic [1:0][20:0]         col_term [2];
-  logic [3:0][20:0]         row_term [2];
+  logic [7:0][17:0]         block_base [2];
   logic [13:0]              plane_b [2];
   logic [13:0]              plane_c [2];
   logic [14:0]              plane_b3 [2];
   logic [14:0]              plane_c3 [2];
   logic [7:0][9:0]          dc_next;
-  logic [1:0][20:0]         col_next;
-  logic [3:0][20:0]         row_next;
+  logic signed [17:0]       column_next [2];
+  logic signed [17:0]       row_next [4];
+  logic [7:0][17:0]         base_next;
   logic signed [13:0]       b_last;
   logic signed [13:0]       c_last;
 
@@ -45,8 +45,7 @@ module intra_pred_chroma (
   logic [15:0][9:0]         left_now;
   logic [7:0][9:0]          top_now;
   logic [7:0][9:0]          dc_now;
-  logic [1:0][20:0]         col_now;
-  logic [3:0][20:0]         row_now;
+  logic [7:0][17:0]         base_now;
 
   // setup pipeline
   logic [2:0]               stage;
@@ -119,14 +118,18 @@ module intra_pred_chroma (
     for (int k = 0; k < 8; k++) begin
       dc_next[k] = block_dc(k % 2, k / 2, sum_top[k % 2], sum_left[k / 2], has_left, has_top);
     end
-    col_next[0] = plane_a - 21'(b_last) * 21'sd3;
-    col_next[1] = plane_a + 21'(b_last);
+    for (int k = 0; k < 2; k++) begin
+      column_next[k] = 18'(plane_a) + 18'(b_last) * 18'(4 * k - 3);
+    end
     for (int k = 0; k < 4; k++) begin
-      row_next[k] = 21'(c_last) * 21'(4 * k - 7);
+      row_next[k] = 18'(c_last) * 18'(4 * k - 7);
+    end
+    for (int k = 0; k < 8; k++) begin
+      base_next[k] = column_next[k % 2] + row_next[k / 2];
     end
   end
 
-  // component registers: refs, DCs, then the plane terms
+  // component registers: refs, DCs, then the plane values of the blocks
   for (genvar c = 0; c < 2; c++) begin : g_comp
     always_ff @(posedge clk) begin
       if (setup && setup_comp == c) begin
@@ -137,8 +140,7 @@ module intra_pred_chroma (
         dc[c] <= dc_next;
       end
       if (stage[2] && stage_comp[2] == c) begin
-        col_term[c] <= col_next;
-        row_term[c] <= row_next;
+        block_base[c] <= base_next;
         plane_b[c] <= b_last;
         plane_c[c] <= c_last;
         plane_b3[c] <= 15'(b_last) * 15'sd3;
@@ -150,8 +152,7 @@ module intra_pred_chroma (
   assign left_now = left[comp];
   assign top_now = top[comp];
   assign dc_now = dc[comp];
-  assign col_now = col_term[comp];
-  assign row_now = row_term[comp];
+  assign base_now = block_base[comp];
 
   // DC, H and V of one 4x4; plane goes through the shared plane adders
   always_comb begin
@@ -164,8 +165,7 @@ module intra_pred_chroma (
     end
   end
 
-  assign plane_col = col_now[block[0]];
-  assign plane_row = row_now[block[2:1]];
+  assign plane_base = base_now[block];
   assign plane_b_now = plane_b[comp];
   assign plane_c_now = plane_c[comp];
   assign plane_b3_now = plane_b3[comp];

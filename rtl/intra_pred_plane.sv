@@ -1,7 +1,6 @@
 // Plane samples of one 4x4, shared by Intra_16x16 and chroma
 module intra_pred_plane (
-  input  logic signed [20:0] col_term,
-  input  logic signed [20:0] row_term,
+  input  logic signed [17:0] base,
   input  logic signed [13:0] plane_b,
   input  logic signed [13:0] plane_c,
   input  logic signed [14:0] plane_b3,
@@ -9,28 +8,28 @@ module intra_pred_plane (
   output logic [15:0][9:0]   pred
 );
 
-  logic signed [3:0][20:0] offset_x;
-  logic signed [3:0][20:0] offset_y;
+  logic signed [3:0][15:0] offset_x;
+  logic signed [3:0][15:0] offset_y;
 
   // b * dx and c * dy
   assign offset_x[0] = '0;
-  assign offset_x[1] = 21'(plane_b);
-  assign offset_x[2] = 21'(plane_b) <<< 1;
-  assign offset_x[3] = 21'(plane_b3);
+  assign offset_x[1] = 16'(plane_b);
+  assign offset_x[2] = 16'(plane_b) <<< 1;
+  assign offset_x[3] = 16'(plane_b3);
   assign offset_y[0] = '0;
-  assign offset_y[1] = 21'(plane_c);
-  assign offset_y[2] = 21'(plane_c) <<< 1;
-  assign offset_y[3] = 21'(plane_c3);
+  assign offset_y[1] = 16'(plane_c);
+  assign offset_y[2] = 16'(plane_c) <<< 1;
+  assign offset_y[3] = 16'(plane_c3);
 
   for (genvar s = 0; s < 16; s++) begin : g_sample
-    logic signed [20:0] value;
+    logic signed [17:0] value;
 
-    assign value = (col_term + row_term + signed'(offset_x[s % 4]) + signed'(offset_y[s / 4])) >>> 5;
+    assign value = (base + signed'(offset_x[s % 4]) + signed'(offset_y[s / 4])) >>> 5;
 
     always_comb begin
       if (value < 0) begin
         pred[s] = 10'd0;
-      end else if (value > 21'sd1023) begin
+      end else if (value > 18'sd1023) begin
         pred[s] = 10'd1023;
       end else begin
         pred[s] = value[9:0];

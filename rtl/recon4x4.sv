@@ -248,14 +248,16 @@ module recon4x4
   assign rec_tag = tag_at[12];
 
   // Fixed latency
+  // A reset clears the pipeline, so an issue before it must not count. A reset lasts at least 12
+  // cycles, so one inside the window always covers its first sample.
   fwd_latency : assert property (@(posedge clk) disable iff (!rst_n)
-    fwd_valid == $past(valid, 2));
+    !$past(rst_n, 2) || (fwd_valid == $past(valid, 2)));
   lvl_latency : assert property (@(posedge clk) disable iff (!rst_n)
-    lvl_valid == $past(valid && !fwd_only, 5));
+    !$past(rst_n, 5) || (lvl_valid == $past(valid && !fwd_only, 5)));
   rec_latency : assert property (@(posedge clk) disable iff (!rst_n)
-    rec_valid == $past(valid && !fwd_only, 10));
+    !$past(rst_n, 10) || (rec_valid == $past(valid && !fwd_only, 10)));
   rec_tag_latency : assert property (@(posedge clk) disable iff (!rst_n)
-    !rec_valid || rec_tag == $past(tag, 10));
+    !$past(rst_n, 10) || !rec_valid || rec_tag == $past(tag, 10));
 
   // MF of ITU-T H.264 quantizer design for class 0 (i, j even), 1 (i, j odd), 2 (others)
   function automatic logic [13:0] quant_factor(input logic [2:0] mod6, input int position);

@@ -1,8 +1,9 @@
-// 8x8 reconstruction path. The four raster quarters of a block come in on consecutive cycles and
-// are kept as residuals, and the row pass runs on each half once it is complete. After one column
-// pass, sixteen quantizer and scaling lanes take the block two rows at a time, each pair of rows
-// goes through the inverse row pass, and after one inverse column pass the samples leave in the
-// same pairs of rows. The next block's quarter 0 may come with the first recon group.
+// 8x8 reconstruction path. The four raster quarters of a block come in on consecutive cycles, and
+// each half enters the row pass already reduced to the sums and differences of its first butterfly,
+// while the bottom rows leave it straight into the first column butterfly. After the column pass,
+// sixteen quantizer and scaling lanes take the block two rows at a time, and the inverse steps are
+// spread over the scaling, row, column and add stages. The samples leave in the same pairs of rows,
+// and the next block's quarter 0 may come with the first recon group.
 module recon8x8
   import venc_pkg::*;
 (
@@ -33,9 +34,13 @@ module recon8x8
 );
 
   localparam int RESIDUAL_BITS = SAMPLE_BITS + 1;
+  localparam int BUTTERFLY_BITS = RESIDUAL_BITS + 1;
   localparam int ROW_BITS = RESIDUAL_BITS + 3;
+  localparam int COLUMN_BUTTERFLY_BITS = ROW_BITS + 1;
   localparam int COEF_BITS = ROW_BITS + 3;
+  localparam int PRODUCT_BITS = LEVEL_BITS + 7;
   localparam int D_BITS = 19;
+  localparam int WIDE_BITS = D_BITS + 2;
   localparam int INV_BITS = 20;
 
   // Block progress: phase[k] is high k cycles after quarter 0
@@ -68,45 +73,64 @@ module recon8x8
     end
   end
 
-  // Cycles 0 to 3: residuals, left quarters in slot 0 and right quarters in slot 1
-  logic [15:0][RESIDUAL_BITS-1:0] residual_slot [2];
+  // Cycles 0 to 3: residuals and the first row butterfly. A left quarter waits in row_sum until
+  // its right neighbor comes, and then becomes the sums x[k] + x[7-k] while the differences go
+  // to row_difference.
+  logic signed [RESIDUAL_BITS-1:0] residual [16];
+  logic signed [BUTTERFLY_BITS-1:0] row_sum [16];
+  logic signed [BUTTERFLY_BITS-1:0] row_difference [16];
   logic [15:0][SAMPLE_BITS-1:0] pred_store [4];
+
+  for (genvar k = 0; k < 16; k++) begin : g_residual
+    assign residual[k] = {1'b0, src[k]} - {1'b0, pred[k]};
+  end
 
   always_ff @(posedge clk) begin
     if (valid) begin
-      for (int k = 0; k < 16; k++)
-        residual_slot[quarter[0]][k] <= {1'b0, src[k]} - {1'b0, pred[k]};
+      for (int r = 0; r < 4; r++)
+        for (int k = 0; k < 4; k++)
+          if (quarter[0]) begin
+            row_sum[4*r+k] <= row_sum[4*r+k] + residual[4*r+3-k];
+            row_difference[4*r+k] <= row_sum[4*r+k] - residual[4*r+3-k];
+          end else begin
+            row_sum[4*r+k] <= residual[4*r+k];
+          end
       pred_store[quarter] <= pred;
     end
   end
 
-  // Cycles 2 and 4: forward rows of the top or bottom half
-  logic row_pass;
-  logic row_half;
-  logic [7:0][RESIDUAL_BITS-1:0] row_in [4];
+  // Cycles 2 and 4: forward rows of the top or bottom half. The top rows are kept as they are, and
+  // the bottom rows are combined with them at once into the first column butterfly, rows k and
+  // 7-k giving the sum in row_coef[k] and the difference in row_coef[4+k].
+  logic [7:0][BUTTERFLY_BITS-1:0] row_in [4];
   logic [7:0][ROW_BITS-1:0] row_out [4];
-  logic [7:0][ROW_BITS-1:0] row_coef [8];
-
-  assign row_pass = phase[2] || phase[4];
-  assign row_half = phase[4];
+  logic signed [COLUMN_BUTTERFLY_BITS-1:0] row_coef [8][8];
 
   for (genvar r = 0; r < 4; r++) begin : g_fwd_row
-    assign row_in[r] = {residual_slot[1][4*r +: 4], residual_slot[0][4*r +: 4]};
+    for (genvar k = 0; k < 4; k++) begin : g_butterfly
+      assign row_in[r][k] = row_sum[4*r+k];
+      assign row_in[r][4+k] = row_difference[4*r+k];
+    end
 
-    xform_fwd8 #(.IN_BITS(RESIDUAL_BITS), .OUT_BITS(ROW_BITS)) u_row (
-      .p (row_in[r]),
-      .y (row_out[r])
+    xform_fwd8 #(.IN_BITS(BUTTERFLY_BITS), .OUT_BITS(ROW_BITS)) u_row (
+      .butterfly (row_in[r]),
+      .y         (row_out[r])
     );
   end
 
   always_ff @(posedge clk) begin
-    if (row_pass)
-      for (int r = 0; r < 4; r++)
-        row_coef[{row_half, 2'(r)}] <= row_out[r];
+    for (int k = 0; k < 4; k++)
+      for (int j = 0; j < 8; j++)
+        if (phase[2]) begin
+          row_coef[k][j] <= signed'(row_out[k][j]);
+        end else if (phase[4]) begin
+          row_coef[k][j] <= row_coef[k][j] + signed'(row_out[3-k][j]);
+          row_coef[4+k][j] <= row_coef[k][j] - signed'(row_out[3-k][j]);
+        end
   end
 
   // Cycle 5: forward columns
-  logic [7:0][ROW_BITS-1:0] column_in [8];
+  logic [7:0][COLUMN_BUTTERFLY_BITS-1:0] column_in [8];
   logic [7:0][COEF_BITS-1:0] column_out [8];
   logic [7:0][COEF_BITS-1:0] coef [8];
 
@@ -115,9 +139,9 @@ module recon8x8
       assign column_in[j][i] = row_coef[i][j];
     end
 
-    xform_fwd8 #(.IN_BITS(ROW_BITS), .OUT_BITS(COEF_BITS)) u_column (
-      .p (column_in[j]),
-      .y (column_out[j])
+    xform_fwd8 #(.IN_BITS(COLUMN_BUTTERFLY_BITS), .OUT_BITS(COEF_BITS)) u_column (
+      .butterfly (column_in[j]),
+      .y         (column_out[j])
     );
   end
 
@@ -135,11 +159,18 @@ module recon8x8
   assign quant_group = group_of(phase[9:6]);
   assign scale_group = group_of(phase[12:9]);
 
+  logic signed [PRODUCT_BITS-1:0] scale_rounding;
+  logic signed [PRODUCT_BITS-1:0] product [16];
   logic [15:0][D_BITS-1:0] scaled;
+
+  assign scale_rounding = PRODUCT_BITS'(2) >> div6;
 
   for (genvar k = 0; k < 16; k++) begin : g_lane
     localparam int R = k / 8;
     localparam int J = k % 8;
+    logic [5:0] scale;
+    logic [3:0] shift;
+    logic signed [WIDE_BITS-1:0] widened;
 
     quant_fwd #(
       .COEF_BITS (COEF_BITS),
@@ -153,19 +184,19 @@ module recon8x8
       .level (levels[k])
     );
 
-    // Cycles 9 to 12: scaling, ((c * v) << div6 + 2) >> 2 with flat weights
-    quant_inv #(
-      .IN_BITS (LEVEL_BITS),
-      .SCALE_BITS (6),
-      .FRAC (2),
-      .OUT_BITS (D_BITS)
-    ) u_scale (
-      .clk (clk),
-      .c (levels[k]),
-      .scale (scale_table[scale_group[0] ? class8(2 + R, J) : class8(R, J)]),
-      .div6 (div6),
-      .d (scaled[k])
-    );
+    // Cycles 9 to 12: scaling multiply, ((c * v) << div6 + 2) >> 2 with flat weights and the
+    // rounding of div6 < 2 folded in here. Each lane takes its own copy of div6 for the shift,
+    // because one register would drive every shifter of the block.
+    assign scale = scale_table[scale_group[0] ? class8(2 + R, J) : class8(R, J)];
+
+    always_ff @(posedge clk) begin
+      product[k] <= signed'(levels[k]) * signed'({1'b0, scale}) + scale_rounding;
+      shift <= div6;
+    end
+
+    // Cycles 10 to 13: scaling shift
+    assign widened = (WIDE_BITS'(product[k]) <<< shift) >>> 2;
+    assign scaled[k] = widened[D_BITS-1:0];
   end
 
   always_ff @(posedge clk) begin
@@ -176,7 +207,8 @@ module recon8x8
   assign lvl_valid = |phase[12:9];
   assign lvl_group = scale_group;
 
-  // Cycles 11 to 14: inverse rows, two a cycle
+  // Cycles 10 to 14: inverse rows, two a cycle. The e values of each row are formed right after
+  // the scaling shift and registered, and the f and g steps follow one cycle later.
   logic [1:0] inv_row_group;
   logic [7:0][INV_BITS-1:0] inv_row_out [2];
   logic [7:0][INV_BITS-1:0] inv_rows [8];
@@ -184,9 +216,11 @@ module recon8x8
   assign inv_row_group = group_of(phase[14:11]);
 
   for (genvar r = 0; r < 2; r++) begin : g_inv_row
-    xform_inv8 #(.IN_BITS(D_BITS), .OUT_BITS(INV_BITS)) u_row (
-      .d (scaled[8*r +: 8]),
-      .g (inv_row_out[r])
+    xform_inv8 #(.IN_BITS(D_BITS), .OUT_BITS(INV_BITS), .SPLIT(1)) u_row (
+      .clk    (clk),
+      .enable (|phase[13:10]),
+      .d      (scaled[8*r +: 8]),
+      .g      (inv_row_out[r])
     );
   end
 
@@ -196,30 +230,24 @@ module recon8x8
         inv_rows[{inv_row_group, 1'(r)}] <= inv_row_out[r];
   end
 
-  // Cycle 15: inverse columns
+  // Cycle 15: inverse columns up to the f values, whose register feeds the g step of cycles 16 to 19
   logic [7:0][INV_BITS-1:0] inv_column_in [8];
   logic [7:0][INV_BITS-1:0] inv_column_out [8];
-  logic [7:0][INV_BITS-1:0] residual [8];
 
   for (genvar j = 0; j < 8; j++) begin : g_inv_column
     for (genvar i = 0; i < 8; i++) begin : g_gather
       assign inv_column_in[j][i] = inv_rows[i][j];
     end
 
-    xform_inv8 #(.IN_BITS(INV_BITS), .OUT_BITS(INV_BITS)) u_column (
-      .d (inv_column_in[j]),
-      .g (inv_column_out[j])
+    xform_inv8 #(.IN_BITS(INV_BITS), .OUT_BITS(INV_BITS), .SPLIT(2)) u_column (
+      .clk    (clk),
+      .enable (phase[15]),
+      .d      (inv_column_in[j]),
+      .g      (inv_column_out[j])
     );
   end
 
-  always_ff @(posedge clk) begin
-    if (phase[15])
-      for (int i = 0; i < 8; i++)
-        for (int j = 0; j < 8; j++)
-          residual[i][j] <= inv_column_out[j][i];
-  end
-
-  // Cycles 16 to 19: add prediction, round, clip, two rows a cycle
+  // Cycles 16 to 19: inverse column g step, add prediction, round, clip, two rows a cycle
   logic [1:0] recon_group;
 
   assign recon_group = group_of(phase[19:16]);
@@ -232,7 +260,7 @@ module recon8x8
     logic signed [INV_BITS-1:0] sum;
 
     // pred_store holds raster quarters. Row 2g+R, column J sits in quarter 2*(g/2) + J/4.
-    assign h = residual[{recon_group, 1'(R)}][J];
+    assign h = inv_column_out[J][{recon_group, 1'(R)}];
     assign p = pred_store[{recon_group[1], 1'(J / 4)}][4 * (2 * recon_group[0] + R) + J % 4];
     assign sum = ((h + 32) >>> 6) + signed'({1'b0, p});
 
@@ -259,10 +287,12 @@ module recon8x8
   // Quarters in order and fixed latency
   quarter_order : assert property (@(posedge clk) disable iff (!rst_n)
     !valid || quarter == 2'd0 || phase[quarter]);
+  // A reset clears the pipeline, so a start before it must not count. A reset lasts at least 12
+  // cycles, so one inside the window always covers one of the sampled points.
   lvl_latency : assert property (@(posedge clk) disable iff (!rst_n)
-    lvl_valid == ($past(start, 9) || $past(start, 10) || $past(start, 11) || $past(start, 12)));
+    !$past(rst_n, 12) || (lvl_valid == ($past(start, 9) || $past(start, 10) || $past(start, 11) || $past(start, 12))));
   rec_latency : assert property (@(posedge clk) disable iff (!rst_n)
-    rec_valid == ($past(start, 17) || $past(start, 18) || $past(start, 19) || $past(start, 20)));
+    !$past(rst_n, 20) || !$past(rst_n, 10) || (rec_valid == ($past(start, 17) || $past(start, 18) || $past(start, 19) || $past(start, 20))));
 
   function automatic logic [1:0] group_of(input logic [3:0] steps);
     return {steps[3] || steps[2], steps[3] || steps[1]};

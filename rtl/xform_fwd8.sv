@@ -1,35 +1,27 @@
-// One 8-point pass of the forward 8x8 transform
+// One 8-point pass of the forward 8x8 transform, from the sums p[k] + p[7-k] (0..3) and
+// differences p[k] - p[7-k] (4..7) of its first butterfly
 module xform_fwd8 #(
-  parameter int IN_BITS = 11,
-  parameter int OUT_BITS = IN_BITS + 3
+  parameter int IN_BITS = 12,
+  parameter int OUT_BITS = IN_BITS + 2
 ) (
-  input  logic [7:0][IN_BITS-1:0] p,
+  input  logic [7:0][IN_BITS-1:0] butterfly,
   output logic [7:0][OUT_BITS-1:0] y
 );
 
-  logic signed [IN_BITS-1:0] x [8];
   logic signed [OUT_BITS-1:0] a [8];
   logic signed [OUT_BITS-1:0] b [8];
 
   for (genvar k = 0; k < 8; k++) begin : g_input
-    assign x[k] = p[k];
+    assign a[k] = signed'(butterfly[k]);
   end
 
   // even half
-  assign a[0] = x[0] + x[7];
-  assign a[1] = x[1] + x[6];
-  assign a[2] = x[2] + x[5];
-  assign a[3] = x[3] + x[4];
   assign b[0] = a[0] + a[3];
   assign b[1] = a[1] + a[2];
   assign b[2] = a[0] - a[3];
   assign b[3] = a[1] - a[2];
 
   // odd half
-  assign a[4] = x[0] - x[7];
-  assign a[5] = x[1] - x[6];
-  assign a[6] = x[2] - x[5];
-  assign a[7] = x[3] - x[4];
   assign b[4] = a[5] + a[6] + (a[4] >>> 1) + a[4];
   assign b[5] = a[4] - a[7] - (a[6] >>> 1) - a[6];
   assign b[6] = a[4] + a[7] - (a[5] >>> 1) - a[5];
