@@ -115,8 +115,9 @@ README's results table and in tb/pending.
      - The write pointer's synchronizer into the transport domain has three flops and the reset
        copy two, and FIFO reads are blocked while the copy is asserted. The copy is then always
        seen no later than the cleared pointer.
-     - bs_out unit bench with a core reset at every phase of the transport clock; bench run
-       reset_core.
+     - bs_out unit bench (300 rounds of each reset at random phases; a copy without the read block
+       fails it) and bench run reset_core. Zero-delay simulation cannot show the one-edge skew
+       between the two synchronizers, so the fix rests on the flop counts, which no test measures.
    * - R14
      - The packet had no second_chroma_qp_index_offset, which a PPS with transform_8x8_mode_flag
        carries, so Cr could be quantized with another QP than the decoder uses.

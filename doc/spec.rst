@@ -58,38 +58,51 @@ record. A record is freed when C has written the last word of its picture.
 Stage E
 -------
 
-Stage E handles one macroblock at a time, in this order. The figures are for 16 lanes.
+Stage E handles one macroblock at a time. Once the above neighbors are in, the Intra_4x4 and
+Intra_8x8 candidate passes run side by side, each deciding and reconstructing a block before it
+predicts the next. The Intra_16x16 and chroma evaluations, a first Intra_16x16 transform pass (for
+its DC levels and its length bound) and the chroma reconstruction use the predictor cycles that the
+two loops leave idle. So when the luma type is decided, the I_PCM decision is known as well, and only
+the winner's final pass remains. The figures are for 16 lanes with every mode allowed.
 
 .. list-table::
    :header-rows: 1
 
-   * - Step
-     - Cycles
-   * - Source block register load (2 words a cycle, both source buffer ports), overlapped with the
-       neighbor fetch and the column store read
-     - 86
-   * - Intra_4x4 candidate: 16 blocks of up to 9 modes, SATD drain 5, loop 13
-     - 432
-   * - Intra_8x8 candidate: 4 blocks of up to 9 modes at 4 cycles each, drain 5, loop 20
-     - 244
-   * - Intra_16x16 (4 modes) and chroma (4 modes), 16 blocks each, issued in the cycles left idle by
-       the 4x4 and 8x8 loops
-     - 0 extra (128 issue cycles)
-   * - Final pass: rerun of the chosen luma type if it is not Intra_4x4, DC paths, at most 128 level
-       words
-     - at most 140
-   * - Total
-     - at most 902
+   * - Cycles
+     - Step
+   * - 0 to 86
+     - Source block register load, 2 words a cycle from both source buffer ports
+   * - 1 to 8
+     - Neighbor fetch (three slots) and column store read
+   * - 9 to 470
+     - Intra_4x4 pass: up to 9 candidates, SATD drain 5, compare 1, loop 12, 28 cycles a block
+   * - 9 to 610
+     - Intra_8x8 pass, in the cycles the 4x4 pass leaves free
+   * - about 40 to 250
+     - Intra_16x16 and chroma evaluations (128 blocks)
+   * - about 160 to 360
+     - Intra_16x16 DC transform and the bound of its lists
+   * - about 360 to 620
+     - Chroma reconstruction, levels into words 128 to 255
+   * - about 620
+     - Luma type and I_PCM decision
+   * - to the end
+     - Final pass: nothing for Intra_4x4 (627 in all), Intra_8x8 rerun (784), Intra_16x16 DC
+       again and write pass (805), or the I_PCM copy of 171 source words (at most 800)
 
 The level buffer takes one word (two levels) a cycle. The 4x4 candidate's luma levels are written
-while it is decided, and the chroma levels during the 8x8 pass, so the final pass writes at most the
-128 luma words of an Intra_8x8 or Intra_16x16 winner. When the macroblock becomes I_PCM, the final
-pass is abandoned and the 171 source words are copied into the level buffer instead (171 cycles in
-place of at most 140).
+while it is decided and the chroma levels during the chroma reconstruction, so a final pass writes at
+most the 128 luma words of an Intra_8x8 or Intra_16x16 winner. The Intra_8x8 rerun runs each block
+twice and writes two level groups a run, because recon8x8 takes a new block 17 cycles after the last
+and the staging holds two groups. The worst macroblock measured on the sustained workload takes 806
+cycles (bench run workload), against the budget of 1,000. Stage L takes 173 cycles a macroblock
+and stage C at most 730 (a macroblock of nearly all escape codes; 585 on the workload).
 
 The 16 lanes are the width of the decision datapath: the candidate prediction and SATD tree handle
-one 4x4 block a cycle. The reconstruction loop is 16 samples wide at every LANES, so the loop keeps
-its 13 cycles. LANES is set in venc_pkg.
+one 4x4 block a cycle. At 8 lanes a block takes two cycles of the SATD tree and the worst macroblock
+measured in the stage E unit bench takes 1,239 cycles against 1,300. The reconstruction loop is 16
+samples wide at every LANES. LANES is set in venc_pkg and stays at the planned 16 (see the first
+synthesis record in runs/).
 
 Mode decision
 -------------
@@ -113,7 +126,7 @@ magnitudes of t, shifted right by one.
      - 1 if the mode equals predIntra8x8PredMode, else 4
    * - Intra_16x16
      - sum of the SATD4 of its 16 blocks + lambda x bits
-     - 1
+     - 1, counted once for the macroblock
    * - Chroma (Cb and Cr together)
      - sum of the SATD4 of the 8 Cb and 8 Cr blocks + lambda x bits
      - 1, 3, 3, 5 for DC, horizontal, vertical, plane
