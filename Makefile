@@ -29,7 +29,7 @@ ci-bench:
 	$(SIGNOFF) run signoff/venc.toml --only lock,design,bench,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)
 
 ci-early: ci-place
-	$(SIGNOFF) run signoff/venc.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/venc.toml --early $(PLACED_ODB) --out build/signoff/early -j $(SIGNOFF_CORES)
 
 ci: check-withdrawn ci-bench four-state ci-early check-floorplan
 

@@ -24,7 +24,9 @@ module sram_256x32 #(
 
   // An unused port 1 is tied off at the macro edge, clock included, so that
   // no clock or address net has to reach that side of the macro.
-  assign ram_clk1 = USE_PORT1 ? clk : 1'b0;
+  // An unused port keeps its clock, so that its input registers are timed like the others;
+  // csb1 held high keeps it idle.
+  assign ram_clk1 = clk;
   assign ram_csb1 = USE_PORT1 ? ~p1_en : 1'b1;
   assign ram_addr1 = USE_PORT1 ? p1_addr : 8'd0;
 
