@@ -5,7 +5,6 @@ FLOW_VARIANT ?= base
 FLOW_CORES ?= 8
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/venc/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/sky130hd/venc/$(FLOW_VARIANT)
-FLOW_REPORTS = $(FLOW_WORK)/reports/sky130hd/venc/$(FLOW_VARIANT)
 FLOW_OUTLINE ?= $(FLOW_WORK)/outline-$(FLOW_VARIANT).mk
 PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
 PLATFORM_COPY = $(CURDIR)/build/platform/sky130hd
@@ -74,3 +73,7 @@ check-floorplan:
 ci-place: check-withdrawn
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-withdrawn check-place check-floorplan
+
+# Trial timing on the global placement, with the largest nets held aside
+place-trial:
+	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_PLATFORM=$(PLATFORM_COPY) $(OPENROAD_CHECK) flow/place_trial.tcl
