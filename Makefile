@@ -26,12 +26,12 @@ units: front-units pred-units fetch-latency loop-units loop-latency eseq-units c
 
 # CI: the sign-off command on the sources, then the flow through global placement
 ci-bench:
-	$(SIGNOFF) run signoff/venc.toml --only lock,design,bench,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/venc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)
 
 ci-early: ci-place
-	$(SIGNOFF) run signoff/venc.toml --early $(PLACED_ODB) --out build/signoff/early -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/venc.toml --early $(FLOW_RESULTS)/3_legal.odb --out build/signoff/early -j $(SIGNOFF_CORES)
 
-ci: check-withdrawn ci-bench four-state ci-early check-floorplan
+ci: check-withdrawn ci-bench four-state ci-early
 
 # Full sign-off
 signoff:

@@ -69,10 +69,11 @@ check-floorplan:
 	PLACED_ODB=$(PLACED_ODB) FLOW_OUTLINE=$(FLOW_OUTLINE) FLOW_CONFIG=flow/config.mk \
 	    $(OPENROAD_CHECK) scripts/check_floorplan.tcl
 
-# CI through global placement
-ci-place: check-withdrawn
-	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory check-withdrawn check-place check-floorplan
+# CI through global placement, legalized without repair
+ci-place: check-withdrawn outline
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	FLOW_RESULTS=$(FLOW_RESULTS) $(OPENROAD_CHECK) flow/place_legal.tcl
+	$(MAKE) --no-print-directory check-place check-floorplan PLACED_ODB=$(FLOW_RESULTS)/3_legal.odb
 
 # Trial timing on the global placement, with the largest nets held aside
 place-trial:

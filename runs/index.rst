@@ -25,3 +25,12 @@ standard cells only.
      - not run
      - not run
      - not run
+   * - R02
+     - global placement (flat synthesis); repair stopped
+     - 308,052
+     - 2,123,044
+     - not measured
+     - not measured
+     - not measured
+     - RUDY top 0.5% at 2.03
+     - not run
