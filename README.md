@@ -15,7 +15,7 @@ Run records are in runs/.
 
 **Status: not signed off.** The RTL is functionally complete and matches the reference model word for word
 on eleven of the twelve bench runs. The synthesized design is several times the planned size, and the layout
-has been taken only to placement. Open items are listed in tb/pending, signoff/pending and below.
+has been taken only to placement. Open items are listed in signoff/pending and below.
 
 ## Targets and results
 
