@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had only the requirement
 They worked cases through it by hand and reported only faults they could show. A second reading
 of the plan later added the cases R13 to R18. The table keeps each failing case, its severity,
 what was done about it, and the test or run that covers it. The status of each test is in the
-README's results table and in tb/pending.
+README's results table and in signoff/pending.
 
 .. list-table::
    :header-rows: 1
