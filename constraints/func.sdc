@@ -22,6 +22,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(VENC_SCAN_FREE)] || !$::env(VENC_SCAN_FREE)} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # The flow leaves scan_en free for hold repair only. Its setup belongs to shift mode, where it has
+    # half of a 40 ns cycle, so the flow does not hold its 30,000 loads to half a core_clk cycle.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Drivers and loads
