@@ -58,13 +58,20 @@ def mixed(mb_x, mb_y):
 
 
 def workload_layout(mb_x, mb_y):
-    if (mb_x, mb_y) in ((9, 0), (88, 0), (113, 1)):
+    if (mb_x, mb_y) in ((9, 0), (98, 0), (113, 1)):
         return 'noise'
     if (mb_x, mb_y) == (47, 1):
         return 'dark_noise'
     if 36 <= mb_x < 64 or (96 <= mb_x < 104 and mb_y == 1):
         return 'texture'
     return 'gradient'
+
+
+def bowl_mbs(width, height, seed):
+    luma = content.bowl(16 * height, 16 * width, seed)
+    cb = content.bowl(16 * height, 8 * width, seed + 1, step=2)
+    cr = content.bowl(16 * height, 8 * width, seed + 2, step=2)
+    return content.planes_to_mbs(luma, cb, cr, width, height, source.mb_words)
 
 
 def interlaced_fields(width, field_height, seed):
@@ -84,9 +91,11 @@ def build():
     stim = Stimulus()
     stim.picture(workload_layout, 11, width_mbs=120, height_mbs=2, qp=18)
     stim.notes.append('Sustained workload: gradients (mostly Intra_16x16), textured columns 36 to 63 '
-                      'and 96 to 103 of row 1, and noise at (9,0), (47,1), (88,0) and (113,1), which '
+                      'and 96 to 103 of row 1, and noise at (9,0), (47,1), (98,0) and (113,1), which '
                       'must become I_PCM. The one at (47,1) has black top rows, so its samples need '
-                      'emulation prevention. A few textured macroblocks cross the bound as well.')
+                      'emulation prevention. A few textured macroblocks cross the bound as well. '
+                      'The textured (98,1) codes its Cb AC blocks below an I_PCM macroblock, so its '
+                      'nC counts the total_coeff of 16 from above.')
     cases['workload'] = stim
 
     stim = Stimulus()
@@ -120,9 +129,14 @@ def build():
     stim = Stimulus()
     stim.picture(lambda x, y: ['noise', 'black', 'dark_noise', 'black', 'white', 'faint_noise'][3 * y + x],
                  50, width_mbs=3, height_mbs=2, qp=-12, pic_init_qp=-12)
+    stim.picture(lambda x, y: ['black', 'ripple', 'ripple'][x], 56, width_mbs=3, height_mbs=1, qp=-12,
+                 pic_init_qp=-12, idr_pic_id=1, poc_lsb=2)
     stim.notes.append('Lowest QP: noise macroblocks become I_PCM. The white macroblock at (1,1) below and '
                       'right of black ones gives chroma DC levels near 18,700, coded in 34 bits. The faint '
                       'noise at (2,1) stays just under the bound.')
+    stim.notes.append('Picture 1: the ripple at (1,0) has a bound of 5,401 bits and becomes I_PCM. Its 4x4 '
+                      'blocks each hold one level of 25 to 31, at raster position 9, among many ones and '
+                      'twos, so the bound would fall under the limit if that level were taken for 24 or less.')
     cases['qp_low'] = stim
 
     stim = Stimulus()
@@ -136,9 +150,15 @@ def build():
                  log2_max_frame_num_minus4=1, poc_lsb=4)
     stim.picture(mixed, 72, width_mbs=6, height_mbs=1, qp=10, field_pic=1, bottom_field=1,
                  frame_mbs_only=0, idr=0, nal_ref_idc=2, log2_max_frame_num_minus4=1, poc_lsb=5)
-    stim.picture(mixed, 73, width_mbs=3, height_mbs=1, qp=45, idr=0, nal_ref_idc=0, frame_num=3,
-                 log2_max_frame_num_minus4=1, poc_lsb=6, chroma_qp_offset=-4, second_chroma_qp_offset=6)
-    stim.notes.append('Back-to-back pictures that change QP, structure, size and chroma offsets.')
+    stim.picture(mixed, 73, width_mbs=3, height_mbs=1, qp=45, idr=0, nal_ref_idc=0, frame_num=0xa5c3,
+                 log2_max_frame_num_minus4=12, poc_lsb=6, chroma_qp_offset=-4, second_chroma_qp_offset=6)
+    cfg = stim.packet(width_mbs=4, height_mbs=2, qp=6, idr_pic_id=2)
+    stim.macroblocks(bowl_mbs(cfg['width_mbs'], cfg['height_mbs'], 125))
+    stim.end()
+    stim.notes.append('Back-to-back pictures that change QP, structure, size and chroma offsets. Picture 3 '
+                      'writes a 16-bit frame_num. Picture 4 is a shallow bowl at QP 6, where Intra_8x8 wins '
+                      'half the macroblocks. At this quantizer step an error of one in an 8x8 coefficient '
+                      'changes a level in three of them.')
     cases['back_to_back'] = stim
 
     stim = Stimulus()

@@ -47,6 +47,24 @@ def white(height, width, seed):
     return np.full((height, width), 1023, dtype=np.int64)
 
 
+def bowl(height, width, seed, step=1):
+    """A shallow paraboloid with faint noise. Intra_8x8 often wins on it at fine quantizers."""
+    rng = np.random.default_rng(seed)
+    ys, xs = np.mgrid[0:height, 0:width].astype(np.float64)
+    value = 512 + 0.02 * ((step * xs - 40) ** 2 + (ys - 40) ** 2) + rng.normal(0, 0.7, (height, width))
+    return np.clip(np.rint(value), 0, 1023).astype(np.int64)
+
+
+def ripple(height, width, seed):
+    """A fixed 4x4 ripple of +-3 and +-6 with sparse +-1 noise. At the lowest QP each 4x4 block gets
+    one level of 25 to 31 among many ones and twos, so the I_PCM bound depends on its suffixLength step."""
+    rng = np.random.default_rng(seed)
+    tile = 3 * np.outer([1, -1, -1, 1], [2, 1, -1, -2])
+    value = 512 + np.tile(tile, (height // 4, width // 4))
+    value += rng.integers(-1, 2, (height, width)) * (rng.random((height, width)) < 0.35)
+    return value.astype(np.int64)
+
+
 def compose(width_mbs, height_mbs, kind_of, seed):
     """Planes (Y, Cb, Cr) with content chosen per macroblock; kind_of(mb_x, mb_y) names it."""
     luma = np.zeros((16 * height_mbs, 16 * width_mbs), dtype=np.int64)
@@ -65,7 +83,8 @@ def compose(width_mbs, height_mbs, kind_of, seed):
                     chroma[c][rows, 8 * mb_x:8 * mb_x + 8] = backgrounds[1 + c][rows, 8 * mb_x:8 * mb_x + 8]
                 continue
             make = {'texture': texture, 'noise': noise, 'extreme': extreme, 'dark_noise': dark_noise,
-                    'faint_noise': faint_noise, 'black': black, 'white': white}[kind]
+                    'faint_noise': faint_noise, 'black': black, 'white': white,
+                    'ripple': ripple}[kind]
             luma[rows, 16 * mb_x:16 * mb_x + 16] = make(16, 16, local)
             for c in range(2):
                 chroma[c][rows, 8 * mb_x:8 * mb_x + 8] = make(16, 8, local + 17 * (c + 1))

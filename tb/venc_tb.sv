@@ -19,6 +19,7 @@ module venc_tb;
   localparam int WATCHDOG_CYCLES = 60000;
   localparam int LIMIT_CYCLES = 4000000;
   localparam int QUIET_CYCLES = 300;
+  localparam int FIRST_MB_SLACK = 8;
 
   localparam int PENDING = 0;
   localparam int COMPLETE = 1;
@@ -410,6 +411,11 @@ module venc_tb;
       if (picture_samples % MB_WORDS == 0) begin
         if (mb_starts > 0 && core_cycle - mb_start_cycle > mb_cycles_max) begin
           mb_cycles_max = core_cycle - mb_start_cycle;
+        end
+
+        // Both source buffers are free after reset, so the first macroblock must go in at one word a cycle
+        if (measure_throughput && mb_starts == 1 && core_cycle - mb_start_cycle > MB_WORDS + FIRST_MB_SLACK) begin
+          fail($sformatf("the first macroblock took %0d cycles at the source port", core_cycle - mb_start_cycle));
         end
         mb_start_cycle = core_cycle;
         mb_starts++;
