@@ -36,7 +36,8 @@ whole band and into the channels between the row macros.
 The resizer (repair_design) then spent 12 minutes without finishing its first thousand nets and was
 stopped. The nets with over 1,000 loads (scan_en with 30,475 scan-enable pins, the synchronized core
 reset with 2,534 pins, and two recon8x8 stage enables) were held aside in a trial script
-(flow/place_trial.tcl); repair_design still made no progress in the time it was given.
+(flow/place_trial.tcl); repair_design still had not finished its first thousand nets after 8 minutes in one try and 14 in a
+second, with core_clk held aside too, and both tries were stopped.
 
 Cause and next step
 -------------------
@@ -51,5 +52,10 @@ column passes, and buffering scan_en as a tree before repair are the changes tha
 Not run
 -------
 
-No placed timing, clock tree, global route or detailed route. The signoff early check and the
-floorplan check were run on the legalized placement of R01's netlist, not on this one.
+No placed timing, clock tree, global route or detailed route. On the legalized placement
+(flow/place_legal.tcl) the floorplan check passes (46.0% synthesized and 50.1% placed over the free
+core, aspect 1.399, orientations, halos, pin sides, 42 and 44 supply pins on the met5 strap ends,
+eight chains of 4,316 or 4,317 core_clk flops and 59 transport_clk flops), and `signoff run --early`
+gives SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc passing. check_place
+failed on the eight unclocked port-1 clock pins of the port-0-only SRAMs; the wrapper has since given
+them the clock (commit 1fefacc).
