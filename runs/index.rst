@@ -34,3 +34,12 @@ standard cells only.
      - not measured
      - RUDY top 0.5% at 2.03
      - not run
+   * - R03
+     - legal global placement (CI path)
+     - 303,204
+     - 2,111,031
+     - not measured
+     - not measured
+     - not measured
+     - RUDY top 0.5% at 2.01
+     - not run

@@ -14,7 +14,7 @@ formats and behaviour at the ports) and doc/design_review.rst (faults found in t
 Run records are in runs/.
 
 **Status: not signed off.** The RTL is functionally complete and matches the reference model word for word
-on eleven of the twelve bench runs. The synthesized design is several times the planned size, and the layout
+on all twelve bench runs. The synthesized design is several times the planned size, and the layout
 has been taken only to placement. Open items are listed in signoff/pending and below.
 
 ## Targets and results
@@ -24,23 +24,24 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Bitstream equal to the reference model | every bench run | 12 of 12 runs pass | `signoff run --only lock,design,bench,coverage,mutants`, a2df48e |
-| Decoder cross-check of the model | decoded pictures equal the model's reconstruction | 37 pictures and field pairs, 551 macroblocks equal | `make model`, 535e524 |
-| Cycles a macroblock | at most 1,000 at 16 lanes | 806 (`FIGURE mb_cycles`, workload) | bench run workload, a2df48e |
-| Sample lanes | 8 to 16 | 16 | bench, a2df48e |
+| Bitstream equal to the reference model | every bench run | 12 of 12 runs pass | `make ci-bench` (signoff --only lock,design,bench,coverage,mutants), 76daec2 |
+| Decoder cross-check of the model | decoded pictures equal the model's reconstruction | 39 pictures and field pairs equal, every macroblock type and chroma mode used | `make model`, 76daec2 |
+| Cycles a macroblock | at most 1,000 at 16 lanes | 806 (`FIGURE mb_cycles`, workload) | bench run workload, 76daec2 |
+| Sample lanes | 8 to 16 | 16 | bench, 76daec2 |
 | Row store fetch | at most 3 cycles | 3 | `make fetch-latency`, a2df48e |
 | 4x4 loop | at most 13 cycles | 12 | `make loop-latency`, a2df48e |
-| Coverage | 90% of lines and branches | pass | sign-off coverage, a2df48e |
-| Mutants | 85% of 30, 70% of 20 in control | 80% (24 of 30), control pass | sign-off mutants, a2df48e |
+| Coverage | 90% of lines and branches | pass | `make ci-bench`, 76daec2 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | `make ci-bench`, 76daec2 |
 | Four-state reset check | no unknown control output | pass | `make four-state`, a2df48e |
-| Cells | about 38,000 (1.5 x 76,000 allowed in synthesis) | 308,052 (2.12 mm2 of cells) | R02, c18d559 |
-| Utilization | 46% of the free core at RTL freeze | 46.0% synthesized, 50.1% placed | R02, check-floorplan |
-| Outline | 1.4:1 rectangle | 3,036.92 x 2,170.56 um (1.399:1) | R02 |
-| Macro arrangement, pins, grid layers | the plan's first arrangement, met1 to met5, grid on met4 and met5 | pass | R02, check-floorplan |
-| Core clock | 75 MHz at ss 1.60 V 100 C | not measured: the resizer does not finish | R02 |
+| Cells | about 38,000 (1.5 x 76,000 allowed in synthesis) | 303,204 (2.11 mm2 of cells) | R03, 1fefacc |
+| Utilization | 46% of the free core at RTL freeze | 45.9% synthesized, 50.1% placed | R03, check-floorplan |
+| Outline | 1.4:1 rectangle | 3,028.64 x 2,165.12 um (1.399:1) | R03 |
+| Macro arrangement, pins, grid layers, scan chains | the plan's first arrangement, met1 to met5, grid on met4 and met5, eight chains | pass | R03, check-floorplan |
+| Constraints | both modes constrained, every exception with a reason | early check pass | R03, `signoff run --early` |
+| Core clock | 75 MHz at ss 1.60 V 100 C | not measured: the resizer does not finish at this size | R02 |
 | Transport clock | 50 MHz | not measured | R02 |
 | Hold | at ff with 50 ps | not measured | R02 |
-| Port budgets | 8.7 ns (source), 9 ns (bitstream) | constrained; timed only once placed | R02 |
+| Port budgets | 8.7 ns (source), 9 ns (bitstream) | constrained (early check); not yet timed | R03 |
 | Static IR drop | 3% a rail with 6 mW a macro | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
