@@ -136,8 +136,8 @@ README's results table and in signoff/pending.
      - I_PCM after the final pass wrote 256 more words through the level buffer port, 1,082
        cycles at 16 lanes against 1,000.
      - serious
-     - The 171 packed source words are copied instead, and the final pass is abandoned once the
-       bound is crossed.
+     - The 171 packed source words are copied instead. Stage E forms the bound of every candidate
+       before the luma type is chosen, so an I_PCM macroblock runs no final pass at all.
      - FIGURE mb_cycles of the workload run, which contains I_PCM macroblocks.
    * - R17
      - After a core reset inside a configuration packet, its remaining words were parsed as a new
