@@ -359,7 +359,24 @@ Scan
 ----
 
 Every flop is a scan flop. Eight chains are stitched by placement: chains 0 to 6 on core_clk, of
-balanced lengths, and chain 7 on transport_clk. No chain ends on a synchronizer's first stage.
+balanced lengths, and chain 7 on transport_clk. No chain ends on a synchronizer's first stage. On
+the placed design of run R03 the core chains hold 4,316 to 4,318 flops each and the transport chain
+59, so a full load takes 4,318 shift cycles (173 us at the 40 ns shift period).
+
+Verification
+------------
+
+The reference model (model/) is written from this specification and its streams are decoded by
+ffmpeg, which must reproduce the model's reconstruction sample for sample. The top-level testbench
+(tb/venc_tb.sv) compares every bitstream word with the model's on twelve runs: the sustained
+workload (120 by 2 macroblocks, mostly Intra_16x16 with some I_PCM), back-pressure on both ports,
+each reset alone and both together at the minimum length, field pictures of both parities, QP -12 and
+51, back-to-back pictures that change QP, parity and size, rejected widths and width 3, early and
+late picture ends, and a core reset after each word of a packet. The workload run reports
+mb_cycles, the longest interval between the first source words of consecutive macroblocks. Unit
+benches measure the fetch latency of nbr_store and the 4x4 loop latency, and assertions in
+nbr_store, recon4x4 and enc_seq hold both in every run. A four-state simulation (Icarus) checks that
+no control output is unknown after reset.
 
 Floorplan
 ---------
