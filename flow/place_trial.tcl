@@ -1,8 +1,4 @@
-# Trial placement timing: legalize global placement and repair all but the largest nets
-#
-# At 300,000 cells the resizer spends hours buffering scan_en (about 30,000 scan-enable pins) and the
-# reset nets. We hold those nets aside, repair the rest, and read timing on placement parasitics with
-# ideal clocks, so that the long RTL paths show before the full flow can run.
+# Trial placement timing: legalize global placement, repair it and report with ideal clocks
 
 set results $::env(FLOW_RESULTS)
 set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -21,33 +17,18 @@ source $::env(FLOW_PLATFORM)/setRC.tcl
 detailed_placement
 puts "check_placement: [check_placement]"
 
-# Nets held aside
-set held 0
-foreach net [get_nets *] {
-    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-    if {$loads > 1000} {
-        set_dont_touch $net
-        puts "held aside: [get_full_name $net] ($loads loads)"
-        incr held
-    }
-}
-puts "nets held aside: $held"
-
 # Repair
+# repair_design re-estimates and re-times every net on a cell that it resizes, so a flop resized
+# beside scan_en (30,000 loads) or core_clk (20,700) costs seconds. The wide nets, clocks included,
+# are buffered by location first. Timing here has ideal clocks, so the clock buffers change no slack.
+set ::prebuffer_clocks 1
+source [file join [file dirname [info script]] prebuffer.tcl]
 estimate_parasitics -placement
-repair_design
+repair_design -verbose
 detailed_placement
 global_connect
 write_db $results/3_trial_place.odb
 
 # Timing
 estimate_parasitics -placement
-foreach corner {slow fast} {
-    puts "worst slack per group, $corner corner"
-    report_checks -corner $corner -path_delay min_max -format slack_only
-}
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -fields {fanout} -digits 2 > $results/trial_worst_paths.txt
-report_design_area
+source [file join [file dirname [info script]] place_report.tcl]

@@ -75,6 +75,43 @@ ci-place: check-withdrawn outline
 	FLOW_RESULTS=$(FLOW_RESULTS) $(OPENROAD_CHECK) flow/place_legal.tcl
 	$(MAKE) --no-print-directory check-place check-floorplan PLACED_ODB=$(FLOW_RESULTS)/3_legal.odb
 
-# Trial timing on the global placement, with the largest nets held aside
+# Trial repair and timing on the global placement, with ideal clocks
 place-trial:
 	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_PLATFORM=$(PLATFORM_COPY) $(OPENROAD_CHECK) flow/place_trial.tcl
+
+# Scan shift through every chain of the legal placement
+# The Verilator build takes about 12 minutes at 303,000 cells, and the shift itself well under a second.
+SCAN_DIR = $(CURDIR)/build/scan
+SCAN_ODB ?= $(FLOW_RESULTS)/3_legal.odb
+SCAN_NETLIST ?= $(SCAN_DIR)/venc.v
+SCAN_OBJ ?= $(SCAN_DIR)/obj
+SCAN_THREADS ?= 4
+SCAN_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+.PHONY: scan-shift
+
+$(SCAN_DIR)/venc.v $(SCAN_DIR)/cells.txt $(SCAN_DIR)/chains.args &: $(SCAN_ODB) scripts/scan_netlist.tcl
+	mkdir -p $(SCAN_DIR)
+	PLACED_ODB=$(SCAN_ODB) SCAN_DIR=$(SCAN_DIR) SCAN_LIBERTY=$(SCAN_LIBERTY) \
+	    openroad -exit -no_init -threads $(SCAN_THREADS) scripts/scan_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
+	    || (tail -20 $(SCAN_DIR)/netlist.log; false)
+	grep FLW-0954 $(SCAN_DIR)/netlist.log
+
+# The clock gate and the SRAM have no Liberty function. Their models are in tb/scan/scan_cells.v, and a
+# cell missing from both files stops the Verilator build.
+$(SCAN_DIR)/cells.v: $(SCAN_DIR)/cells.txt
+	yosys -q -w 'did not match any module' -p "read_liberty -ignore_miss_func -ignore_miss_dir $(SCAN_LIBERTY); \
+	    select $$(cat $<); write_verilog -selected -noattr $@"
+
+$(SCAN_OBJ)/venc_scan_tb: $(SCAN_NETLIST) $(SCAN_DIR)/cells.v tb/scan/scan_cells.v tb/scan/venc_scan_tb.sv
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --x-assign unique --x-initial unique --top-module venc_scan_tb --timescale 1ns/1ps \
+	  --Mdir $(SCAN_OBJ) -o venc_scan_tb --build-jobs $(SCAN_THREADS) \
+	  $(SCAN_DIR)/cells.v tb/scan/scan_cells.v $(SCAN_NETLIST) tb/scan/venc_scan_tb.sv > $(SCAN_OBJ).log 2>&1 \
+	  || (tail -30 $(SCAN_OBJ).log; false)
+
+# Every flop starts from a random value, so that an unknown which reaches a scan output shows as a mismatch.
+scan-shift: $(SCAN_OBJ)/venc_scan_tb $(SCAN_DIR)/chains.args
+	$(SCAN_OBJ)/venc_scan_tb $$(cat $(SCAN_DIR)/chains.args) +verilator+rand+reset+2 +verilator+seed+1 \
+	    | tee $(SCAN_OBJ)-run.log
+	grep -q '^SCAN PASS$$' $(SCAN_OBJ)-run.log

@@ -43,3 +43,12 @@ standard cells only.
      - not measured
      - RUDY top 0.5% at 2.01
      - not run
+   * - R04
+     - repaired placement (trial, ideal clocks, no timing repair)
+     - 316,916
+     - 2,539,994
+     - -14.496
+     - -31,609.4
+     - 0.166
+     - not run
+     - not run

@@ -38,16 +38,16 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 | Outline | 1.4:1 rectangle | 3,028.64 x 2,165.12 um (1.399:1) | R03 |
 | Macro arrangement, pins, grid layers, scan chains | the plan's first arrangement, met1 to met5, grid on met4 and met5, eight chains | pass | R03, check-floorplan |
 | Constraints | both modes constrained, every exception with a reason | early check pass | R03, `signoff run --early` |
-| Core clock | 75 MHz at ss 1.60 V 100 C | not measured: the resizer does not finish at this size | R02 |
-| Transport clock | 50 MHz | not measured | R02 |
-| Hold | at ff with 50 ps | not measured | R02 |
+| Core clock | 75 MHz at ss 1.60 V 100 C | -14.50 ns worst setup slack, 9,664 failing endpoints (placed, ideal clocks, before timing repair) | R04 |
+| Transport clock | 50 MHz | +5.75 ns (placed, ideal clocks) | R04 |
+| Hold | at ff with 50 ps | +0.166 ns (placed, ideal clocks) | R04 |
 | Port budgets | 8.7 ns (source), 9 ns (bitstream) | constrained (early check); not yet timed | R03 |
 | Static IR drop | 3% a rail with 6 mW a macro | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
-The measured size is about eight times the plan's. The flow cannot repair, time or route the design at
-this size in a working session, so no timing figure exists yet. runs/ gives the breakdown and the
-causes.
+The measured size is about eight times the plan's. The placed design now repairs in a few minutes once
+its widest nets are buffered first, and its core_clk paths arrive at about twice the period (R04).
+The clock tree and routing have not been run. runs/ gives the breakdown and the causes.
 
 ## Tools
 
