@@ -34,7 +34,8 @@ with the supplies connected.
 .. image:: r03_density.png
 
 With the source checks (lock, design, bench, coverage and mutants in 9 minutes at -j 6) CI takes about
-45 minutes, over the 20 it aims at; placement of a design this size is most of it.
+40 minutes, over the 20 it aims at; placement of a design this size is most of it. make ci in a fresh
+clone of commit a2b6ff1 with an empty HOME took 39 minutes at 4 cores and ended with status 0.
 
 Not run
 -------
