@@ -38,9 +38,9 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 | Outline | 1.4:1 rectangle | 3,028.64 x 2,165.12 um (1.399:1) | R03 |
 | Macro arrangement, pins, grid layers, scan chains | the plan's first arrangement, met1 to met5, grid on met4 and met5, eight chains | pass | R03, check-floorplan |
 | Constraints | both modes constrained, every exception with a reason | early check pass | R03, `signoff run --early` |
-| Core clock | 75 MHz at ss 1.60 V 100 C | -14.50 ns worst setup slack, 9,664 failing endpoints (placed, ideal clocks, before timing repair) | R04 |
-| Transport clock | 50 MHz | +5.75 ns (placed, ideal clocks) | R04 |
-| Hold | at ff with 50 ps | +0.166 ns (placed, ideal clocks) | R04 |
+| Core clock | 75 MHz at ss 1.60 V 100 C | -14.50 ns worst setup slack, 9,664 failing endpoints (placed, ideal clocks, before timing repair; SRAM paths are estimates) | R04, 1fefacc |
+| Transport clock | 50 MHz | +5.75 ns (placed, ideal clocks) | R04, 1fefacc |
+| Hold | at ff with 50 ps | +0.166 ns (placed, ideal clocks) | R04, 1fefacc |
 | Port budgets | 8.7 ns (source), 9 ns (bitstream) | constrained (early check); not yet timed | R03 |
 | Static IR drop | 3% a rail with 6 mW a macro | not run | |
 | DRC, LVS, antennas | clean | not run | |
