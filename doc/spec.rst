@@ -360,7 +360,7 @@ Scan
 
 Every flop is a scan flop. Eight chains are stitched by placement: chains 0 to 6 on core_clk, of
 balanced lengths, and chain 7 on transport_clk. No chain ends on a synchronizer's first stage. On
-the placed design of run R03 the core chains hold 4,316 to 4,318 flops each and the transport chain
+the placed design of run R03 the core chains hold 4,317 or 4,318 flops each and the transport chain
 59, so a full load takes 4,318 shift cycles (173 us at the 40 ns shift period).
 
 Verification

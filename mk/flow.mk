@@ -80,7 +80,7 @@ place-trial:
 	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_PLATFORM=$(PLATFORM_COPY) $(OPENROAD_CHECK) flow/place_trial.tcl
 
 # Scan shift through every chain of the legal placement
-# The Verilator build takes about 12 minutes at 303,000 cells, and the shift itself well under a second.
+# The Verilator build takes 8 to 12 minutes at 303,000 cells, and the shift itself well under a second.
 SCAN_DIR = $(CURDIR)/build/scan
 SCAN_ODB ?= $(FLOW_RESULTS)/3_legal.odb
 SCAN_NETLIST ?= $(SCAN_DIR)/venc.v

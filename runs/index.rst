@@ -52,3 +52,12 @@ standard cells only.
      - 0.166
      - not run
      - not run
+   * - R05
+     - scan shift simulation of the R03 placement
+     - 303,204
+     - 2,111,031
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
