@@ -38,6 +38,7 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 | Outline | 1.4:1 rectangle | 3,028.64 x 2,165.12 um (1.399:1) | R03 |
 | Macro arrangement, pins, grid layers, scan chains | the plan's first arrangement, met1 to met5, grid on met4 and met5, eight chains | pass | R03, check-floorplan |
 | Constraints | both modes constrained, every exception with a reason | early check pass | R03, `signoff run --early` |
+| Scan chains shift | every chain, by the project's own simulation | 8 chains (4,317 to 4,318 and 59 flops), no mismatch | R05, `make scan-shift` |
 | Core clock | 75 MHz at ss 1.60 V 100 C | -14.50 ns worst setup slack, 9,664 failing endpoints (placed, ideal clocks, before timing repair; SRAM paths are estimates) | R04, 1fefacc |
 | Transport clock | 50 MHz | +5.75 ns (placed, ideal clocks) | R04, 1fefacc |
 | Hold | at ff with 50 ps | +0.166 ns (placed, ideal clocks) | R04, 1fefacc |
@@ -67,4 +68,6 @@ decoder of the model's streams), and the sky130A PDK with its SRAM macros under 
 | `make bench` | The twelve top-level bench runs on the RTL (Verilator) |
 | `make units` | Unit benches, including the fetch latency (at most 3) and loop latency (at most 13) |
 | `make place` | Synthesis, floorplan and placement (ORFS); `make check-floorplan` checks the result |
+| `make place-trial` | Buffers the widest nets, repairs the placement and reports placed timing |
+| `make scan-shift` | Shifts a pattern through every scan chain of the placed netlist |
 | `make signoff` | The full sign-off command on the built layout |
