@@ -96,7 +96,8 @@ most the 128 luma words of an Intra_8x8 or Intra_16x16 winner. The Intra_8x8 rer
 twice and writes two level groups a run, because recon8x8 takes a new block 17 cycles after the last
 and the staging holds two groups. The worst macroblock measured on the sustained workload takes 806
 cycles (bench run workload), against the budget of 1,000. Stage L takes 173 cycles a macroblock
-and stage C at most 730 (a macroblock of nearly all escape codes; 585 on the workload).
+and stage C at most 730 (a macroblock of nearly all escape codes, in the make cavlc-units bench;
+585 on the workload case there).
 
 The 16 lanes are the width of the decision datapath: the candidate prediction and SATD tree handle
 one 4x4 block a cycle. At 8 lanes a block takes two cycles of the SATD tree and the worst macroblock
