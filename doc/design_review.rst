@@ -153,3 +153,15 @@ README's results table and in signoff/pending.
      - The configured count governs. A short picture is padded with samples of 512, and excess
        samples are discarded.
      - Bench run framing (early end and excess samples).
+   * - R19
+     - The stage budget (nine adder or mux4 levels in 11.2 ns) leaves out wires and clock skew.
+       At the measured size (about 300,000 cells on a 3.0 by 2.2 mm die) a placed and repaired
+       path cost about 1.25 times its figure without wires, and the first clock tree clocked the
+       gated registers up to 2.8 ns apart from the rest. Paths that met the budget on paper
+       missed the period by 1.7 ns placed and 2.9 ns after the tree.
+     - serious
+     - Control selects are decoded into registers a cycle ahead, records and references are
+       registered before wide decodes, placement is timing-driven, and the tree keeps the same
+       number of levels on gated and free branches. Stages still over the period are listed in
+       signoff/pending with their figures.
+     - Runs R06 and R07: placed timing after repair, and after the clock tree.

@@ -358,8 +358,12 @@ after the falling edge plus 0.53 ns (typical view, 10% derate), which leaves abo
 capture register, so that register sits in the wrapper beside each macro; this is an estimate,
 because the SRAM has only a typical view.
 
-core_clk drives about 9,000 flops and the SRAM clock pins. The SRAM clock pins are balanced with the
-flops, because both the half-cycle read and the address setup depend on them. Register groups of 16
+core_clk drives about 30,000 flops, 197 clock gates and the SRAM clock pins. The SRAM clock pins are
+balanced with the flops, because both the half-cycle read and the address setup depend on them. The
+tree builder would put them on an early tree of their own, so the flow takes them off the clock net
+before the tree is built and then joins each one to the nearest leaf buffer of the register tree
+(flow/pre_cts.tcl and flow/post_cts.tcl). The clock gates sit on a tree of their own above the gated
+registers, and the tree builder keeps the same number of levels on gated and free branches. Register groups of 16
 bits or more with an enable are clock-gated by the clock_gate wrapper (sky130_fd_sc_hd__sdlclkp,
 with its test enable on scan_en). transport_clk has a small tree of its own.
 

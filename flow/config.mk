@@ -85,7 +85,9 @@ export SETUP_SLACK_MARGIN = 0.05
 # Every repair works the worst 20% of the failing endpoints to the end, which keeps each repair under
 # an hour at 300,000 cells.
 export TNS_END_PERCENT = 20
-export HOLD_SLACK_MARGIN = 0.15
+# Hold is repaired to 80 ps over the SDC's 50 ps uncertainty. At 0.15 ns the tree step of R07 put
+# in so many hold buffers that the source block register could not be legalized.
+export HOLD_SLACK_MARGIN = 0.08
 
 # Clock tree
 export PRE_CTS_TCL = $(VENC_ROOT)/flow/pre_cts.tcl

@@ -62,5 +62,8 @@ set ::clock_tree_built 1
 source $::env(VENC_SDC)
 estimate_parasitics -placement
 repair_timing_helper
-detailed_placement
+
+# The hold buffers crowd the densest register groups (the source block register of enc_seq), where the
+# stock window of 500 sites by 100 rows found no room in R07, so legalization may move cells further.
+detailed_placement -max_displacement {2000 300}
 check_placement -verbose

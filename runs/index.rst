@@ -61,3 +61,39 @@ standard cells only.
      - not timed
      - not run
      - not run
+   * - R06
+     - repaired placement, wirelength-driven (R03 RTL, ideal clocks)
+     - 337,000
+     - 2,548,583
+     - -3.672
+     - -5,400.9
+     - 0.162
+     - not run
+     - not run
+   * - R06 td
+     - repaired placement, timing-driven (R03 RTL, ideal clocks)
+     - 390,904
+     - 2,760,407
+     - -1.707
+     - -1,030.8
+     - 0.162
+     - not run
+     - not run
+   * - R07
+     - repaired placement, pipelined RTL, timing-driven (ideal clocks)
+     - 373,077
+     - 2,657,092
+     - -0.454
+     - -34.1
+     - 0.149
+     - not run
+     - not run
+   * - R07 tree
+     - clock tree and post-tree repair of R07
+     - not counted
+     - not counted
+     - -3.540
+     - -105.1
+     - -0.005
+     - not run
+     - not run

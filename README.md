@@ -14,8 +14,10 @@ formats and behaviour at the ports) and doc/design_review.rst (faults found in t
 Run records are in runs/.
 
 **Status: not signed off.** The RTL is functionally complete and matches the reference model word for word
-on all twelve bench runs. The synthesized design is several times the planned size, and the layout
-has been taken only to placement. Open items are listed in signoff/pending and below.
+on all twelve bench runs. The synthesized design is several times the planned size. Placed and repaired,
+it is within 0.45 ns of the 75 MHz period (R07); the clock tree has been built on trial runs, and routing,
+GDS and a whole sign-off run are still to come. The RTL is not frozen. Open items are listed in
+signoff/pending and below.
 
 ## Targets and results
 
@@ -24,31 +26,35 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Bitstream equal to the reference model | every bench run | 12 of 12 runs pass | `make ci-bench` (signoff --only lock,design,bench,coverage,mutants), 76daec2 |
+| Bitstream equal to the reference model | every bench run | 12 of 12 runs pass | `make ci-bench` (signoff --only lock,design,bench,coverage,mutants), 4ba6e25 |
 | Decoder cross-check of the model | decoded pictures equal the model's reconstruction | 39 pictures and field pairs equal, every macroblock type and chroma mode used | `make model`, 76daec2 |
-| Cycles a macroblock | at most 1,000 at 16 lanes | 806 (`FIGURE mb_cycles`, workload) | bench run workload, 76daec2 |
-| Sample lanes | 8 to 16 | 16 | bench, 76daec2 |
+| Cycles a macroblock | at most 1,000 at 16 lanes | 806 (`FIGURE mb_cycles`, workload) | bench run workload, 4ba6e25 |
+| Sample lanes | 8 to 16 | 16 | bench, 4ba6e25 |
 | Row store fetch | at most 3 cycles | 3 | `make fetch-latency`, a2df48e |
 | 4x4 loop | at most 13 cycles | 12 | `make loop-latency`, a2df48e |
-| Coverage | 90% of lines and branches | pass | `make ci-bench`, 76daec2 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | `make ci-bench`, 76daec2 |
+| Coverage | 90% of lines and branches | 97.9% of lines, 95.5% of branches | `make ci-bench`, 4ba6e25 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20; survivors 22, 24, 91, 103, 105 and 106 have no better test yet | `make ci-bench`, 4ba6e25 |
 | Four-state reset check | no unknown control output | pass | `make four-state`, a2df48e |
-| Cells | about 38,000 (1.5 x 76,000 allowed in synthesis) | 303,204 (2.11 mm2 of cells) | R03, 1fefacc |
-| Utilization | 46% of the free core at RTL freeze | 45.9% synthesized, 50.1% placed | R03, check-floorplan |
-| Outline | 1.4:1 rectangle | 3,028.64 x 2,165.12 um (1.399:1) | R03 |
-| Macro arrangement, pins, grid layers, scan chains | the plan's first arrangement, met1 to met5, grid on met4 and met5, eight chains | pass | R03, check-floorplan |
+| Cells | about 38,000 (1.5 x 76,000 allowed in synthesis) | 334,972 (2.14 mm2 of cells, 30,957 flops) | R07, 4ba6e25 |
+| Utilization | 46% of the free core at RTL freeze | 45.9% synthesized, 57.0% placed and repaired | R07, check-floorplan, 4ba6e25 |
+| Outline | 1.4:1 rectangle | 3,043.82 x 2,176.00 um (1.399:1) | R07, 4ba6e25 |
+| Macro arrangement, pins, grid layers, scan chains | the plan's first arrangement, met1 to met5, grid on met4 and met5, eight chains | pass | R07, check-floorplan and check-place, 4ba6e25 |
 | Constraints | both modes constrained, every exception with a reason | early check pass | R03, `signoff run --early` |
-| Scan chains shift | every chain, by the project's own simulation | 8 chains (4,317 to 4,318 and 59 flops), no mismatch | R05, `make scan-shift` |
-| Core clock | 75 MHz at ss 1.60 V 100 C | -14.50 ns worst setup slack, 9,664 failing endpoints (placed, ideal clocks, before timing repair; SRAM paths are estimates) | R04, 1fefacc |
-| Transport clock | 50 MHz | +5.75 ns (placed, ideal clocks) | R04, 1fefacc |
-| Hold | at ff with 50 ps | +0.166 ns (placed, ideal clocks) | R04, 1fefacc |
-| Port budgets | 8.7 ns (source), 9 ns (bitstream) | constrained (early check); not yet timed | R03 |
+| Scan chains shift | every chain, by the project's own simulation | 8 chains (4,317 to 4,318 and 59 flops), no mismatch | R05, `make scan-shift`, 1fefacc |
+| Core clock | 75 MHz at ss 1.60 V 100 C, placed within 5% (-0.67 ns) | -0.454 ns worst setup slack, 225 failing endpoints (placed and repaired, ideal clocks; SRAM paths are estimates) | R07, 4ba6e25 with flow d7dca4f |
+| Core clock after the clock tree | 75 MHz | -3.540 ns, 282 failing endpoints; 2.50 ns of skew and 5.67 to 8.17 ns insertion at ss (trial tree, placement parasitics) | R07 tree, 4ba6e25 with the flow of this commit |
+| Transport clock | 50 MHz | +6.577 ns (placed, ideal clocks) | R07 |
+| Hold | at ff with 50 ps | +0.149 ns placed; -0.005 ns (one endpoint) after the trial tree | R07 |
+| Port budgets | 8.7 ns (source), 9 ns (bitstream) | constrained (early check); source port registers clocked 7.07 to 7.25 ns late at ss on the trial tree, and the reset port misses by 2.31 ns there | R07 tree, `make clock-report` |
 | Static IR drop | 3% a rail with 6 mW a macro | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
-The measured size is about eight times the plan's. The placed design now repairs in a few minutes once
-its widest nets are buffered first, and its core_clk paths arrive at about twice the period (R04).
-The clock tree and routing have not been run. runs/ gives the breakdown and the causes.
+The measured size is about eight times the plan's. Most of R04's -14.5 ns came from the flow (buffer
+ladders, enable flops, no timing repair, wirelength placement): on the same RTL the new flow reads
+-1.7 ns placed (R06), and with the control selects registered a cycle ahead it reads -0.45 ns (R07).
+The trial clock tree (6 to 8 ns of insertion, 2.5 ns of skew at ss) takes the figure back to -3.5 ns
+(R07), and global routing of a wirelength placement did not converge, so routing has not been tried on
+R07. runs/ gives the breakdown and the causes.
 
 ## Tools
 
@@ -67,7 +73,10 @@ decoder of the model's streams), and the sky130A PDK with its SRAM macros under 
 | `make cases` | Regenerates the bench cases in tests/cases from the model |
 | `make bench` | The twelve top-level bench runs on the RTL (Verilator) |
 | `make units` | Unit benches, including the fetch latency (at most 3) and loop latency (at most 13) |
-| `make place` | Synthesis, floorplan and placement (ORFS); `make check-floorplan` checks the result |
+| `make place` | Synthesis, floorplan and timing-driven placement with repair (ORFS); `make check-floorplan` checks the result |
+| `make cts`, `make grt`, `make route`, `make finish` | The clock tree, global and detailed routing, fill and GDS |
+| `make clock-report` | Clock insertion delay and skew at the port registers, a session for each corner |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of the final layout |
 | `make place-trial` | Buffers the widest nets, repairs the placement and reports placed timing |
 | `make scan-shift` | Shifts a pattern through every scan chain of the placed netlist |
-| `make signoff` | The full sign-off command on the built layout |
+| `make signoff` | The flow to GDS, the hand-off views, the project's own checks on the final layout, then the full sign-off command |
