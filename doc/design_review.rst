@@ -161,7 +161,17 @@ README's results table and in signoff/pending.
        missed the period by 1.7 ns placed and 2.9 ns after the tree.
      - serious
      - Control selects are decoded into registers a cycle ahead, records and references are
-       registered before wide decodes, placement is timing-driven, and the tree keeps the same
-       number of levels on gated and free branches. Stages still over the period are listed in
-       signoff/pending with their figures.
+       registered before wide decodes, and placement is timing-driven. Stages still over the
+       period are listed in signoff/pending with their figures.
      - Runs R06 and R07: placed timing after repair, and after the clock tree.
+   * - R20
+     - Port budgets count from the mean clock arrival at the registers, and the reset's bound
+       ignores latency, so the tree's insertion delay comes straight off the reset's path from
+       its pin. With 7 ns of insertion at ss and the synchronizer placed among its loads, the
+       reset port missed by 2.3 ns. The clock ports, driven by a buf_4, lost 2.2 ns on the
+       wire to the tree's root.
+     - serious
+     - Each reset synchronizer and its test bypass sit next to the reset pin, a clkbuf_16 at
+       each clock pin drives the wire to the tree, and the scan chains follow the tree so that
+       hold repair leaves the placement alone.
+     - Run R08: trial trees and the flow run, reset path and clock arrivals at ss.

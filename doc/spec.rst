@@ -363,9 +363,17 @@ balanced with the flops, because both the half-cycle read and the address setup 
 tree builder would put them on an early tree of their own, so the flow takes them off the clock net
 before the tree is built and then joins each one to the nearest leaf buffer of the register tree
 (flow/pre_cts.tcl and flow/post_cts.tcl). The clock gates sit on a tree of their own above the gated
-registers, and the tree builder keeps the same number of levels on gated and free branches. Register groups of 16
-bits or more with an enable are clock-gated by the clock_gate wrapper (sky130_fd_sc_hd__sdlclkp,
-with its test enable on scan_en). transport_clk has a small tree of its own.
+registers, and the tree builder balances that tree against the free registers with delay buffers at
+the root. Register groups of 16 bits or more with an enable are clock-gated by the clock_gate wrapper
+(sky130_fd_sc_hd__sdlclkp, with its test enable on scan_en). transport_clk has a small tree of its own.
+
+The SDC drives every port with a buf_4, and the root of the core tree lies about 1.5 mm from the
+core_clk pin. That wire alone cost 1.5 ns at ss, with a 2 ns edge, in run R07, so a clkbuf_16 at
+the pin drives it (and another every 1,000 um on a longer way). The port
+budgets count from the mean clock arrival at the registers, and the reset's bound ignores latency,
+so every nanosecond of insertion delay comes off the reset's path from its pin. Each reset
+synchronizer, with its test bypass, therefore sits next to its pin, and the bypass output reaches
+the reset tree through a chain of buf_8 cells.
 
 Scan
 ----
@@ -373,7 +381,10 @@ Scan
 Every flop is a scan flop. Eight chains are stitched by placement: chains 0 to 6 on core_clk, of
 balanced lengths, and chain 7 on transport_clk. No chain ends on a synchronizer's first stage. On
 the placed design of run R03 the core chains hold 4,317 or 4,318 flops each and the transport chain
-59, so a full load takes 4,318 shift cycles (173 us at the 40 ns shift period).
+59, so a full load takes 4,318 shift cycles (173 us at the 40 ns shift period). Once the clock tree is
+built, each chain keeps its flops, its input and its last flop, and visits the others in the order
+of a walk down the tree (flow/scan_order.tcl). Most links then join flops on one leaf buffer, which
+keeps the shift paths clear of hold repair.
 
 Verification
 ------------

@@ -91,9 +91,12 @@ export HOLD_SLACK_MARGIN = 0.08
 
 # Clock tree
 export PRE_CTS_TCL = $(VENC_ROOT)/flow/pre_cts.tcl
-# The tree builder puts the 197 clock gates on a tree of their own above the gated registers. Without
-# -balance_levels the gated registers came out up to 2.8 ns apart from the rest at the slow corner (R06).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+# The tree builder puts the 197 clock gates on a tree of their own above the gated registers and
+# balances it against the register tree with delay buffers at the root. -balance_levels is obsolete
+# in this OpenROAD (CTS-0132) and was ignored in R06 and R07.
+# Leaf clusters of up to 80 registers within 150 um halve the tree's buffers against the stock 20
+# within 50 um, for the same insertion delay and a leaf slew of 0.66 ns at ss (trial trees of run R08).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 80 -sink_clustering_max_diameter 150
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VENC_ROOT)/flow/post_cts.tcl
 

@@ -56,6 +56,20 @@ foreach item $::sram_clock_pins {
 }
 utl::info FLW 957 "$joined SRAM clock pins joined to leaf buffers of the register tree"
 
+# Clock ports
+# Each port's driver, a buf_4 by the SDC, met the tree's root 1.5 mm away: in R07 that wire cost 1.5 ns
+# with a 2 ns edge and slowed the first tree buffer by another 0.7 ns at ss. A clkbuf_16 at the pin
+# drives the wire instead. Every further buffer on the way cost about 0.27 ns more than the wire it
+# shortened (trial trees of run R08), so another one follows only every 1,000 um.
+source [file join [file dirname [info script]] relay.tcl]
+foreach port {core_clk transport_clk} {
+    set count [relay_net [[$block findBTerm $port] getNet] sky130_fd_sc_hd__clkbuf_16 1000 clkbuf_pin_$port]
+    utl::info FLW 959 "$port: $count buffers from the pin to the tree"
+}
+
+source [file join [file dirname [info script]] scan_order.tcl]
+global_connect
+
 
 # The flow has dropped SDC_FILE by this stage, so the SDC comes in under its own name.
 set ::clock_tree_built 1

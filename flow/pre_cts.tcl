@@ -42,3 +42,74 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 955 "[llength $::sram_clock_pins] SRAM clock pins held off the tree"
+
+# Reset synchronizers at their pins
+# A reset's input delay counts from the mean clock arrival at the registers, and its bound ignores
+# latency, so the path from the pin must stay short (R07: 1.7 ns of buffered wire, -2.3 ns). The
+# synchronizer flops and their test bypass move next to the pin, the buffers in between go, and the
+# bypass output gets a buffer chain to the reset tree that placement built.
+source [file join [file dirname [info script]] relay.tcl]
+set core [$block getCoreArea]
+foreach port {core_rst_n transport_rst_n} {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set loads {}
+    set buffers {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {__[a-z0-9]*(buf|dly)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend queue [[$inst findITerm X] getNet]
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set dropped {}
+    foreach inst $buffers {
+        lappend dropped [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+    }
+    foreach dropped_net $dropped {
+        odb::dbNet_destroy $dropped_net
+    }
+
+    set box [$bterm getBBox]
+    set x [expr {max([$core xMin] + [ord::microns_to_dbu 10], min([$core xMax] - [ord::microns_to_dbu 30], [$box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [ord::microns_to_dbu 10], [$box yMin]))}]
+    set moved {}
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[lsearch -exact $moved $inst] >= 0} {
+            continue
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr x [ord::microns_to_dbu 6]
+        lappend moved $inst
+    }
+    set relays 0
+    foreach inst $moved {
+        if {![string match *mux* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                incr relays [relay_net [$iterm getNet] sky130_fd_sc_hd__buf_8 400 relay_$port]
+            }
+        }
+    }
+    utl::info FLW 958 "$port: [llength $moved] cells moved to the pin, [llength $buffers] buffers removed, $relays relay buffers"
+}
+global_connect

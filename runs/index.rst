@@ -97,3 +97,12 @@ standard cells only.
      - -0.005
      - not run
      - not run
+   * - R08
+     - clock tree and post-tree repair of R07, reworked tree hooks (stock clusters, relay every 400 um)
+     - 379,483
+     - 2,796,284
+     - -0.527
+     - -58.4
+     - -0.025
+     - not run
+     - not run

@@ -200,8 +200,9 @@ scripts/clock_report.tcl, the latest rising arrival at each register's clock pin
 
 The stock tree clocked the gated registers up to 2.8 ns apart from the free ones, and the worst
 paths after it ran from late-clocked predictor registers into early-clocked recon4x4 inputs
-(``u_pred.pred`` to ``u_r4.column_in``, launch clock at 7.0 ns). Balancing levels halved the spread
-and the loss. The insertion delay of 6 to 8 ns at the slow corner is still large for a 75 MHz clock:
+(``u_pred.pred`` to ``u_r4.column_in``, launch clock at 7.0 ns). The second tree had half the spread
+and the loss. Run R08 later found that this OpenROAD ignores ``-balance_levels`` (CTS-0132), so the
+difference came from the two placements, not from the flag. The insertion delay of 6 to 8 ns at the slow corner is still large for a 75 MHz clock:
 2,100 leaf buffers over a 3.0 by 2.2 mm die, 8 to 9 levels deep. The post-tree repair took 23 and 43
 minutes.
 

@@ -4,7 +4,8 @@ R07: the pipelined RTL through the new flow
 R06 showed that the flow had cost more than 10 ns of R04's figure, and that the remaining misses
 sat in a broad wall of register groups at -1.6 to -1.7 ns once placement was timing-driven. This run
 takes the RTL at commit 4ba6e25 through the flow of commit d7dca4f (timing-driven placement with the
-widest nets buffered first, repair at placement, the level-balanced clock tree).
+widest nets buffered first, repair at placement, and the tree arguments of R06, whose
+``-balance_levels`` this OpenROAD ignores).
 
 RTL changes
 -----------

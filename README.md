@@ -15,9 +15,8 @@ Run records are in runs/.
 
 **Status: not signed off.** The RTL is functionally complete and matches the reference model word for word
 on all twelve bench runs. The synthesized design is several times the planned size. Placed and repaired,
-it is within 0.45 ns of the 75 MHz period (R07); the clock tree has been built on trial runs, and routing,
-GDS and a whole sign-off run are still to come. The RTL is not frozen. Open items are listed in
-signoff/pending and below.
+it is within 0.45 ns of the 75 MHz period (R07), and within 0.53 ns after the clock tree (R08). Routing,
+GDS and a whole sign-off run are still to come. Open items are listed in signoff/pending and below.
 
 ## Targets and results
 
@@ -33,7 +32,7 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 | Row store fetch | at most 3 cycles | 3 | `make fetch-latency`, a2df48e |
 | 4x4 loop | at most 13 cycles | 12 | `make loop-latency`, a2df48e |
 | Coverage | 90% of lines and branches | 97.9% of lines, 95.5% of branches | `make ci-bench`, 4ba6e25 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20; survivors 22, 24, 91, 103, 105 and 106 have no better test yet | `make ci-bench`, 4ba6e25 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20; the six survivors (22, 24, 91, 103, 105, 106) read as equivalent from the RTL and by hand-mutated bench runs, not proved, and are listed in signoff/pending | `signoff run --only lock,design,bench,coverage,mutants`, 2ffa6c7 |
 | Four-state reset check | no unknown control output | pass | `make four-state`, a2df48e |
 | Cells | about 38,000 (1.5 x 76,000 allowed in synthesis) | 334,972 (2.14 mm2 of cells, 30,957 flops) | R07, 4ba6e25 |
 | Utilization | 46% of the free core at RTL freeze | 45.9% synthesized, 57.0% placed and repaired | R07, check-floorplan, 4ba6e25 |
@@ -42,19 +41,20 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 | Constraints | both modes constrained, every exception with a reason | early check pass | R03, `signoff run --early` |
 | Scan chains shift | every chain, by the project's own simulation | 8 chains (4,317 to 4,318 and 59 flops), no mismatch | R05, `make scan-shift`, 1fefacc |
 | Core clock | 75 MHz at ss 1.60 V 100 C, placed within 5% (-0.67 ns) | -0.454 ns worst setup slack, 225 failing endpoints (placed and repaired, ideal clocks; SRAM paths are estimates) | R07, 4ba6e25 with flow d7dca4f |
-| Core clock after the clock tree | 75 MHz | -3.540 ns, 282 failing endpoints; 2.50 ns of skew and 5.67 to 8.17 ns insertion at ss (trial tree, placement parasitics) | R07 tree, 4ba6e25 with the flow of this commit |
+| Core clock after the clock tree | 75 MHz | -0.527 ns, 311 failing endpoints; 5.21 to 7.71 ns insertion at ss (placement parasitics) | R08, 4ba6e25 with the flow of this commit |
 | Transport clock | 50 MHz | +6.577 ns (placed, ideal clocks) | R07 |
-| Hold | at ff with 50 ps | +0.149 ns placed; -0.005 ns (one endpoint) after the trial tree | R07 |
-| Port budgets | 8.7 ns (source), 9 ns (bitstream) | constrained (early check); source port registers clocked 7.07 to 7.25 ns late at ss on the trial tree, and the reset port misses by 2.31 ns there | R07 tree, `make clock-report` |
+| Hold | at ff with 50 ps | +0.149 ns placed (R07); -0.025 ns (one endpoint) after the tree, with 858 hold buffers | R08 |
+| Port budgets | 8.7 ns (source), 9 ns (bitstream) | constrained (early check); source port registers clocked 6.63 to 6.81 ns late at ss, and the reset port path at -0.258 ns (+0.932 ns with one clock pin buffer in the trial trees) | R08, `make clock-report` |
 | Static IR drop | 3% a rail with 6 mW a macro | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
 The measured size is about eight times the plan's. Most of R04's -14.5 ns came from the flow (buffer
 ladders, enable flops, no timing repair, wirelength placement): on the same RTL the new flow reads
 -1.7 ns placed (R06), and with the control selects registered a cycle ahead it reads -0.45 ns (R07).
-The trial clock tree (6 to 8 ns of insertion, 2.5 ns of skew at ss) takes the figure back to -3.5 ns
-(R07), and global routing of a wirelength placement did not converge, so routing has not been tried on
-R07. runs/ gives the breakdown and the causes.
+R07's first tree took the figure back to -3.5 ns. The cause was the flow, not the logic: the clock
+port's weak driver, a reset synchronizer far from its pin, and 5,610 hold buffers on scan links that
+crossed the tree. With a buffer at the clock pin, the synchronizers at their pins and the chains in
+tree order, the tree costs 0.07 ns (R08). runs/ gives the breakdown and the causes.
 
 ## Tools
 
