@@ -60,7 +60,7 @@ proc relay_net {net master_name step prefix} {
         set inst [odb::dbInst_create $block $master "${prefix}_$k"]
         $inst setLocation [expr {int($x)}] [expr {int($y)}]
         $inst setPlacementStatus PLACED
-        set output [odb::dbNet_create $block "${prefix}_$k"]
+        set output [odb::dbNet_create $block "${prefix}_net_$k"]
         $output setSigType [$net getSigType]
         [$inst findITerm A] connect $source
         [$inst findITerm X] connect $output

@@ -66,12 +66,14 @@ finish: route
 # Placement, grid and density pictures of the placed database
 # PICTURE_ROUTED=1 adds the wires of a routed database (PLACED_ODB pointing at it)
 PICTURE_ROUTED ?= 0
+# PICTURE_CONGESTION names a global router's congestion report to draw as markers
+PICTURE_CONGESTION ?=
 
 pictures:
 	mkdir -p -m 700 $(FLOW_WORK)/runtime
 	mkdir -p $(FLOW_WORK)/pictures-$(FLOW_VARIANT)
-	ODB=$(PLACED_ODB) PICTURE_ROUTED=$(PICTURE_ROUTED) PICTURE_DIR=$(FLOW_WORK)/pictures-$(FLOW_VARIANT) \
-	    QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(FLOW_WORK)/runtime $(OPENROAD_CHECK) flow/picture.tcl
+	ODB=$(PLACED_ODB) PICTURE_ROUTED=$(PICTURE_ROUTED) PICTURE_CONGESTION=$(PICTURE_CONGESTION) \
+	    PICTURE_DIR=$(FLOW_WORK)/pictures-$(FLOW_VARIANT) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(FLOW_WORK)/runtime $(OPENROAD_CHECK) flow/picture.tcl
 
 # Checks
 check-withdrawn:
@@ -155,7 +157,7 @@ $(SCAN_DIR)/venc.v $(SCAN_DIR)/cells.txt $(SCAN_DIR)/chains.args &: $(SCAN_ODB) 
 # cell missing from both files stops the Verilator build.
 $(SCAN_DIR)/cells.v: $(SCAN_DIR)/cells.txt
 	yosys -q -w 'did not match any module' -p "read_liberty -ignore_miss_func -ignore_miss_dir $(SCAN_LIBERTY); \
-	    select $$(cat $<); write_verilog -selected -noattr $@"
+	    select $$(tr "\n" " " < $<); write_verilog -selected -noattr $@"
 
 $(SCAN_OBJ)/venc_scan_tb: $(SCAN_NETLIST) $(SCAN_DIR)/cells.v tb/scan/scan_cells.v tb/scan/venc_scan_tb.sv
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \

@@ -106,3 +106,12 @@ standard cells only.
      - -0.025
      - not run
      - not run
+   * - R09
+     - clock tree and post-tree repair of R07, committed tree hooks (80-register clusters, pin buffer)
+     - 375,314
+     - 2,727,154
+     - -0.479
+     - -24.0
+     - 0.080
+     - see R09
+     - not run

@@ -145,3 +145,25 @@ The worst paths are now the placed design's own (-0.49 to -0.53 ns in recon8x8, 
 reference setup and enc_seq's predictor select), each launched by a register clocked 7.5 to 8.0 ns late
 at ss. The clock gates' enables still open the repair at -4.38 ns, because a gate is clocked about 4 ns
 before the registers that drive its enable; repair brought them within the figure above.
+
+Global routing probe
+--------------------
+
+To learn whether this placement can be routed at all, global routing ran on R07's tree database in a
+session of its own (build/flow/r08/grt_probe.tcl, four threads, met1 to met5, the layer adjustments of
+flow/global_route.tcl at the time: 0.6, 0.45, 0.2, 0.15 and 0.15). Pin access took 27 minutes. The
+router then went through three rounds of 30 extra iterations and most of a fourth in 62 minutes without
+removing the overflow, and was stopped; the router writes its congestion report only at the end, so there is no map
+of where the overflow sat. The derated capacity it started from:
+
+::
+
+    Layer     Direction    Resources     Derated      Reduction (%)
+    met1       Horizontal    1331268        468709          64.79%
+    met2       Vertical      1366137        728674          46.66%
+    met3       Horizontal     964769        756972          21.54%
+    met4       Vertical       677768        510772          24.64%
+    met5       Horizontal     178324        100103          43.86%
+
+The adjustments now leave met1 0.45, met2 0.35 and the upper layers 0.1, as a flat block with six
+SRAMs on this kit was seen to need. The next run judges that.

@@ -54,7 +54,7 @@ for {set index 0} {$index < 8} {incr index} {
         if {[regexp {__(sdf|sedf)[a-z]+_[0-9]+$} $master]} {
             set net [[$inst findITerm SCD] getNet]
             incr length
-        } elseif {[regexp {__(clk)?(buf|dlybuf)[a-z0-9]*_[0-9]+$} $master]} {
+        } elseif {[regexp {__[a-z0-9]*(buf|dly)[a-z0-9]*_[0-9]+$} $master]} {
             set net [[$inst findITerm A] getNet]
         } else {
             utl::error FLW 952 "chain $index passes through [$inst getName] ($master)"

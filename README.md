@@ -15,7 +15,7 @@ Run records are in runs/.
 
 **Status: not signed off.** The RTL is functionally complete and matches the reference model word for word
 on all twelve bench runs. The synthesized design is several times the planned size. Placed and repaired,
-it is within 0.45 ns of the 75 MHz period (R07), and within 0.53 ns after the clock tree (R08). Routing,
+it is within 0.45 ns of the 75 MHz period (R07), and within 0.48 ns after the clock tree (R09). Routing,
 GDS and a whole sign-off run are still to come. Open items are listed in signoff/pending and below.
 
 ## Targets and results
@@ -39,12 +39,12 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 | Outline | 1.4:1 rectangle | 3,043.82 x 2,176.00 um (1.399:1) | R07, 4ba6e25 |
 | Macro arrangement, pins, grid layers, scan chains | the plan's first arrangement, met1 to met5, grid on met4 and met5, eight chains | pass | R07, check-floorplan and check-place, 4ba6e25 |
 | Constraints | both modes constrained, every exception with a reason | early check pass | R03, `signoff run --early` |
-| Scan chains shift | every chain, by the project's own simulation | 8 chains (4,317 to 4,318 and 59 flops), no mismatch | R05, `make scan-shift`, 1fefacc |
+| Scan chains shift | every chain, by the project's own simulation | 8 chains (4,414 flops each and 59), reordered along the clock tree, no mismatch | R09 tree database, `make scan-shift`, this commit |
 | Core clock | 75 MHz at ss 1.60 V 100 C, placed within 5% (-0.67 ns) | -0.454 ns worst setup slack, 225 failing endpoints (placed and repaired, ideal clocks; SRAM paths are estimates) | R07, 4ba6e25 with flow d7dca4f |
-| Core clock after the clock tree | 75 MHz | -0.527 ns, 311 failing endpoints; 5.21 to 7.71 ns insertion at ss (placement parasitics) | R08, 4ba6e25 with the flow of this commit |
+| Core clock after the clock tree | 75 MHz | -0.479 ns, 185 failing endpoints; 4.41 to 6.93 ns insertion at ss (placement parasitics) | R09, 4ba6e25 with the flow of this commit |
 | Transport clock | 50 MHz | +6.577 ns (placed, ideal clocks) | R07 |
-| Hold | at ff with 50 ps | +0.149 ns placed (R07); -0.025 ns (one endpoint) after the tree, with 858 hold buffers | R08 |
-| Port budgets | 8.7 ns (source), 9 ns (bitstream) | constrained (early check); source port registers clocked 6.63 to 6.81 ns late at ss, and the reset port path at -0.258 ns (+0.932 ns with one clock pin buffer in the trial trees) | R08, `make clock-report` |
+| Hold | at ff with 50 ps | +0.149 ns placed (R07); +0.080 ns after the tree, with 475 hold buffers | R09 |
+| Port budgets | 8.7 ns (source), 9 ns (bitstream) | constrained (early check); source port registers clocked 5.61 to 5.79 ns late at ss, and the reset port path at +1.454 ns | R09, `make clock-report` |
 | Static IR drop | 3% a rail with 6 mW a macro | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
@@ -54,7 +54,19 @@ ladders, enable flops, no timing repair, wirelength placement): on the same RTL 
 R07's first tree took the figure back to -3.5 ns. The cause was the flow, not the logic: the clock
 port's weak driver, a reset synchronizer far from its pin, and 5,610 hold buffers on scan links that
 crossed the tree. With a buffer at the clock pin, the synchronizers at their pins and the chains in
-tree order, the tree costs 0.07 ns (R08). runs/ gives the breakdown and the causes.
+tree order, the tree costs 0.03 ns (R08, R09). runs/ gives the breakdown and the causes.
+
+## RTL freeze
+
+The RTL is frozen at commit 4ba6e25: rtl/ and design.json have not changed since. A later RTL change
+needs a reason from a report, a review or a failing test, and is listed here with it.
+
+The frozen design measures 2,657,092 um2 of standard cells placed (373,077 cells, every flop a scan flop,
+well taps left out, no fill or decap at that stage; run R07). At 46% of the free core and a 1.4:1
+aspect, with the ten SRAMs (1,907,125 um2) inside the core and the flow's margins, that gives a core of
+3,282.56 x 2,341.92 um and a die of 3,292.68 x 2,352.80 um, 7.747 mm2 (flow/outline.tcl with that cell
+area). The runs so far use the outline from the synthesized area, 3,043.82 x 2,176.00 um, on which the
+placed and repaired design fills 57.0% of the free core.
 
 ## Tools
 
