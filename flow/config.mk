@@ -96,7 +96,10 @@ export PRE_CTS_TCL = $(VENC_ROOT)/flow/pre_cts.tcl
 # in this OpenROAD (CTS-0132) and was ignored in R06 and R07.
 # Leaf clusters of up to 80 registers within 150 um halve the tree's buffers against the stock 20
 # within 50 um, for the same insertion delay and a leaf slew of 0.66 ns at ss (trial trees of run R08).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 80 -sink_clustering_max_diameter 150
+# The tree's nets get no non-default rule: at this wire density the global router spent round after
+# round of 30 iterations taking the rules off clock nets in congested places (runs R08 and R09).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 80 -sink_clustering_max_diameter 150 \
+    -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VENC_ROOT)/flow/post_cts.tcl
 

@@ -1,9 +1,9 @@
-# Die and core outline from the synthesized cell area
+# Die and core outline from a standard-cell area
 #
 # Usage: openroad -exit flow/outline.tcl, with SYNTH_ODB and OUTLINE_MK in the environment.
-# Without SYNTH_ODB the cell area comes from CELL_AREA_UM2.
+# Without SYNTH_ODB the cell area comes from CELL_AREA_UM2. UTILIZATION overrides the 46% target.
 
-set utilization 0.46
+set utilization [expr {[info exists ::env(UTILIZATION)] && $::env(UTILIZATION) ne "" ? $::env(UTILIZATION) : 0.46}]
 set aspect 1.4
 set margin_x 5.06
 set margin_y 5.44

@@ -23,9 +23,3 @@ if {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)} {
         $::env(PICTURE_DIR)/layout.png
 }
 
-# Global-routing overflow, when the router wrote a congestion report
-if {[info exists ::env(PICTURE_CONGESTION)] && $::env(PICTURE_CONGESTION) ne ""} {
-    gui::load_drc $::env(PICTURE_CONGESTION)
-    save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-        -display_option {{Shape Types/Routing/*} false} $::env(PICTURE_DIR)/congestion.png
-}

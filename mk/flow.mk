@@ -40,8 +40,13 @@ $(RTL_SOURCE): $(RTL_FILES)
 synth: platform sources
 	$(ORFS) synth
 
+# From the RTL freeze the outline follows the frozen design's placed standard-cell area (run R07, scan
+# flops in, taps out) at 46%, as the floorplan targets ask, and no longer the synthesized area.
+FROZEN_CELL_AREA ?= 2657092
+
 outline: synth
-	SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb OUTLINE_MK=$(FLOW_OUTLINE) $(OPENROAD_CHECK) flow/outline.tcl
+	SYNTH_ODB=$(if $(FROZEN_CELL_AREA),,$(FLOW_RESULTS)/1_synth.odb) CELL_AREA_UM2=$(FROZEN_CELL_AREA) \
+	    OUTLINE_MK=$(FLOW_OUTLINE) $(OPENROAD_CHECK) flow/outline.tcl
 
 # Floorplan and placement
 floorplan: outline
@@ -66,14 +71,12 @@ finish: route
 # Placement, grid and density pictures of the placed database
 # PICTURE_ROUTED=1 adds the wires of a routed database (PLACED_ODB pointing at it)
 PICTURE_ROUTED ?= 0
-# PICTURE_CONGESTION names a global router's congestion report to draw as markers
-PICTURE_CONGESTION ?=
 
 pictures:
 	mkdir -p -m 700 $(FLOW_WORK)/runtime
 	mkdir -p $(FLOW_WORK)/pictures-$(FLOW_VARIANT)
-	ODB=$(PLACED_ODB) PICTURE_ROUTED=$(PICTURE_ROUTED) PICTURE_CONGESTION=$(PICTURE_CONGESTION) \
-	    PICTURE_DIR=$(FLOW_WORK)/pictures-$(FLOW_VARIANT) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(FLOW_WORK)/runtime $(OPENROAD_CHECK) flow/picture.tcl
+	ODB=$(PLACED_ODB) PICTURE_ROUTED=$(PICTURE_ROUTED) PICTURE_DIR=$(FLOW_WORK)/pictures-$(FLOW_VARIANT) \
+	    QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(FLOW_WORK)/runtime $(OPENROAD_CHECK) flow/picture.tcl
 
 # Checks
 check-withdrawn:
@@ -122,18 +125,21 @@ final-checks:
 scan-final:
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(FINAL_ODB) SCAN_DIR=$(CURDIR)/build/scan-final
 
-# Clock insertion delay and skew at the port registers, a session for each corner
+# Clock insertion delay and skew at the port registers, and the clock-tree slew, a session for each
+# corner and mode. CLOCK_SLEW_LIMIT overrides the SDC's 1.5 ns.
 CLOCK_ODB ?= $(FINAL_ODB)
 CLOCK_SPEF ?= $(wildcard $(FLOW_RESULTS)/6_final.spef)
+CLOCK_SLEW_LIMIT ?=
 
 clock-report:
 	mkdir -p $(FLOW_WORK)/clock
-	for corner in slow fast; do \
-	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$$corner CLOCK_SPEF=$(CLOCK_SPEF) FLOW_PLATFORM=$(PLATFORM_COPY) \
-	    $(OPENROAD_CHECK) scripts/clock_report.tcl > $(FLOW_WORK)/clock/$$corner.log 2>&1 \
-	    || { tail -5 $(FLOW_WORK)/clock/$$corner.log; exit 1; }; \
-	  grep -E '^(CLOCK|[a-z_]+ +[a-z_]+_clk )' $(FLOW_WORK)/clock/$$corner.log; \
-	done
+	for mode in func shift; do for corner in slow fast; do \
+	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_SPEF=$(CLOCK_SPEF) \
+	    CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) FLOW_PLATFORM=$(PLATFORM_COPY) \
+	    $(OPENROAD_CHECK) scripts/clock_report.tcl > $(FLOW_WORK)/clock/$$mode-$$corner.log 2>&1 \
+	    || { grep -E '^CLOCK' $(FLOW_WORK)/clock/$$mode-$$corner.log | tail -20; tail -3 $(FLOW_WORK)/clock/$$mode-$$corner.log; exit 1; }; \
+	  grep -E '^(CLOCK|[a-z_]+ +[a-z_]+_clk )' $(FLOW_WORK)/clock/$$mode-$$corner.log; \
+	done; done
 
 # Scan shift through every chain of the legal placement
 # The Verilator build takes 8 to 12 minutes at 303,000 cells, and the shift itself well under a second.

@@ -113,5 +113,5 @@ standard cells only.
      - -0.479
      - -24.0
      - 0.080
-     - see R09
+     - 208,642 (ten iterations, rules off)
      - not run

@@ -76,3 +76,46 @@ mismatch. It needed two fixes first: its chain walk now passes the delay cells t
 scan links, and the cell list reaches Yosys on one line. The relay nets had also taken their buffers'
 names, which Verilator refuses; flow/relay.tcl names them apart, and this database's eight were renamed
 before routing (build/flow/r08/rename_relay.tcl).
+
+Clock slew check
+----------------
+
+make clock-report now also reads the slew at every pin of the clock trees (a walk from the clock
+ports through buffers, inverters and clock gates), for each corner and each mode, and fails where
+one is over the SDC's 1.5 ns or over CLOCK_SLEW_LIMIT. On this database at ss in shift mode it read
+2,421 nets and 37,046 pins, the worst 0.720 ns at the input of the first macro-tree buffer, none
+over. With CLOCK_SLEW_LIMIT=0.3 the same session listed 18,208 pin edges over and exited with 1
+(build/flow/clocktest/).
+
+Global routing
+--------------
+
+The flow's global routing of this database (make's step 5_1 with the new adjustments, ten threads)
+finished pin access in about 15 minutes and then, like the R08 probe, went round after round of 30
+extra iterations, each round taking non-default rules off clock nets in congested places. It was
+stopped in its fourth round after 90 minutes. To see the overflow itself, a session of its own took
+the rules off every net and ran the router with ten extra iterations and congestion allowed
+(build/flow/r08/grt_quick.tcl, no pin access, 12 minutes):
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1            681474        703213          103.19%            15 /  3 / 94252
+    met2            829540        747958           90.17%             2 / 14 / 37734
+    met3            855411        763411           89.24%            12 /  2 / 50781
+    met4            580772        389557           67.08%             2 /  7 / 17214
+    met5            100103         78090           78.01%             4 /  1 / 8661
+    Total          3047300       2682229           88.02%            35 / 27 / 208642
+    Total wirelength: 25468452 um
+
+.. figure:: r09_congestion.png
+
+   Overflow from the router's report (scripts/congestion_map.py), die 3,043.82 x 2,176.00 um. Black
+   is no overflow; the brightest spot is the source block register of enc_seq, west of the middle.
+
+The design asks for 88% of every routing track that the adjustments leave, and more than all of met1.
+That is no local hot spot that a blockage or a padding could clear: the overflow covers the logic
+area, densest in the 5,400 flops of the source block register, which placement packed to 100%. At
+this size (375,000 cells on 4.66 mm2 of free core) the design does not route on met1 to met5. Runs
+R10 and R11 place the same netlist on the freeze outline (46% of the placed area) and on a 40%
+outline to measure how far the area must grow.

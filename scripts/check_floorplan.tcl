@@ -58,12 +58,12 @@ if {[file exists $::env(FLOW_OUTLINE)]} {
     close $channel
 }
 if {$synth_area eq ""} {
-    fail "no synthesized cell area in $::env(FLOW_OUTLINE): the outline was not sized from the netlist"
+    fail "no cell area in $::env(FLOW_OUTLINE): the outline was not sized by flow/outline.tcl"
 } else {
     set synth_utilization [expr {100.0 * $synth_area / $free_area}]
-    puts [format "utilization: synthesized cells %.0f um2 = %.1f%% (target %.0f%%)" $synth_area $synth_utilization $target_utilization]
+    puts [format "utilization: sizing cell area %.0f um2 = %.1f%% (target %.0f%%)" $synth_area $synth_utilization $target_utilization]
     if {abs($synth_utilization - $target_utilization) > $utilization_tolerance} {
-        fail [format "synthesized utilization %.1f%% is not %.0f%%" $synth_utilization $target_utilization]
+        fail [format "utilization of the sizing cell area %.1f%% is not %.0f%%" $synth_utilization $target_utilization]
     }
 }
 
