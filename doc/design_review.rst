@@ -175,3 +175,13 @@ README's results table and in signoff/pending.
        each clock pin drives the wire to the tree, and the scan chains follow the tree so that
        hold repair leaves the placement alone.
      - Run R08: trial trees and the flow run, reset path and clock arrivals at ss.
+   * - R21
+     - The floorplan's 46% utilization was set for about 38,000 cells. At the measured 375,000 the
+       wiring outgrows met1 to met5: global routing uses 88% of the tracks on the synthesized-area
+       outline and 80% on the 46% outline of the placed area, with 208,642 and 152,761 gcell-layers
+       of overflow. A larger die costs placed timing (-1.08 ns at 46% against -0.45 ns).
+     - critical
+     - None yet. The overflow covers the logic area rather than a hot spot, so it needs either a
+       much larger outline, with the timing that costs, or a smaller datapath; both are open and
+       listed in signoff/pending under venc:routing.
+     - Runs R09, R10 and R11: global routing of each placement with congestion allowed.

@@ -115,3 +115,12 @@ standard cells only.
      - 0.080
      - 208,642 (ten iterations, rules off)
      - not run
+   * - R10
+     - repaired placement and tree on the 46% freeze outline; global routing with congestion allowed
+     - not counted
+     - 2,752,963 placed
+     - -1.059
+     - not read
+     - 0.080
+     - 152,761 (ten iterations)
+     - not run

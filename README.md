@@ -13,10 +13,13 @@ The design is described in doc/spec.rst (function, pipeline, budgets, floorplan)
 formats and behaviour at the ports) and doc/design_review.rst (faults found in the plan and their tests).
 Run records are in runs/.
 
-**Status: not signed off.** The RTL is functionally complete and matches the reference model word for word
-on all twelve bench runs. The synthesized design is several times the planned size. Placed and repaired,
-it is within 0.45 ns of the 75 MHz period (R07), and within 0.48 ns after the clock tree (R09). Routing,
-GDS and a whole sign-off run are still to come. Open items are listed in signoff/pending and below.
+**Status: not signed off, and not routable as placed.** The RTL is functionally complete, matches the
+reference model word for word on all twelve bench runs, and is frozen (commit 4ba6e25). The design is
+about ten times the planned size. Placed and repaired it is within 0.45 ns of the 75 MHz period (R07),
+and within 0.48 ns after the clock tree (R09), but its wiring outgrows met1 to met5: global routing
+overflows at 88% of the tracks on that outline and at 80% on the 46% outline that the freeze asks for
+(R09, R10), where placed timing is -1.08 ns. No detailed routing, GDS or whole sign-off run has been
+made. Open items are listed in signoff/pending and below.
 
 ## Targets and results
 
@@ -35,18 +38,19 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20; the six survivors (22, 24, 91, 103, 105, 106) read as equivalent from the RTL and by hand-mutated bench runs, not proved, and are listed in signoff/pending | `signoff run --only lock,design,bench,coverage,mutants`, 2ffa6c7 |
 | Four-state reset check | no unknown control output | pass | `make four-state`, a2df48e |
 | Cells | about 38,000 (1.5 x 76,000 allowed in synthesis) | 334,972 (2.14 mm2 of cells, 30,957 flops) | R07, 4ba6e25 |
-| Utilization | 46% of the free core at RTL freeze | 45.9% synthesized, 57.0% placed and repaired | R07, check-floorplan, 4ba6e25 |
-| Outline | 1.4:1 rectangle | 3,043.82 x 2,176.00 um (1.399:1) | R07, 4ba6e25 |
+| Utilization | 46% of the free core at RTL freeze | 46.0% of the frozen design's placed area (47.6% placed and repaired on that outline, R10); R07 ran at 45.9% of the synthesized area, 57.0% placed | R10, check-floorplan, 4ba6e25 with the flow of this commit |
+| Outline | 1.4:1 rectangle | 3,292.68 x 2,352.80 um (1.399:1) from the freeze; R07 to R09 used 3,043.82 x 2,176.00 um | R10, R07 |
 | Macro arrangement, pins, grid layers, scan chains | the plan's first arrangement, met1 to met5, grid on met4 and met5, eight chains | pass | R07, check-floorplan and check-place, 4ba6e25 |
 | Constraints | both modes constrained, every exception with a reason | early check pass | R03, `signoff run --early` |
 | Scan chains shift | every chain, by the project's own simulation | 8 chains (4,414 flops each and 59), reordered along the clock tree, no mismatch | R09 tree database, `make scan-shift`, this commit |
-| Core clock | 75 MHz at ss 1.60 V 100 C, placed within 5% (-0.67 ns) | -0.454 ns worst setup slack, 225 failing endpoints (placed and repaired, ideal clocks; SRAM paths are estimates) | R07, 4ba6e25 with flow d7dca4f |
+| Core clock | 75 MHz at ss 1.60 V 100 C, placed within 5% (-0.67 ns) | -0.454 ns worst setup slack, 225 failing endpoints on the synthesized-area outline; -1.077 ns on the freeze outline (placed and repaired, ideal clocks; SRAM paths are estimates) | R07, 4ba6e25 with flow d7dca4f; R10 |
 | Core clock after the clock tree | 75 MHz | -0.479 ns, 185 failing endpoints; 4.41 to 6.93 ns insertion at ss (placement parasitics) | R09, 4ba6e25 with the flow of this commit |
 | Transport clock | 50 MHz | +6.577 ns (placed, ideal clocks) | R07 |
 | Hold | at ff with 50 ps | +0.149 ns placed (R07); +0.080 ns after the tree, with 475 hold buffers | R09 |
 | Port budgets | 8.7 ns (source), 9 ns (bitstream) | constrained (early check); source port registers clocked 5.61 to 5.79 ns late at ss, and the reset port path at +1.454 ns | R09, `make clock-report` |
 | Static IR drop | 3% a rail with 6 mW a macro | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Global routing | no overflow before detailed routing | 208,642 gcell-layers over (88% of tracks) on the R07 outline, 152,761 (80%) on the freeze outline | R09, R10 |
+| DRC, LVS, antennas | clean | not run: no routed layout | |
 
 The measured size is about eight times the plan's. Most of R04's -14.5 ns came from the flow (buffer
 ladders, enable flops, no timing repair, wirelength placement): on the same RTL the new flow reads
@@ -54,7 +58,10 @@ ladders, enable flops, no timing repair, wirelength placement): on the same RTL 
 R07's first tree took the figure back to -3.5 ns. The cause was the flow, not the logic: the clock
 port's weak driver, a reset synchronizer far from its pin, and 5,610 hold buffers on scan links that
 crossed the tree. With a buffer at the clock pin, the synchronizers at their pins and the chains in
-tree order, the tree costs 0.03 ns (R08, R09). runs/ gives the breakdown and the causes.
+tree order, the tree costs 0.03 ns (R08, R09). Global routing is what now stops the flow: the
+overflow covers the whole logic area, densest over the 5,400 flops of the source block register, and a
+quarter more area removed only a quarter of it while costing 0.6 ns of placed timing (R10). runs/
+gives the breakdown and the causes.
 
 ## RTL freeze
 
@@ -87,7 +94,7 @@ decoder of the model's streams), and the sky130A PDK with its SRAM macros under 
 | `make units` | Unit benches, including the fetch latency (at most 3) and loop latency (at most 13) |
 | `make place` | Synthesis, floorplan and timing-driven placement with repair (ORFS); `make check-floorplan` checks the result |
 | `make cts`, `make grt`, `make route`, `make finish` | The clock tree, global and detailed routing, fill and GDS |
-| `make clock-report` | Clock insertion delay and skew at the port registers, a session for each corner |
+| `make clock-report` | Clock insertion delay and skew at the port registers, and the slew at every clock-tree pin against the SDC's limit, a session for each corner and mode |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of the final layout |
 | `make place-trial` | Buffers the widest nets, repairs the placement and reports placed timing |
 | `make scan-shift` | Shifts a pattern through every scan chain of the placed netlist |
