@@ -124,3 +124,12 @@ standard cells only.
      - 0.080
      - 152,761 (ten iterations)
      - not run
+   * - R11
+     - repaired placement on a 40% outline (trend only); tree step stopped
+     - not counted
+     - not counted
+     - -1.544 placed
+     - not read
+     - 0.166 placed
+     - 171,382 (before legalization)
+     - not run

@@ -32,22 +32,24 @@ Timing at placement parasitics, ss for setup, ff for hold. The placer's own rout
    * - core_clk WNS placed, ideal clocks (ns)
      - -0.454
      - -1.077
-     - see below
+     - -1.544
    * - Hold WNS placed (ns)
      - 0.149
      - 0.166
-     - see below
+     - 0.166
    * - core_clk WNS after the tree (ns)
      - -0.479
      - -1.059
-     - see below
+     - not finished
    * - Hold buffers
      - 475
      - 555
-     - see below
+     - not finished
 
 The larger outline costs placed timing: wires grow, and the worst paths (mode_decide's coefficient
-magnitudes, recon8x8 lanes) come out 0.6 ns worse, outside the 5% bar.
+magnitudes, recon8x8 lanes, the level buffer's bit bound) come out 0.6 and 1.1 ns worse, outside the
+5% bar. R11's tree step was stopped in its setup repair (1,631 endpoints at -1.07 ns) to leave time for
+these records.
 
 Global routing
 --------------
@@ -65,23 +67,36 @@ no non-default rules, no pin access, ten extra iterations, congestion allowed).
    * - Track capacity after adjustments
      - 3,047,300
      - 3,799,333
-     - see below
+     - 3,939,082
    * - Usage
      - 88.0%
      - 80.4%
-     - see below
+     - 84.3%
    * - met1 usage
      - 103.2%
      - 92.7%
-     - see below
+     - 104.5%
    * - Total overflow (gcell-layers)
      - 208,642
      - 152,761
-     - see below
+     - 171,382
    * - Wirelength (m)
      - 25.5
      - 28.0
-     - see below
+     - 31.1
 
 With 25% more capacity the demand grew by 14%, so the overflow fell by only a quarter. The 46%
 outline of the floorplan targets does not route either.
+
+R11's figures are not comparable with the others: with its tree step stopped, the router ran on the
+resized placement before legalization (3_4_place_resized.odb), where overlapping cells block met1
+(566,215 tracks against 865,678 on R10) and the unrepaired wires are longer. They show no sign that
+40% routes, and nothing more is read into them.
+
+Not run
+-------
+
+No detailed routing, GDS or sign-off run was started: none of the three placements reached global
+routing without overflow. The causes are the design's size (375,000 cells against a planned 38,000)
+and a wire demand spread over the whole logic area; the densest spot, the source block register of
+enc_seq, was not spread by padding or a blockage in these runs.
