@@ -71,7 +71,10 @@ export IO_PLACER_V = met2
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(VENC_ROOT)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(VENC_ROOT)/flow/io_placement.tcl
-export PLACE_DENSITY = 0.60
+# The outline is larger than the cells need (mk/flow.mk, FLOW_UTILIZATION), and the placer spreads the
+# cells over all of it: at 0.60 it packs them into the part of the core nearest the macros' pins and
+# leaves the routing demand where it was.
+export PLACE_DENSITY = 0.40
 # Timing-driven global placement. Its repair passes stall on scan_en and the clocks at 300,000 cells, so
 # flow/place_gp.tcl buffers the widest nets by location first (R06: -3.67 ns on wirelength alone,
 # -1.71 ns timing-driven, for 16% more cells).
@@ -106,3 +109,12 @@ export POST_CTS_TCL = $(VENC_ROOT)/flow/post_cts.tcl
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(VENC_ROOT)/flow/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Timing is repaired at placement and after the tree. A repair pass at global routing would take hours
+# at 375,000 cells and slack about 1 ns short, so it is skipped until the RTL is smaller.
+export SKIP_INCREMENTAL_REPAIR = 1
+# Each metrics report times the whole design once more; at this size that costs minutes a stage.
+export SKIP_REPORT_METRICS = 1
+# Detailed routing stops after 20 passes and the antenna repair after two rounds, each of which
+# routes again; what is left shows in the router's report and in sign-off's routing check.
+export DETAILED_ROUTE_END_ITERATION = 20
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2

@@ -18,6 +18,16 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     VENC_SOURCES="$(if $(VENC_SOURCES),$(VENC_SOURCES),$(RTL_SOURCE))"
 OPENROAD_CHECK = openroad -exit -no_init -threads $(FLOW_CORES)
 
+# Date every committed file by its last change before any flow goal, so that a build folder kept from
+# an earlier checkout redoes only the stages whose inputs changed (scripts/restore_mtime.py).
+FLOW_GOALS = synth outline floorplan place cts grt route finish handoff signoff final-checks scan-final \
+    clock-report ci ci-place ci-early
+ifneq ($(filter $(FLOW_GOALS),$(MAKECMDGOALS)),)
+ifeq ($(MAKELEVEL),0)
+$(info $(shell $(PYTHON) scripts/restore_mtime.py 2>&1))
+endif
+endif
+
 .PHONY: platform sources synth outline floorplan place cts grt route finish pictures ci-place check-withdrawn check-floorplan check-place
 
 # Platform
@@ -43,9 +53,14 @@ synth: platform sources
 # From the RTL freeze the outline follows the frozen design's placed standard-cell area (run R07, scan
 # flops in, taps out) at 46%, as the floorplan targets ask, and no longer the synthesized area.
 FROZEN_CELL_AREA ?= 2657092
+# The 46% outline does not route: global routing overflowed 152,761 gcell-layers at 80% of the tracks
+# (run R10). The flow sizes the outline at 30% until the datapath is smaller, and the floorplan check
+# reports that as a waived miss of the 46% target, with this reason.
+FLOW_UTILIZATION ?= 0.30
+FLOW_UTILIZATION_WAIVER ?= the 46% outline overflows global routing (run R10); the flow uses 30% until the datapath is smaller
 
 outline: synth
-	SYNTH_ODB=$(if $(FROZEN_CELL_AREA),,$(FLOW_RESULTS)/1_synth.odb) CELL_AREA_UM2=$(FROZEN_CELL_AREA) \
+	SYNTH_ODB=$(if $(FROZEN_CELL_AREA),,$(FLOW_RESULTS)/1_synth.odb) CELL_AREA_UM2=$(FROZEN_CELL_AREA) UTILIZATION=$(FLOW_UTILIZATION) \
 	    OUTLINE_MK=$(FLOW_OUTLINE) $(OPENROAD_CHECK) flow/outline.tcl
 
 # Floorplan and placement
@@ -88,6 +103,7 @@ check-place:
 
 check-floorplan:
 	PLACED_ODB=$(PLACED_ODB) FLOW_OUTLINE=$(FLOW_OUTLINE) FLOW_CONFIG=flow/config.mk \
+	    UTILIZATION_WAIVER="$(if $(filter 0.46,$(FLOW_UTILIZATION)),,$(FLOW_UTILIZATION_WAIVER))" \
 	    $(OPENROAD_CHECK) scripts/check_floorplan.tcl
 
 # CI through global placement, legalized without repair

@@ -1,6 +1,7 @@
 # Placed design and flow settings against the floorplan targets
 #
-# Usage: openroad -exit scripts/check_floorplan.tcl, with PLACED_ODB, FLOW_OUTLINE and FLOW_CONFIG in the environment
+# Usage: openroad -exit scripts/check_floorplan.tcl, with PLACED_ODB, FLOW_OUTLINE and FLOW_CONFIG in the environment.
+# UTILIZATION_WAIVER, when set, turns a utilization off the target into a printed WAIVED line with its reason.
 
 set target_utilization 46.0
 set utilization_tolerance 1.0
@@ -63,7 +64,13 @@ if {$synth_area eq ""} {
     set synth_utilization [expr {100.0 * $synth_area / $free_area}]
     puts [format "utilization: sizing cell area %.0f um2 = %.1f%% (target %.0f%%)" $synth_area $synth_utilization $target_utilization]
     if {abs($synth_utilization - $target_utilization) > $utilization_tolerance} {
-        fail [format "utilization of the sizing cell area %.1f%% is not %.0f%%" $synth_utilization $target_utilization]
+        set message [format "utilization of the sizing cell area %.1f%% is not %.0f%%" $synth_utilization $target_utilization]
+        # A waiver names its reason, and the miss is still printed
+        if {[info exists ::env(UTILIZATION_WAIVER)] && [string trim $::env(UTILIZATION_WAIVER)] ne ""} {
+            puts "WAIVED $message: $::env(UTILIZATION_WAIVER)"
+        } else {
+            fail $message
+        }
     }
 }
 

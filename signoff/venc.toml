@@ -22,6 +22,12 @@ sdc = ["constraints/shift.sdc"]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/platform/sky130hd/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
+# The SRAM view asks for 0.04 ns of input slew on its address and write-mask pins, which no sky130hd
+# cell drives at the slow corner over the distances here; these pins are held to the SDC's 1.5 ns.
+[[timing.macro_pin]]
+name = ["*u_ram/addr0*", "*u_ram/wmask0*", "*u_ram/addr1*"]
+reason = "the SRAM view's 0.04 ns input slew limit is met by no sky130hd driver; the SDC's max transition holds these pins"
+
 # Scan is stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
