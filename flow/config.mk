@@ -106,15 +106,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VENC_ROOT)/flow/post_cts.tcl
 
-# Routing
-export PRE_GLOBAL_ROUTE_TCL = $(VENC_ROOT)/flow/global_route.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-# Timing is repaired at placement and after the tree. A repair pass at global routing would take hours
-# at 375,000 cells and slack about 1 ns short, so it is skipped until the RTL is smaller.
-export SKIP_INCREMENTAL_REPAIR = 1
 # Each metrics report times the whole design once more; at this size that costs minutes a stage.
 export SKIP_REPORT_METRICS = 1
-# Detailed routing stops after 20 passes and the antenna repair after two rounds, each of which
-# routes again; what is left shows in the router's report and in sign-off's routing check.
-export DETAILED_ROUTE_END_ITERATION = 20
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# Global and detailed routing, fill and the final stage have their own file, so that a change there
+# redoes only those stages (scripts/stage_inputs.py).
+include $(VENC_ROOT)/flow/route.mk

@@ -68,6 +68,44 @@ foreach port {core_clk transport_clk} {
 }
 
 source [file join [file dirname [info script]] scan_order.tcl]
+
+# In tree order most scan links are short, but where the order steps from one branch of the tree to the
+# next a link can cross the die: on the R12 tree 602 of 30,949 links were over 500 um and the longest
+# 3.85 mm. Such a wire loaded the flop's functional output (0.38 pF and 2 ns from clock to Q on the worst
+# path of R12). A link over 150 um that shares its net with functional loads gets a buffer beside its
+# driver, so that the functional net stays short; repair_design then buffers the link itself.
+set scan_link_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+set isolated 0
+foreach inst [$block getInsts] {
+    set scd [$inst findITerm SCD]
+    if {$scd eq "NULL"} {
+        continue
+    }
+    set net [$scd getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] <= 2} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [$scd getAvgXY] found x1 y1
+    lassign [$driver getAvgXY] found x2 y2
+    if {abs($x1 - $x2) + abs($y1 - $y2) <= [ord::microns_to_dbu 150]} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block $scan_link_master "scan_link_buf_$isolated"]
+    lassign [[$driver getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set link [odb::dbNet_create $block "scan_link_buf_${isolated}_net"]
+    $scd disconnect
+    $scd connect $link
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $link
+    incr isolated
+}
+utl::info FLW 963 "$isolated scan links over 150 um buffered at their driver"
 global_connect
 
 
@@ -75,6 +113,8 @@ global_connect
 set ::clock_tree_built 1
 source $::env(VENC_SDC)
 estimate_parasitics -placement
+# The new link buffers and the moved SRAM clock pins leave long wires and slews that only repair_design fixes.
+repair_design_helper
 repair_timing_helper
 
 # The hold buffers crowd the densest register groups (the source block register of enc_seq), where the

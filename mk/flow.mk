@@ -48,6 +48,7 @@ $(RTL_SOURCE): $(RTL_FILES)
 
 # Synthesis and the outline it sizes
 synth: platform sources
+	$(STAGE_INPUTS) synth '1_*' flow/config.mk constraints/func.sdc
 	$(ORFS) synth
 
 # From the RTL freeze the outline follows the frozen design's placed standard-cell area (run R07, scan
@@ -64,23 +65,40 @@ outline: synth
 	    OUTLINE_MK=$(FLOW_OUTLINE) $(OPENROAD_CHECK) flow/outline.tcl
 
 # Floorplan and placement
+# Each stage first compares the content of the files that steer it with what its results were made
+# from, and removes those results when they differ (scripts/stage_inputs.py); the flow's own date
+# rules then redo that stage and every later one.
+STAGE_INPUTS = $(PYTHON) scripts/stage_inputs.py $(FLOW_RESULTS)
+FLOORPLAN_INPUTS = flow/config.mk flow/scan.tcl flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl constraints/func.sdc
+PLACE_INPUTS = flow/config.mk flow/place_gp.tcl flow/prebuffer.tcl flow/scan_stitch.tcl flow/io_placement.tcl \
+    flow/place_resize.tcl flow/cell_padding.tcl flow/place_repair.tcl
+CTS_INPUTS = flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/relay.tcl flow/scan_order.tcl flow/cell_padding.tcl
+GRT_INPUTS = flow/route.mk flow/global_route.tcl flow/cell_padding.tcl
+ROUTE_INPUTS = flow/route.mk
+
 floorplan: outline
+	$(STAGE_INPUTS) floorplan '2_*' $(FLOORPLAN_INPUTS)
 	$(ORFS) floorplan
 
 place: floorplan
+	$(STAGE_INPUTS) place '3_*' $(PLACE_INPUTS)
 	$(ORFS) place
 
 # Clock trees, global and detailed routing, fill and GDS
 cts: place
+	$(STAGE_INPUTS) cts '4_*' $(CTS_INPUTS)
 	$(ORFS) cts
 
 grt: cts
+	$(STAGE_INPUTS) grt '5_1_*' $(GRT_INPUTS)
 	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
 
 route: grt
+	$(STAGE_INPUTS) route '5_2_* 5_3_* 5_route*' $(ROUTE_INPUTS)
 	$(ORFS) route
 
 finish: route
+	$(STAGE_INPUTS) finish '6_*' $(ROUTE_INPUTS)
 	$(ORFS) finish
 
 # Placement, grid and density pictures of the placed database
