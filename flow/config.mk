@@ -74,7 +74,8 @@ export PRE_IO_PLACEMENT_TCL = $(VENC_ROOT)/flow/io_placement.tcl
 # The outline is larger than the cells need (mk/flow.mk, FLOW_UTILIZATION), and the placer spreads the
 # cells over all of it: at 0.60 it packs them into the part of the core nearest the macros' pins and
 # leaves the routing demand where it was.
-export PLACE_DENSITY = 0.40
+# At 25% of the free core the cells spread at 0.20 to 0.39 in 150 um squares (run R13).
+export PLACE_DENSITY = 0.34
 # Timing-driven global placement. Its repair passes stall on scan_en and the clocks at 300,000 cells, so
 # flow/place_gp.tcl buffers the widest nets by location first (R06: -3.67 ns on wirelength alone,
 # -1.71 ns timing-driven, for 16% more cells).

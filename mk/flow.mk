@@ -55,10 +55,11 @@ synth: platform sources
 # flops in, taps out) at 46%, as the floorplan targets ask, and no longer the synthesized area.
 FROZEN_CELL_AREA ?= 2657092
 # The 46% outline does not route: global routing overflowed 152,761 gcell-layers at 80% of the tracks
-# (run R10). The flow sizes the outline at 30% until the datapath is smaller, and the floorplan check
-# reports that as a waived miss of the 46% target, with this reason.
-FLOW_UTILIZATION ?= 0.30
-FLOW_UTILIZATION_WAIVER ?= the 46% outline overflows global routing (run R10); the flow uses 30% until the datapath is smaller
+# (run R10). At 25% the overflow fell to 6,319, around one SRAM, at 47% of the tracks (run R13), and
+# placed timing was -0.59 ns against -1.26 ns at 30% (R12). The flow sizes the outline at 25% until the
+# datapath is smaller, and the floorplan check reports that as a waived miss of the 46% target.
+FLOW_UTILIZATION ?= 0.25
+FLOW_UTILIZATION_WAIVER ?= the 46% outline overflows global routing (run R10); the flow uses 25% (run R13) until the datapath is smaller
 
 outline: synth
 	SYNTH_ODB=$(if $(FROZEN_CELL_AREA),,$(FLOW_RESULTS)/1_synth.odb) CELL_AREA_UM2=$(FROZEN_CELL_AREA) UTILIZATION=$(FLOW_UTILIZATION) \
