@@ -181,7 +181,22 @@ README's results table and in signoff/pending.
        outline and 80% on the 46% outline of the placed area, with 208,642 and 152,761 gcell-layers
        of overflow. A larger die costs placed timing (-1.08 ns at 46% against -0.45 ns).
      - critical
-     - None yet. The overflow covers the logic area rather than a hot spot, so it needs either a
-       much larger outline, with the timing that costs, or a smaller datapath; both are open and
-       listed in signoff/pending under venc:routing.
-     - Runs R09, R10 and R11: global routing of each placement with congestion allowed.
+     - Partial. The outline is sized at 25% of the free core with a placement density of 0.34,
+       and the floorplan check prints the miss of the 46% target as waived with that reason. At
+       30% the flow's router still left 47,414 gcell-layers over, in the west third of the core
+       and over the SRAMs at the west edge; 25% left 6,319 in a quick measurement, around one
+       south SRAM. No outline has routed yet, and the lasting fix, a smaller datapath, is open
+       under venc:routing and venc:size.
+     - Runs R09, R10 and R11 (quick global routing); R12 (the flow's global routing at 30%) and
+       R13 (quick, at 25%).
+   * - R22
+     - The scan chains are reordered along the clock tree after it is built. Where the order steps
+       from one branch to the next, a link can cross the die (602 links over 500 um, the longest
+       3.85 mm), and the link loads the flop's functional output: 0.38 pF and 2 ns from clock to
+       Q on the worst path. The tree step ran no repair_design, so nothing buffered those nets,
+       and its timing repair stopped on paths that resizing could not mend (-2.1 ns).
+     - serious
+     - Each link over 150 um that shares its net with functional loads gets a buffer beside its
+       driver, and repair_design runs before the timing repair after the tree.
+     - Runs R12 (found) and R13b (after the tree: -0.715 ns against -2.671 ns on the same
+       placement).

@@ -384,7 +384,10 @@ the placed design of run R03 the core chains hold 4,317 or 4,318 flops each and 
 59, so a full load takes 4,318 shift cycles (173 us at the 40 ns shift period). Once the clock tree is
 built, each chain keeps its flops, its input and its last flop, and visits the others in the order
 of a walk down the tree (flow/scan_order.tcl). Most links then join flops on one leaf buffer, which
-keeps the shift paths clear of hold repair.
+keeps the shift paths clear of hold repair. Where the walk steps from one branch to the next a link
+can be long (the longest 3.85 mm in run R12), so each link over 150 um that shares its net with
+functional loads starts at a buffer beside its driver, and the tree step repairs slew and load before
+timing (flow/post_cts.tcl; 3,394 links in run R13b).
 
 Verification
 ------------
@@ -407,7 +410,11 @@ Floorplan
 Utilization is standard-cell area over the core less the macro footprints. Ten macros of 479.78 by
 397.5 um take 1,907,126 um2. At the planned 0.55 mm2 of cells and 46% utilization the core needs
 1.907 + 0.55 / 0.46 = 3.10 mm2, a 1.4:1 rectangle of about 2,085 by 1,490 um. The outline is fixed
-at RTL freeze from the measured cell area.
+at RTL freeze from the measured cell area: 2,657,092 um2 placed (run R07) gives 3,292.68 by
+2,352.80 um at 46%. That outline overflows global routing (run R10), so until the datapath is smaller
+the flow sizes the outline at 25% of the free core, 4,202.10 by 3,002.88 um, with a placement density
+of 0.34 that spreads the cells over all of it (run R13). The macros keep the arrangement below at
+either size.
 
 .. list-table::
    :header-rows: 1

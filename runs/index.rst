@@ -133,3 +133,21 @@ standard cells only.
      - 0.166 placed
      - 171,382 (before legalization)
      - not run
+   * - R12
+     - sign-off build on a 30% outline: tree, then the flow's global routing stopped (GRT-0116)
+     - 403,266 placed
+     - 2,895,962 placed
+     - -1.259 placed; -2.113 after the tree
+     - -683.1 placed; -1,617.3 after the tree
+     - 0.080 after the tree
+     - 47,414 (flow router, 30 passes)
+     - not run
+   * - R13
+     - repaired placement on a 25% outline; tree (R13b, scan-link buffers); quick global route
+     - 400,905 placed
+     - 2,859,131 placed
+     - -0.588 placed; -0.715 after the tree (R13b)
+     - -201.8 placed; -154.7 after the tree (R13b)
+     - 0.080 after the tree (R13b)
+     - 6,319 (quick, ten passes, on R13's first tree)
+     - not run

@@ -13,13 +13,15 @@ The design is described in doc/spec.rst (function, pipeline, budgets, floorplan)
 formats and behaviour at the ports) and doc/design_review.rst (faults found in the plan and their tests).
 Run records are in runs/.
 
-**Status: not signed off, and not routable as placed.** The RTL is functionally complete, matches the
+**Status: not signed off, and not yet routable.** The RTL is functionally complete, matches the
 reference model word for word on all twelve bench runs, and is frozen (commit 4ba6e25). The design is
-about ten times the planned size. Placed and repaired it is within 0.45 ns of the 75 MHz period (R07),
-and within 0.48 ns after the clock tree (R09), but its wiring outgrows met1 to met5: global routing
-overflows at 88% of the tracks on that outline and at 80% on the 46% outline that the freeze asks for
-(R09, R10), where placed timing is -1.08 ns. No detailed routing, GDS or whole sign-off run has been
-made. Open items are listed in signoff/pending and below.
+about ten times the planned size, and its wiring outgrows met1 to met5 on the 46% outline that the
+freeze asks for (R10: 152,761 gcell-layers of global-routing overflow). The flow therefore sizes the
+outline at 25% of the free core, a waived miss of the floorplan target (mk/flow.mk, runs R12 and R13).
+There the design is placed at -0.59 ns and is within 0.72 ns of the 75 MHz period after the clock tree
+(R13b, placement parasitics), but global routing has not yet finished without overflow: 47,414
+gcell-layers at 30% (R12, the flow's router) and 6,319 at 25% in a quick measurement (R13). No detailed
+routing, GDS or whole sign-off run has been made. Open items are listed in signoff/pending and below.
 
 ## Targets and results
 
@@ -38,18 +40,18 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20; the six survivors (22, 24, 91, 103, 105, 106) read as equivalent from the RTL and by hand-mutated bench runs, not proved, and are listed in signoff/pending | `signoff run --only lock,design,bench,coverage,mutants`, 2ffa6c7 |
 | Four-state reset check | no unknown control output | pass | `make four-state`, a2df48e |
 | Cells | about 38,000 (1.5 x 76,000 allowed in synthesis) | 334,972 (2.14 mm2 of cells, 30,957 flops) | R07, 4ba6e25 |
-| Utilization | 46% of the free core at RTL freeze | 46.0% of the frozen design's placed area (47.6% placed and repaired on that outline, R10); R07 ran at 45.9% of the synthesized area, 57.0% placed | R10, check-floorplan, 4ba6e25 with the flow of this commit |
-| Outline | 1.4:1 rectangle | 3,292.68 x 2,352.80 um (1.399:1) from the freeze; R07 to R09 used 3,043.82 x 2,176.00 um | R10, R07 |
+| Utilization | 46% of the free core at RTL freeze | missed, waived with its reason: the flow sizes the outline at 25% of the frozen design's placed area (26.9% placed and repaired, R13), because 46% overflows global routing (R10: 46.0% sized, 47.6% placed) | R13, R10, check-floorplan, 31cc898 |
+| Outline | 1.4:1 rectangle | 4,202.10 x 3,002.88 um (1.399:1) at 25% (R13); the 46% outline of the freeze would be 3,292.68 x 2,352.80 um | R13, R10 |
 | Macro arrangement, pins, grid layers, scan chains | the plan's first arrangement, met1 to met5, grid on met4 and met5, eight chains | pass | R07, check-floorplan and check-place, 4ba6e25 |
 | Constraints | both modes constrained, every exception with a reason | early check pass | R03, `signoff run --early` |
 | Scan chains shift | every chain, by the project's own simulation | 8 chains (4,414 flops each and 59), reordered along the clock tree, no mismatch | R09 tree database, `make scan-shift`, this commit |
-| Core clock | 75 MHz at ss 1.60 V 100 C, placed within 5% (-0.67 ns) | -0.454 ns worst setup slack, 225 failing endpoints on the synthesized-area outline; -1.077 ns on the freeze outline (placed and repaired, ideal clocks; SRAM paths are estimates) | R07, 4ba6e25 with flow d7dca4f; R10 |
-| Core clock after the clock tree | 75 MHz | -0.479 ns, 185 failing endpoints; 4.41 to 6.93 ns insertion at ss (placement parasitics) | R09, 4ba6e25 with the flow of this commit |
+| Core clock | 75 MHz at ss 1.60 V 100 C, placed within 5% (-0.67 ns) | -0.588 ns worst setup slack on the 25% outline (placed and repaired, ideal clocks; SRAM paths are estimates); -0.454 ns on the synthesized-area outline (R07), -1.077 ns on the 46% outline (R10) | R13, 00d9f50 with the outline of 31cc898; R07; R10 |
+| Core clock after the clock tree | 75 MHz | -0.715 ns, 705 failing endpoints, on the 25% outline with the scan-link buffers (placement parasitics); -2.113 ns without them on the 30% outline (R12) | R13b, flow eecaa83; R12 |
 | Transport clock | 50 MHz | +6.577 ns (placed, ideal clocks) | R07 |
-| Hold | at ff with 50 ps | +0.149 ns placed (R07); +0.080 ns after the tree, with 475 hold buffers | R09 |
+| Hold | at ff with 50 ps | +0.146 ns placed, +0.080 ns after the tree with 564 hold buffers (R13, R13b); +0.080 ns on the R09 tree | R13b, R09 |
 | Port budgets | 8.7 ns (source), 9 ns (bitstream) | constrained (early check); source port registers clocked 5.61 to 5.79 ns late at ss, and the reset port path at +1.454 ns | R09, `make clock-report` |
 | Static IR drop | 3% a rail with 6 mW a macro | not run | |
-| Global routing | no overflow before detailed routing | 208,642 gcell-layers over (88% of tracks) on the R07 outline, 152,761 (80%) on the freeze outline | R09, R10 |
+| Global routing | no overflow before detailed routing | 47,414 gcell-layers over at 66% of the tracks on the 30% outline (flow router, R12); 6,319 at 47% on the 25% outline (quick measurement, R13); 152,761 (80%) on the 46% outline (R10) | R12, R13, R10 |
 | DRC, LVS, antennas | clean | not run: no routed layout | |
 
 The measured size is about eight times the plan's. Most of R04's -14.5 ns came from the flow (buffer
@@ -58,10 +60,12 @@ ladders, enable flops, no timing repair, wirelength placement): on the same RTL 
 R07's first tree took the figure back to -3.5 ns. The cause was the flow, not the logic: the clock
 port's weak driver, a reset synchronizer far from its pin, and 5,610 hold buffers on scan links that
 crossed the tree. With a buffer at the clock pin, the synchronizers at their pins and the chains in
-tree order, the tree costs 0.03 ns (R08, R09). Global routing is what now stops the flow: the
-overflow covers the whole logic area, densest over the 5,400 flops of the source block register, and a
-quarter more area removed only a quarter of it while costing 0.6 ns of placed timing (R10). runs/
-gives the breakdown and the causes.
+tree order, the tree costs 0.03 ns (R08, R09). Global routing is what now stops the flow: on the 46%
+outline the overflow covers the whole logic area (R10). A 30% outline still left 47,414 gcell-layers
+over in the west third of the core (R12), and 25% left 6,319 in a quick measurement (R13). On the
+larger die the tree step lost 2.1 ns to scan links that crossed the die after the chains were put in
+tree order; buffering those links at their drivers brought it back to -0.72 ns (R13b). runs/ gives
+the breakdown and the causes.
 
 ## RTL freeze
 
@@ -72,8 +76,9 @@ The frozen design measures 2,657,092 um2 of standard cells placed (373,077 cells
 well taps left out, no fill or decap at that stage; run R07). At 46% of the free core and a 1.4:1
 aspect, with the ten SRAMs (1,907,125 um2) inside the core and the flow's margins, that gives a core of
 3,282.56 x 2,341.92 um and a die of 3,292.68 x 2,352.80 um, 7.747 mm2 (flow/outline.tcl with that cell
-area). The runs so far use the outline from the synthesized area, 3,043.82 x 2,176.00 um, on which the
-placed and repaired design fills 57.0% of the free core.
+area). That outline does not route (R10), so the flow uses 25% of the free core instead, a die of
+4,202.10 x 3,002.88 um, 12.62 mm2 (R13; R07 to R09 used the synthesized-area outline, 3,043.82 x
+2,176.00 um).
 
 ## Tools
 
@@ -99,3 +104,11 @@ decoder of the model's streams), and the sky130A PDK with its SRAM macros under 
 | `make place-trial` | Buffers the widest nets, repairs the placement and reports placed timing |
 | `make scan-shift` | Shifts a pattern through every scan chain of the placed netlist |
 | `make signoff` | The flow to GDS, the hand-off views, the project's own checks on the final layout, then the full sign-off command |
+
+The flow's stages run in a build folder that may outlive the checkout. Before any flow goal, make dates
+each committed file by its last commit (scripts/restore_mtime.py), and each stage compares a digest of
+its own hook scripts and settings with the one kept beside its results (scripts/stage_inputs.py), so a
+stage is redone when the content of its inputs changed, and not because a checkout is newer. Routing
+settings live in flow/route.mk, so that a change there redoes only the routing stages. A whole
+`make signoff` from an empty folder takes longer than one working session at this size; started again
+in the same folder, it goes on from the last finished stage.
