@@ -14,7 +14,8 @@ core rather than staying packed at 0.60:
   through the tree step again with the scan-link buffers of commit eecaa83.
 
 Both runs used seven threads. Timing is at placement parasitics, ss 1.60 V 100 C for setup and ff
-for hold; the tree figures come from build/flow/r08/r09_cts_timing.tcl pointed at each database.
+for hold; the tree figures come from build/flow/r08/r09_cts_timing.tcl pointed at each database, and
+the clock figures of R13b from make clock-report on its tree database.
 
 Placement
 ---------
@@ -108,6 +109,14 @@ loads at its driver (3,394 links in R13b), and runs repair_design before repair_
      - +3.700
      - 
      - +5.764
+   * - core_clk insertion at ss / ff (ns)
+     - 
+     - 
+     - 6.18 to 8.30 / 2.50 to 3.32
+   * - Worst clock-pin slew at ss (ns)
+     - 
+     - 
+     - 1.071 (SDC limit 1.5)
 
 R13b's worst paths are recon8x8 row sums (-0.715 ns), the chroma predictor's sums from the
 reference register (-0.653) and the inverse 8x8 columns (-0.622), with the registers clocked 6.4 to
