@@ -143,11 +143,11 @@ standard cells only.
      - 47,414 (flow router, 30 passes)
      - not run
    * - R13
-     - repaired placement on a 25% outline; tree (R13b, scan-link buffers); quick global route
+     - repaired placement on a 25% outline; tree (R13b, scan-link buffers); global routing stopped (GRT-0116)
      - 400,905 placed
      - 2,859,131 placed
      - -0.588 placed; -0.715 after the tree (R13b)
      - -201.8 placed; -154.7 after the tree (R13b)
      - 0.080 after the tree (R13b)
-     - 6,319 (quick, ten passes, on R13's first tree)
+     - 5,375 (flow router on the R13b tree); 6,319 quick on R13's first tree
      - not run

@@ -181,17 +181,47 @@ to 900 um), 88% of it horizontal.
 .. image:: r13_congestion.png
    :alt: R13 quick global-routing overflow, around row bank 2 at the south edge
 
+R13b through the flow's router
+------------------------------
+
+R13b's tree database then went through the flow's global routing (59 minutes at seven threads, with
+the sign-off build's placement running beside it). It stopped with GRT-0116::
+
+    met1           1660177       1057771           63.71%             2 /  1 / 1401
+    met2           1895186       1111741           58.66%             1 /  2 / 1161
+    met3           1950231        924068           47.38%             4 /  1 / 1569
+    met4           1327932        404147           30.43%             2 /  3 / 996
+    met5            228795         60980           26.65%             2 /  1 / 248
+    Total          7062321       3558707           50.39%            11 /  8 / 5375
+    [INFO GRT-0018] Total wirelength: 31916619 um
+
+The overflow fell from 13,616 after five extra passes to 5,226 after fifteen, and stayed near 5,000
+to the thirtieth, so more passes would not clear it. It lies in the west half of the core, no more
+than 11 over in any gcell. Counting the nets that the report names in its overflowing gcells, the
+scan-link nets of the tree step come first (7,552 mentions), then the placement buffers' nets
+(4,951), the source block register of enc_seq (2,753) and its gated clock nets (about 6,000 over
+three levels).
+
+.. image:: r13b_congestion.png
+   :alt: R13b global-routing overflow, spread over the west half of the core
+
+The scan links were the one cause that the flow itself made. Ordering each chain by leaf clock net
+and distance (commit 4dbd181) measured on R13b's tree database: 49 links over 500 um against 608,
+a 99th percentile of 226 um against 716 um, and 1.09 m of scan wire against 2.16 m
+(build/flow/s3/scan_order_try.tcl).
+
 Decision
 --------
 
 The flow moves to the 25% outline (commit 31cc898), with the floorplan check printing the miss of
-the 46% target as waived with its reason, and to the tree step of eecaa83. The sign-off build was
-restarted on that commit. R13b goes on to the flow's own global routing; detailed routing starts
-only if that leaves no overflow.
+the 46% target as waived with its reason, to the tree step of eecaa83 and to the chain order of
+4dbd181. The sign-off build was restarted at 31cc898 and, after its placement, went on at 4dbd181
+from the tree step (the stage digests of synthesis, floorplan and placement were unchanged).
+Detailed routing starts only once global routing leaves no overflow.
 
 Not run
 -------
 
-No detailed routing: neither outline has reached global routing without overflow. The 25% outline
-was not routed with the flow's router when this record was written, and no congestion fix (soft
-blockages over the channels, padding in the dense band) has been tried.
+No detailed routing: neither outline has reached global routing without overflow. No congestion fix
+beyond the chain order (soft blockages over the channels, padding in the source block register) has
+been tried.
