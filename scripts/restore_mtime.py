@@ -16,7 +16,12 @@ def git(*args):
 
 
 def main():
-    root = git("rev-parse", "--show-toplevel").strip()
+    try:
+        root = git("rev-parse", "--show-toplevel").strip()
+    except (OSError, subprocess.CalledProcessError) as error:
+        # Without a repository the dates stay as they are, and the stage digests still decide
+        print(f"restore_mtime: no git checkout here ({error}); file dates left as they are")
+        return 0
     os.chdir(root)
     tracked = set(git("ls-files", "-z").split("\0")) - {""}
     changed = set()
