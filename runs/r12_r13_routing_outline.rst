@@ -210,6 +210,27 @@ and distance (commit 4dbd181) measured on R13b's tree database: 49 links over 50
 a 99th percentile of 226 um against 716 um, and 1.09 m of scan wire against 2.16 m
 (build/flow/s3/scan_order_try.tcl).
 
+R13c: the router's layer adjustments
+------------------------------------
+
+R13c routes R13b's tree database again with the layer adjustments lowered from 0.45, 0.35 and 0.1 to
+0.40, 0.30 and 0.05 (met1, met2, met3 to met5), a trial copy of flow/global_route.tcl given on make's
+command line::
+
+    met1           1861949       1124117           60.37%             2 /  1 / 108
+    met2           2063840       1117666           54.15%             1 /  1 / 136
+    met3           1975011        834051           42.23%             4 /  1 / 616
+    met4           1327932        341390           25.71%             1 /  2 / 237
+    met5            228795         54793           23.95%             1 /  0 / 65
+    Total          7457527       3472017           46.56%             9 /  5 / 1162
+    [INFO GRT-0018] Total wirelength: 30963667 um
+
+The overflow after 5, 10, 15, 20, 25 and 30 extra passes was 6,657, 3,300, 2,307, 1,291, 2,607 and
+870 in the reports (1,162 in the final count). flow/global_route.tcl now uses these adjustments.
+
+.. image:: r13c_congestion.png
+   :alt: R13c global-routing overflow, a few scattered gcells in the west half
+
 Decision
 --------
 
