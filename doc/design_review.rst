@@ -185,10 +185,11 @@ README's results table and in signoff/pending.
        and the floorplan check prints the miss of the 46% target as waived with that reason. At
        30% the flow's router still left 47,414 gcell-layers over, in the west third of the core
        and over the SRAMs at the west edge; 25% left 5,375 (R13b), in the west half, where the
-       long scan links were the most frequent nets. No outline has routed yet, and the lasting fix, a smaller datapath, is open
+       long scan links were the most frequent nets, and 1,162 with the router's layer
+       adjustments lowered to 0.40, 0.30 and 0.05 (R13c). No outline has routed yet, and the lasting fix, a smaller datapath, is open
        under venc:routing and venc:size.
-     - Runs R09, R10 and R11 (quick global routing); R12 and R13b (the flow's global routing at
-       30% and 25%).
+     - Runs R09, R10 and R11 (quick global routing); R12, R13b and R13c (the flow's global
+       routing at 30% and 25%).
    * - R22
      - The scan chains are reordered along the clock tree after it is built. Where the order steps
        from one branch to the next, a link can cross the die (602 links over 500 um, the longest
@@ -197,9 +198,10 @@ README's results table and in signoff/pending.
        and its timing repair stopped on paths that resizing could not mend (-2.1 ns).
      - serious
      - Each link over 150 um that shares its net with functional loads gets a buffer beside its
-       driver, and repair_design runs before the timing repair after the tree. The chains then
-       follow leaf clock nets by distance instead of the tree walk (49 links over 500 um against
-       608, 1.09 m of scan wire against 2.16 m), since the long links were the most frequent nets
-       in R13b's global-routing overflow.
-     - Runs R12 (found) and R13b (after the tree: -0.715 ns against -2.671 ns on the same
-       placement); the distance order measured on R13b's tree database.
+       driver, and repair_design runs before the timing repair after the tree. The long links
+       still cross the congested west half (the most frequent nets in R13b's overflow). A chain
+       order by leaf clock net and distance halves the scan wire (1.09 m against 2.16 m), but
+       with it the tree step's repair_design stopped on a pin that no longer existed, so that
+       order is open.
+     - Runs R12 (found), R13b (after the tree: -0.715 ns against -2.671 ns on the same
+       placement) and R13d (the distance order, stopped).

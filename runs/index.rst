@@ -151,3 +151,21 @@ standard cells only.
      - 0.080 after the tree (R13b)
      - 5,375 (flow router on the R13b tree); 6,319 quick on R13's first tree
      - not run
+   * - R13c
+     - R13b's tree database, global routing with layer adjustments 0.40, 0.30, 0.05; stopped (GRT-0116)
+     - as R13b
+     - as R13b
+     - as R13b
+     - as R13b
+     - as R13b
+     - 1,162 (flow router)
+     - not run
+   * - R13d
+     - R13's placement, tree step with the chain order by leaf net and distance; stopped in repair_design (crash)
+     - not counted
+     - not counted
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run

@@ -210,6 +210,25 @@ and distance (commit 4dbd181) measured on R13b's tree database: 49 links over 50
 a 99th percentile of 226 um against 716 um, and 1.09 m of scan wire against 2.16 m
 (build/flow/s3/scan_order_try.tcl).
 
+R13d: that order in the tree step
+---------------------------------
+
+With the distance order, the tree step stopped in its repair_design, in the sign-off build and
+again in R13d on R13's placement, each time after the chains and the link buffers were done::
+
+    [INFO FLW-0961] 29475 scan links moved, 1025 scan buffers removed
+    [INFO FLW-0963] 859 scan links over 150 um buffered at their driver
+    ...
+    Signal 11 received
+     4# rsz::RepairDesign::repairDriver(...)
+
+The same database, written just before repair_design and read into a fresh session, repaired
+without fault (125 slew and 46 load violations, 143 buffers), and the database check found every
+port on a net and no net with two drivers or loads without a driver. With sta::network_changed
+before the SDC the step stopped instead with ORD-2018 (a pin that is neither an instance pin nor a
+port); deleting the unloaded scan buffers through the timer's delete_instance and delete_net
+crashed as before. The tree-walk order came back in commit 99da94d, and the distance order is open.
+
 R13c: the router's layer adjustments
 ------------------------------------
 
@@ -235,10 +254,11 @@ Decision
 --------
 
 The flow moves to the 25% outline (commit 31cc898), with the floorplan check printing the miss of
-the 46% target as waived with its reason, to the tree step of eecaa83 and to the chain order of
-4dbd181. The sign-off build was restarted at 31cc898 and, after its placement, went on at 4dbd181
-from the tree step (the stage digests of synthesis, floorplan and placement were unchanged).
-Detailed routing starts only once global routing leaves no overflow.
+the 46% target as waived with its reason, to the tree step of eecaa83, and to the layer adjustments
+of R13c (commit 99da94d). The sign-off build was restarted at 31cc898 and, after its placement, went
+on from the tree step at 4dbd181 (stopped as above) and then at 99da94d; the stage digests of
+synthesis, floorplan and placement were unchanged each time. Detailed routing starts only once global
+routing leaves no overflow.
 
 Not run
 -------

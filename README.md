@@ -20,7 +20,8 @@ freeze asks for (R10: 152,761 gcell-layers of global-routing overflow). The flow
 outline at 25% of the free core, a waived miss of the floorplan target (mk/flow.mk, runs R12 and R13).
 There the design is placed at -0.59 ns and is within 0.72 ns of the 75 MHz period after the clock tree
 (R13b, placement parasitics), but global routing has not yet finished without overflow: 47,414
-gcell-layers at 30% (R12) and 5,375 at 25% (R13b), both with the flow's router. No detailed
+gcell-layers at 30% (R12), and 1,162 at 25% with the committed layer adjustments (R13c), both with the
+flow's router. No detailed
 routing, GDS or whole sign-off run has been made. Open items are listed in signoff/pending and below.
 
 ## Targets and results
@@ -51,7 +52,7 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 | Hold | at ff with 50 ps | +0.146 ns placed, +0.080 ns after the tree with 564 hold buffers (R13, R13b); +0.080 ns on the R09 tree | R13b, R09 |
 | Port budgets | 8.7 ns (source), 9 ns (bitstream) | constrained (early check); source port registers clocked 5.61 to 5.79 ns late at ss, and the reset port path at +1.454 ns | R09, `make clock-report` |
 | Static IR drop | 3% a rail with 6 mW a macro | not run | |
-| Global routing | no overflow before detailed routing | 5,375 gcell-layers over at 50% of the tracks on the 25% outline (flow router, R13b); 47,414 at 66% on the 30% outline (R12); 152,761 (80%) on the 46% outline (R10, quick) | R13b, R12, R10 |
+| Global routing | no overflow before detailed routing | 1,162 gcell-layers over at 47% of the tracks on the 25% outline with the committed layer adjustments (flow router, R13c); 5,375 with the earlier ones (R13b); 47,414 at 66% on the 30% outline (R12); 152,761 (80%) on the 46% outline (R10, quick) | R13c, R13b, R12, R10 |
 | DRC, LVS, antennas | clean | not run: no routed layout | |
 
 The measured size is about eight times the plan's. Most of R04's -14.5 ns came from the flow (buffer
