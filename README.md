@@ -65,8 +65,9 @@ tree order, the tree costs 0.03 ns (R08, R09). Global routing is what now stops 
 outline the overflow covers the whole logic area (R10). A 30% outline still left 47,414 gcell-layers
 over in the west third of the core (R12), and 25% left 6,319 in a quick measurement (R13). On the
 larger die the tree step lost 2.1 ns to scan links that crossed the die after the chains were put in
-tree order; buffering those links at their drivers brought it back to -0.72 ns (R13b). runs/ gives
-the breakdown and the causes.
+tree order; buffering those links at their drivers brought it back to -0.72 ns (R13b). Lower layer
+adjustments in the router took the overflow at 25% to 1,162 (R13c). runs/ gives the breakdown and the
+causes.
 
 ## RTL freeze
 
