@@ -161,11 +161,11 @@ standard cells only.
      - 1,162 (flow router)
      - not run
    * - R13d
-     - R13's placement, tree step with the chain order by leaf net and distance; stopped in repair_design (crash)
+     - R13's placement, tree step with the chain order by leaf net and distance: stopped in repair_design (crash); with the unloaded scan buffers kept, tree done
      - not counted
      - not counted
-     - not reached
-     - not reached
-     - not reached
+     - -0.742 (flow's session, reset port path)
+     - -97.9
+     - 0.080, 922 hold buffers
      - not run
      - not run

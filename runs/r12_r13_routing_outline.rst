@@ -227,7 +227,15 @@ without fault (125 slew and 46 load violations, 143 buffers), and the database c
 port on a net and no net with two drivers or loads without a driver. With sta::network_changed
 before the SDC the step stopped instead with ORD-2018 (a pin that is neither an instance pin nor a
 port); deleting the unloaded scan buffers through the timer's delete_instance and delete_net
-crashed as before. The tree-walk order came back in commit 99da94d, and the distance order is open.
+crashed as before. With the distance order and the unloaded scan buffers left in place (a trial
+copy of the script), R13d went through the whole tree step: repair_design added 139 buffers, and the
+timing repair ended at the same worst endpoint as R13b's (the reset port path, -0.742 ns in the
+flow's session), with a TNS of -97.9 ns on 754 endpoints against -115.4 ns on 797, but 922 hold
+buffers against 564. The removal of the unloaded buffers is therefore what stops the step. The
+tree-walk order came back in commit 99da94d, and the distance order is open.
+
+The sign-off build's tree step at 99da94d repeated R13b's figures to the last digit (-115.4 ns TNS,
+797 endpoints, 564 hold buffers), as runs at a fixed thread count do.
 
 R13c: the router's layer adjustments
 ------------------------------------
