@@ -201,7 +201,8 @@ README's results table and in signoff/pending.
        driver, and repair_design runs before the timing repair after the tree. The long links
        still cross the congested west half (the most frequent nets in R13b's overflow). A chain
        order by leaf clock net and distance halves the scan wire (1.09 m against 2.16 m), but
-       with it the tree step's repair_design stopped on a pin that no longer existed, so that
-       order is open.
+       with it the tree step's repair_design stopped on a pin that no longer existed once the
+       unloaded scan buffers were removed (with them kept, the step completed at 922 hold
+       buffers against 564), so that order is open.
      - Runs R12 (found), R13b (after the tree: -0.715 ns against -2.671 ns on the same
        placement) and R13d (the distance order, stopped).

@@ -389,7 +389,7 @@ can be long (the longest 3.85 mm in run R12, 608 over 500 um in R13b), so each l
 shares its net with functional loads starts at a buffer beside its driver, and the tree step repairs
 slew and load before timing (flow/post_cts.tcl). An order by leaf clock net and distance halves the
 scan wire (1.09 m against 2.16 m on the R13b tree), but with it the tree step's repair_design stopped
-(run R13d), so it is not in the flow.
+once the unloaded scan buffers were removed (run R13d), so it is not in the flow.
 
 Verification
 ------------
