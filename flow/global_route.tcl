@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] dead_buffers.tcl]
+
 # Routing capacity by layer
 # met1 holds the rails and most cell pins, and met2 the pin escapes, so they keep fewer tracks for
 # global routes. With 0.6, 0.45, 0.2 and 0.15 global routing of the R07 tree database still had

@@ -1,9 +1,12 @@
-# Scan chains in clock-tree order
+# Scan chains by leaf clock net
 # Chains stitched by placement cross from one leaf buffer to another at almost every step, and at the
 # fast corner the two ends of such a link can be clocked a nanosecond apart. R07 needed 5,610 hold
 # buffers, nearly all on SCD pins, and they crowded the register groups that placement had packed
-# tightest. Each chain keeps its flops, its first port and its last flop, and visits the others in the
-# order of a walk down the clock tree, so that most links join flops on one leaf buffer.
+# tightest. Each chain keeps its flops, its first port and its last flop, and visits the others leaf
+# net by leaf net, so that most links join flops on one leaf buffer. A walk down the tree (R09 to R13)
+# put groups next to each other that the tree had split far apart, which left links of up to 3.85 mm
+# that crossed the congested part of the core (R12, R13b); the groups now follow one another by
+# distance.
 
 namespace eval scan_order {
     variable block [ord::get_db_block]
@@ -23,42 +26,6 @@ namespace eval scan_order {
             }
         }
         return NULL
-    }
-
-    # Rank of each flop in a depth-first walk from the clock ports
-    variable rank [dict create]
-    set stack {}
-    foreach port {transport_clk core_clk} {
-        lappend stack [[$block findBTerm $port] getNet]
-    }
-    set seen [dict create]
-    while {[llength $stack]} {
-        set net [lindex $stack end]
-        set stack [lrange $stack 0 end-1]
-        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-            continue
-        }
-        dict set seen [$net getName] 1
-        set children {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] isBlock]} {
-                continue
-            }
-            if {[is_scan_flop $inst]} {
-                if {[[$iterm getMTerm] getName] eq "CLK"} {
-                    dict set rank [$inst getName] [dict size $rank]
-                }
-                continue
-            }
-            lappend children [output_of $inst]
-        }
-        foreach child [lreverse $children] {
-            lappend stack $child
-        }
     }
 
     # The next flop of a chain after a net, over buffers
@@ -97,7 +64,6 @@ namespace eval scan_order {
     }
 
     set relinked 0
-    set link_buffers {}
     for {set index 0} {$index < 8} {incr index} {
         set source [[$block findBTerm "scan_in\[$index\]"] getNet]
         set chain {}
@@ -108,7 +74,6 @@ namespace eval scan_order {
             if {$inst eq "NULL"} {
                 break
             }
-            lappend link_buffers {*}$buffers
             lappend chain $inst
             set net [output_net $inst]
         }
@@ -117,17 +82,60 @@ namespace eval scan_order {
             utl::error FLW 962 "chain $index: [llength $chain] flops found from scan_in\[$index\]"
         }
 
-        # Flops the walk did not reach keep their place after the ranked ones.
-        set keyed {}
-        set position 0
+        # Flops that share a leaf clock net stay together, nearest first, and the groups
+        # follow one another by distance: from where the chain stands, the next group is the one whose
+        # nearest flop is closest. The group of the last flop comes last, and that flop ends the chain.
+        set last [lindex $chain end]
+        set groups [dict create]
         foreach inst [lrange $chain 0 end-1] {
-            set name [$inst getName]
-            set key [expr {[dict exists $rank $name] ? [dict get $rank $name] : 1000000 + $position}]
-            lappend keyed [list $key $inst]
-            incr position
+            set clock_net [[$inst findITerm CLK] getNet]
+            set leaf [expr {$clock_net eq "NULL" ? "none" : [$clock_net getName]}]
+            dict lappend groups $leaf $inst
         }
-        set order [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
-        lappend order [lindex $chain end]
+        set last_clock [[$last findITerm CLK] getNet]
+        set last_leaf [expr {$last_clock eq "NULL" ? "none" : [$last_clock getName]}]
+        set port_box [[$block findBTerm "scan_in\[$index\]"] getBBox]
+        set here_x [$port_box xMin]
+        set here_y [$port_box yMin]
+        set order {}
+        while {[dict size $groups]} {
+            set best ""
+            dict for {leaf members} $groups {
+                if {$leaf eq $last_leaf && [dict size $groups] > 1} {
+                    continue
+                }
+                foreach inst $members {
+                    lassign [$inst getLocation] x y
+                    set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+                    if {$best eq "" || $distance < [lindex $best 0]} {
+                        set best [list $distance $leaf]
+                    }
+                }
+            }
+            set leaf [lindex $best 1]
+            # Within the group: nearest flop next, starting from where the chain stands
+            set members [dict get $groups $leaf]
+            dict unset groups $leaf
+            while {[llength $members]} {
+                set pick 0
+                set pick_distance ""
+                set i 0
+                foreach inst $members {
+                    lassign [$inst getLocation] x y
+                    set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+                    if {$pick_distance eq "" || $distance < $pick_distance} {
+                        set pick $i
+                        set pick_distance $distance
+                    }
+                    incr i
+                }
+                set inst [lindex $members $pick]
+                set members [lreplace $members $pick $pick]
+                lappend order $inst
+                lassign [$inst getLocation] here_x here_y
+            }
+        }
+        lappend order $last
 
         foreach inst $order {
             set scd [$inst findITerm SCD]
@@ -138,18 +146,11 @@ namespace eval scan_order {
             }
             set source [output_net $inst]
         }
-        utl::info FLW 960 "chain $index: [llength $order] flops in clock-tree order"
+        utl::info FLW 960 "chain $index: [llength $order] flops by leaf clock net and distance"
     }
 
-    # Buffers left without loads
-    set removed 0
-    foreach inst [lreverse $link_buffers] {
-        set net [output_of $inst]
-        if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $net
-            incr removed
-        }
-    }
-    utl::info FLW 961 "$relinked scan links moved, $removed scan buffers removed"
+    # The buffers that placement put on the old links are left without loads. Removed here, they stopped
+    # the repair that follows in this session (R13d, R13e), so flow/dead_buffers.tcl removes them at the
+    # start of global routing.
+    utl::info FLW 961 "$relinked scan links moved"
 }
