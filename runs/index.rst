@@ -169,3 +169,48 @@ standard cells only.
      - 0.080, 922 hold buffers
      - not run
      - not run
+   * - R13d (route)
+     - R13d's tree, the flow's global routing with the committed adjustments; stopped (GRT-0116)
+     - as R13d
+     - as R13d
+     - as R13d
+     - as R13d
+     - as R13d
+     - 242 (4 in the two-dimensional pass)
+     - not run
+   * - R13e
+     - R13's placement, tree step removing the unloaded scan buffers through remove_buffers; stopped (EST-0104)
+     - not counted
+     - not counted
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - R13f
+     - R13d's tree, unloaded buffers removed at global routing (1,027), global routing in its own session
+     - as R13d less 1,027 buffers
+     - not counted
+     - as R13d
+     - as R13d
+     - as R13d
+     - 201 (2 in the two-dimensional pass)
+     - not run
+   * - R13g
+     - as R13f, clock nets on met1 to met5
+     - as R13f
+     - not counted
+     - as R13d
+     - as R13d
+     - as R13d
+     - 3 (met2, at one SRAM edge)
+     - not run
+   * - R13h
+     - as R13g, met3 adjustment 0
+     - as R13f
+     - not counted
+     - as R13d
+     - as R13d
+     - as R13d
+     - 0
+     - not run
