@@ -186,10 +186,13 @@ README's results table and in signoff/pending.
        30% the flow's router still left 47,414 gcell-layers over, in the west third of the core
        and over the SRAMs at the west edge; 25% left 5,375 (R13b), in the west half, where the
        long scan links were the most frequent nets, and 1,162 with the router's layer
-       adjustments lowered to 0.40, 0.30 and 0.05 (R13c). No outline has routed yet, and the lasting fix, a smaller datapath, is open
-       under venc:routing and venc:size.
+       adjustments lowered to 0.40, 0.30 and 0.05 (R13c). The chain order by distance took it to
+       242 (R13d), nearly all from the layer assignment on met3 to met5, the only layers open to
+       the clock nets; with the clock nets on met1 to met5 and all met3 tracks, global routing
+       ends without overflow (R13h). The 46% outline remains out of reach, and the lasting fix, a
+       smaller datapath, is open under venc:size.
      - Runs R09, R10 and R11 (quick global routing); R12, R13b and R13c (the flow's global
-       routing at 30% and 25%).
+       routing at 30% and 25%); R13d to R13h (chain order, clock-net layers, met3).
    * - R22
      - The scan chains are reordered along the clock tree after it is built. Where the order steps
        from one branch to the next, a link can cross the die (602 links over 500 um, the longest
@@ -198,11 +201,11 @@ README's results table and in signoff/pending.
        and its timing repair stopped on paths that resizing could not mend (-2.1 ns).
      - serious
      - Each link over 150 um that shares its net with functional loads gets a buffer beside its
-       driver, and repair_design runs before the timing repair after the tree. The long links
-       still cross the congested west half (the most frequent nets in R13b's overflow). A chain
-       order by leaf clock net and distance halves the scan wire (1.09 m against 2.16 m), but
-       with it the tree step's repair_design stopped on a pin that no longer existed once the
-       unloaded scan buffers were removed (with them kept, the step completed at 922 hold
-       buffers against 564), so that order is open.
+       driver, and repair_design runs before the timing repair after the tree. The chains follow
+       the leaf clock nets in order of distance (commit 5ca851a), which halves the scan wire (1.09 m
+       against 2.16 m, 49 links over 500 um against 608). The buffers left without loads on the
+       old links are removed at the start of global routing: removed in the tree step, they
+       stopped its repair_design (R13d) or the resizer refused (R13e).
      - Runs R12 (found), R13b (after the tree: -0.715 ns against -2.671 ns on the same
-       placement) and R13d (the distance order, stopped).
+       placement), R13d (the distance order: 922 hold buffers against 564, TNS -97.9 ns against
+       -115.4 ns) and R13e to R13f (the removal of the unloaded buffers).

@@ -382,14 +382,15 @@ Every flop is a scan flop. Eight chains are stitched by placement: chains 0 to 6
 balanced lengths, and chain 7 on transport_clk. No chain ends on a synchronizer's first stage. On
 the placed design of run R03 the core chains hold 4,317 or 4,318 flops each and the transport chain
 59, so a full load takes 4,318 shift cycles (173 us at the 40 ns shift period). Once the clock tree is
-built, each chain keeps its flops, its input and its last flop, and visits the others in the order
-of a walk down the tree (flow/scan_order.tcl). Most links then join flops on one leaf buffer, which
-keeps the shift paths clear of hold repair. Where the walk steps from one branch to the next a link
-can be long (the longest 3.85 mm in run R12, 608 over 500 um in R13b), so each link over 150 um that
-shares its net with functional loads starts at a buffer beside its driver, and the tree step repairs
-slew and load before timing (flow/post_cts.tcl). An order by leaf clock net and distance halves the
-scan wire (1.09 m against 2.16 m on the R13b tree), but with it the tree step's repair_design stopped
-once the unloaded scan buffers were removed (run R13d), so it is not in the flow.
+built, each chain keeps its flops, its input and its last flop, and visits the others leaf clock net
+by leaf clock net, the nearest flop first within a net and the nearest net next
+(flow/scan_order.tcl). Most links then join flops on one leaf buffer, which keeps the shift paths
+clear of hold repair, and the scan wire is half that of a walk down the tree (1.09 m against 2.16 m,
+49 links over 500 um against 608, on the R13b tree). Each link over 150 um that shares its net with
+functional loads starts at a buffer beside its driver, and the tree step repairs slew and load before
+timing (flow/post_cts.tcl). The buffers that placement put on the old links are left without loads;
+they are removed at the start of global routing (flow/dead_buffers.tcl), since removing them in the
+tree step stopped its repair (runs R13d, R13e).
 
 Verification
 ------------

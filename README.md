@@ -13,16 +13,16 @@ The design is described in doc/spec.rst (function, pipeline, budgets, floorplan)
 formats and behaviour at the ports) and doc/design_review.rst (faults found in the plan and their tests).
 Run records are in runs/.
 
-**Status: not signed off, and not yet routable.** The RTL is functionally complete, matches the
+**Status: not signed off.** The RTL is functionally complete, matches the
 reference model word for word on all twelve bench runs, and is frozen (commit 4ba6e25). The design is
 about ten times the planned size, and its wiring outgrows met1 to met5 on the 46% outline that the
 freeze asks for (R10: 152,761 gcell-layers of global-routing overflow). The flow therefore sizes the
 outline at 25% of the free core, a waived miss of the floorplan target (mk/flow.mk, runs R12 and R13).
-There the design is placed at -0.59 ns and is within 0.72 ns of the 75 MHz period after the clock tree
-(R13b, placement parasitics), but global routing has not yet finished without overflow: 47,414
-gcell-layers at 30% (R12), and 1,162 at 25% with the committed layer adjustments (R13c), both with the
-flow's router. No detailed
-routing, GDS or whole sign-off run has been made. Open items are listed in signoff/pending and below.
+There the design is placed at -0.59 ns and is within 0.74 ns of the 75 MHz period after the clock tree
+(R13d, placement parasitics), and global routing ends without overflow once the scan chains follow
+the leaf clock nets by distance and the clock nets may use every layer (R13h, commit ae905d3).
+Detailed routing, GDS and the whole sign-off run are in progress in the sign-off build and not yet
+recorded. Open items are listed in signoff/pending and below.
 
 ## Targets and results
 
@@ -52,7 +52,7 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 | Hold | at ff with 50 ps | +0.146 ns placed, +0.080 ns after the tree with 564 hold buffers (R13, R13b); +0.080 ns on the R09 tree | R13b, R09 |
 | Port budgets | 8.7 ns (source), 9 ns (bitstream) | constrained (early check); source port registers clocked 5.61 to 5.79 ns late at ss, and the reset port path at +1.454 ns | R09, `make clock-report` |
 | Static IR drop | 3% a rail with 6 mW a macro | not run | |
-| Global routing | no overflow before detailed routing | 1,162 gcell-layers over at 47% of the tracks on the 25% outline with the committed layer adjustments (flow router, R13c); 5,375 with the earlier ones (R13b); 47,414 at 66% on the 30% outline (R12); 152,761 (80%) on the 46% outline (R10, quick) | R13c, R13b, R12, R10 |
+| Global routing | no overflow before detailed routing | none, 27.46 m of wire, on R13d's tree (chains by leaf clock net and distance) with the clock nets on met1 to met5 and all met3 tracks (R13h); 201 with the clock nets held to met3 to met5 (R13f); 1,162 on the tree-walk chain order (R13c); 47,414 at 66% on the 30% outline (R12); 152,761 (80%) on the 46% outline (R10, quick) | R13h (flow ae905d3 settings), R13f, R13c, R12, R10 |
 | DRC, LVS, antennas | clean | not run: no routed layout | |
 
 The measured size is about eight times the plan's. Most of R04's -14.5 ns came from the flow (buffer
@@ -66,8 +66,10 @@ outline the overflow covers the whole logic area (R10). A 30% outline still left
 over in the west third of the core (R12), and 25% left 6,319 in a quick measurement (R13). On the
 larger die the tree step lost 2.1 ns to scan links that crossed the die after the chains were put in
 tree order; buffering those links at their drivers brought it back to -0.72 ns (R13b). Lower layer
-adjustments in the router took the overflow at 25% to 1,162 (R13c). runs/ gives the breakdown and the
-causes.
+adjustments in the router took the overflow at 25% to 1,162 (R13c). Ordering the chains by leaf clock
+net and distance halved the scan wire and left 242 (R13d), nearly all from the router's layer
+assignment on met3 to met5, the only layers the platform left to the clock nets; with the clock nets
+on every layer and all met3 tracks, nothing is over (R13h). runs/ gives the breakdown and the causes.
 
 ## RTL freeze
 
