@@ -214,3 +214,12 @@ standard cells only.
      - as R13d
      - 0
      - not run
+   * - R14
+     - sign-off build at ae905d3 (tree at 5ca851a): global routing without overflow; detailed routing started
+     - as R13d less 1,027 buffers, plus 399 diodes
+     - not counted
+     - -0.650 after the tree (placement parasitics); -1.784 at global routing
+     - -144.0; -615.1 at global routing
+     - 0.032 at ff after the tree; -0.533 at ff at global routing; -0.746 at ss (scan_in[3])
+     - 0
+     - in progress

@@ -1,0 +1,50 @@
+R14: the sign-off build through global and detailed routing
+===========================================================
+
+R14 is `make signoff FLOW_CORES=14 SIGNOFF_CORES=14` in the sign-off build's clone at commit ae905d3.
+Synthesis, floorplan and placement were kept from the clone's earlier run (stage digests unchanged
+since commit 31cc898, with the clone's results of that placement); the tree step had been redone at
+5ca851a, seven threads, with the same figures as R13d (1,027 unloaded buffers, 922 hold buffers).
+Global routing and everything after it ran at ae905d3 with fourteen threads.
+
+Tree step (commit 5ca851a)
+--------------------------
+
+Own script (build/flow/s3/rel5ca_cts_timing.tcl, the place_report.tcl of the flow at placement
+parasitics on 4_cts.odb)::
+
+    slow max core_clk: worst slack -0.650 ns, TNS -144.0 ns, 657 violating endpoints
+    slow max transport_clk: worst slack 5.191 ns, TNS 0.0 ns, 0 violating endpoints
+    fast min core_clk: worst slack 0.032 ns, TNS 0.0 ns, 0 violating endpoints
+    fast min transport_clk: worst slack 0.100 ns, TNS 0.0 ns, 0 violating endpoints
+    worst slack min -0.746
+
+The last line is the worst hold slack over both corners: a hold path at ss misses by 0.746 ns. It is
+the scan_in[3] port into the first flop of chain 3 (build/flow/s3/rel5ca_hold.tcl): the port's input
+delay is referenced to a register clocked at 5.79 ns, while the chain's first flop, in a clock group
+of the source block register, is clocked at 7.95 ns, and one hold buffer of 0.36 ns does not cover
+the 2.2 ns between them. Hold repair ran at ff only, where this path passes.
+
+Global routing
+--------------
+
+The flow's global routing repeated R13h to the last figure (0 overflow, 27,458,936 um, 15 minutes of
+routing at fourteen threads) and then inserted 399 antenna diodes, leaving 36 nets with antenna
+violations for the detailed router's repair.
+
+Timing at global-routing parasitics (build/flow/s3/relgrt_timing.tcl: the same report on 5_1_grt.odb
+with its guides read back and `estimate_parasitics -global_routing`)::
+
+    slow max core_clk: worst slack -1.784 ns, TNS -615.1 ns, 1183 violating endpoints
+    slow max transport_clk: worst slack 6.546 ns, TNS 0.0 ns, 0 violating endpoints
+    fast min core_clk: worst slack -0.533 ns, TNS -78.0 ns, 923 violating endpoints
+    fast min transport_clk: worst slack -0.021 ns, TNS -0.1 ns, 6 violating endpoints
+
+Against the placement estimate the data paths are about as long (12.1 ns against 12.0 ns on the
+worst ones) but the clock arrivals moved: the largest core_clk latency fell from 7.53 ns to 4.74 ns,
+and the skew between registers grew, which costs 1.1 ns of setup and 0.57 ns of hold at ff. The tree
+was balanced with the platform's single clock-wire estimate (met3 resistance and capacitance for
+every clock wire), while the router put the trunks on met4 and met5 and, since R13h, may put leaf
+wires on met1 and met2, whose resistance is 5.7 times met3's. The flow has no repair after the tree
+(SKIP_INCREMENTAL_REPAIR, and none after detailed routing), so these misses go into the routed
+layout unless an ECO stage repairs them there.
