@@ -25,6 +25,21 @@ delay is referenced to a register clocked at 5.79 ns, while the chain's first fl
 of the source block register, is clocked at 7.95 ns, and one hold buffer of 0.36 ns does not cover
 the 2.2 ns between them. Hold repair ran at ff only, where this path passes.
 
+Clock figures of the tree (`make clock-report FLOW_CORES=1 CLOCK_ODB=` the build's 4_cts.odb, placement
+parasitics, func mode; shift mode gave the same lines)::
+
+    CLOCK corner slow mode func
+    source_inputs    core_clk              33        7.346        7.463     0.116
+    bitstream_ready  transport_clk         44        0.714        1.720     1.006
+    all_registers    core_clk           30918        6.180        8.301     2.121
+    all_registers    transport_clk         59        1.543        1.720     0.177
+    CLOCK slew: 3140 nets, 38800 pins, worst 1.071 ns against 1.500 ns, 0 over
+    CLOCK corner fast mode func
+    all_registers    core_clk           30918        2.497        3.323     0.826
+    CLOCK slew: 3140 nets, 38800 pins, worst 0.757 ns against 1.500 ns, 0 over
+
+These equal R13b's: the tree does not depend on the chain order.
+
 Global routing
 --------------
 
@@ -48,3 +63,8 @@ every clock wire), while the router put the trunks on met4 and met5 and, since R
 wires on met1 and met2, whose resistance is 5.7 times met3's. The flow has no repair after the tree
 (SKIP_INCREMENTAL_REPAIR, and none after detailed routing), so these misses go into the routed
 layout unless an ECO stage repairs them there.
+
+The worst hold path at ff at these parasitics (build/flow/s3/relgrt_hold.tcl) is a scan link from
+u_enc_seq.u_pred.setup_done, on the register tree's leaf at 1.31 ns, to a flop of the source block
+register, behind its group's clock gate at 2.13 ns, with no buffer between: at placement parasitics
+the two arrivals were close enough that the link needed none.
