@@ -68,3 +68,35 @@ The worst hold path at ff at these parasitics (build/flow/s3/relgrt_hold.tcl) is
 u_enc_seq.u_pred.setup_done, on the register tree's leaf at 1.31 ns, to a flop of the source block
 register, behind its group's clock gate at 2.13 ns, with no buffer between: at placement parasitics
 the two arrivals were close enough that the link needed none.
+
+Detailed routing
+----------------
+
+The router (fourteen threads, at most 20 passes) finished without violations after eight passes, in
+an hour::
+
+    [INFO DRT-0199]   Number of violations = 235457.     (pass 0, 14.6 minutes)
+    [INFO DRT-0199]   Number of violations = 130337.     (pass 1)
+    [INFO DRT-0199]   Number of violations = 116100.     (pass 2)
+    [INFO DRT-0199]   Number of violations = 14623.      (pass 3)
+    [INFO DRT-0199]   Number of violations = 943.        (pass 4)
+    [INFO DRT-0199]   Number of violations = 58.         (pass 5)
+    [INFO DRT-0199]   Number of violations = 10.         (passes 6 and 7)
+    [INFO DRT-0199]   Number of violations = 0.          (pass 8)
+    [INFO DRT-0198] Complete detail routing.
+
+Pass 0 left mostly met1 shorts (112,161) and met1 spacing (33,860) on 21.58 m of wire, 7.76 m of it
+on met1. The antenna repair that the stage runs next then stopped it::
+
+    [INFO GRT-0012] Found 1180 antenna violations.
+    [WARNING GRT-0243] Unable to repair antennas on net with diodes.
+    [INFO DPL-0034] Detailed placement failed on the following 11 instances:
+    [INFO DPL-0035]  ANTENNA_16521
+    ...
+    [ERROR DPL-0036] Detailed placement failed.
+
+1,577 of the 1,588 new diodes were placed; the stage writes its database only at its end, so the
+routed layout was lost. The net or place of the 11 is not known: no database holds them. Commit
+9abc523 turns the repair after detailed routing off, so that the antenna violations stay in the
+routed layout and in the checks, and the build went on from there. Since flow/route.mk is an input of
+global routing as well as of routing, the change also repeated global routing.
