@@ -209,3 +209,26 @@ README's results table and in signoff/pending.
      - Runs R12 (found), R13b (after the tree: -0.715 ns against -2.671 ns on the same
        placement), R13d (the distance order: 922 hold buffers against 564, TNS -97.9 ns against
        -115.4 ns) and R13e to R13f (the removal of the unloaded buffers).
+   * - R23
+     - The clock tree is balanced with one estimate for every clock wire (met3's resistance and
+       capacitance), but the router puts the trunks on met4 and met5 and, to clear its layer
+       overflow, may put leaf wires on met1 and met2. At global-routing parasitics the largest
+       core_clk latency falls from 7.53 ns to 4.74 ns and the skew between register groups grows:
+       setup goes from -0.650 ns to -1.784 ns and hold at ff from +0.032 ns to -0.533 ns on 923
+       endpoints, the worst a scan link into a clock-gated group of the source block register.
+     - serious
+     - None yet. The flow repairs nothing after the tree (global-routing repair is skipped for its
+       run time, and a trial of it from the written guides stopped with RSZ-0074), so the misses
+       go into the routed layout; a repair stage on the routed database is open under
+       venc:slack.
+     - Run R14 (tree, global routing, own timing scripts at both parasitics).
+   * - R24
+     - The antenna repair after detailed routing found 1,180 violations and inserted 1,588 diodes,
+       11 of which detailed placement could not place, which stopped the stage before it wrote the
+       routed database.
+     - serious
+     - Partial. The repair after detailed routing is off (commit 9abc523), so the routing stage
+       completes and the violations are reported by the router's antenna check and sign-off's;
+       where and why the 11 diodes found no room is not known, and the violations are open under
+       venc:antenna.
+     - Run R14 (the stopped stage, then the stage with the repair off).
