@@ -64,6 +64,16 @@ wires on met1 and met2, whose resistance is 5.7 times met3's. The flow has no re
 (SKIP_INCREMENTAL_REPAIR, and none after detailed routing), so these misses go into the routed
 layout unless an ECO stage repairs them there.
 
+A trial of the repair at these parasitics (build/flow/s3/relgrt_repair.tcl: repair_timing for setup
+and hold with the flow's margins, on the database with its guides read back, one thread) stopped at
+its first move::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place85714/X' and net
+    'net85705' at grid (948750, 790050): found route to 1 pins, expected 4
+
+so the guides written by global routing are not enough for the resizer's incremental routing, and a
+repair at these parasitics has to run in the global-routing session itself.
+
 The worst hold path at ff at these parasitics (build/flow/s3/relgrt_hold.tcl) is a scan link from
 u_enc_seq.u_pred.setup_done, on the register tree's leaf at 1.31 ns, to a flop of the source block
 register, behind its group's clock gate at 2.13 ns, with no buffer between: at placement parasitics
