@@ -29,6 +29,19 @@ file delete -force $output
 file mkdir [file dirname $output]
 file copy $stock $output
 
+# The stock platform links some files to its sibling platforms (the extraction rules to sky130hs's),
+# which the copy does not hold, so each link becomes a copy of its target. The dangling link stopped
+# the final report's extraction in run R14 (RCX-0468).
+foreach path [exec find $output -type l] {
+    set relative [string range $path [expr {[string length $output] + 1}] end]
+    set target [file normalize [file join [file dirname $stock/$relative] [file readlink $path]]]
+    if {![file isfile $target]} {
+        error "$path links to $target, which is not a file"
+    }
+    file delete $path
+    file copy $target $path
+}
+
 # Drop withdrawn views
 foreach path [exec find $output -type f] {
     if {[string first $withdrawn [file tail $path]] >= 0} {
