@@ -215,11 +215,11 @@ standard cells only.
      - 0
      - not run
    * - R14
-     - sign-off build at ae905d3 (tree at 5ca851a): global routing without overflow; detailed routing started
+     - sign-off build at 9abc523 (tree at 5ca851a): global and detailed routing, fill; final report stopped (RCX-0468, fixed in 906dada)
      - as R13d less 1,027 buffers, plus 399 diodes
-     - not counted
-     - -0.650 after the tree (placement parasitics); -1.784 at global routing
+     - 5,097,436 um2 design area with fill and diodes (41%)
+     - -0.650 after the tree (placement parasitics); -1.784 at global routing; not extracted
      - -144.0; -615.1 at global routing
      - 0.032 at ff after the tree; -0.533 at ff at global routing; -0.746 at ss (scan_in[3])
      - 0
-     - in progress
+     - 0 (router); 1,180 nets with antenna violations

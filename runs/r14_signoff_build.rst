@@ -110,3 +110,33 @@ routed layout was lost. The net or place of the 11 is not known: no database hol
 9abc523 turns the repair after detailed routing off, so that the antenna violations stay in the
 routed layout and in the checks, and the build went on from there. Since flow/route.mk is an input of
 global routing as well as of routing, the change also repeated global routing.
+
+With the repair off (commit 9abc523, global routing repeated to the last figure), the routing stage
+finished in 59 minutes, again without violations after eight passes::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    Total wire length = 21513910 um.
+    Total wire length on LAYER met1 = 7679597 um.
+    Total wire length on LAYER met2 = 6904968 um.
+    Total wire length on LAYER met3 = 5097830 um.
+    Total wire length on LAYER met4 = 1601356 um.
+    Total wire length on LAYER met5 = 230157 um.
+    Total number of vias = 2800727.
+    [INFO ANT-0002] Found 1180 net violations.
+    [INFO ANT-0001] Found 1496 pin violations.
+
+The router's DRC report (5_route_drc.rpt) is empty. Of the 1,180 nets with antenna violations, some
+end on SRAM inputs, whose gate area the platform copy adds to the kit's abstract. Fill cells went in
+and the final stage wrote 6_final.odb, then stopped in its extraction::
+
+    [ERROR RCX-0468] Can't open extraction model file .../build/platform/sky130hd/rcx_patterns.rules
+    Signal 11 received
+
+The stock platform's extraction rules are a link to its sibling sky130hs, which the platform copy
+kept as a dangling link. Commit 906dada copies the link's target instead. No GDS, SPEF, hand-off
+views or sign-off run came out of R14: the build stopped there, and was not restarted in this
+session.
+
+.. image:: r14_layout.png
+   :alt: R14 routed layout (6_final.odb before extraction), signal wires shown
