@@ -215,7 +215,7 @@ standard cells only.
      - 0
      - not run
    * - R14
-     - sign-off build at 9abc523 (tree at 5ca851a): global and detailed routing, fill; final report stopped (RCX-0468, fixed in 906dada)
+     - sign-off build at 9abc523 (tree at 5ca851a): global and detailed routing, fill; GDS and extraction at 906dada; sign-off steps not run
      - as R13d less 1,027 buffers, plus 399 diodes
      - 5,097,436 um2 design area with fill and diodes (41%)
      - -0.650 after the tree (placement parasitics); -1.784 at global routing; not extracted

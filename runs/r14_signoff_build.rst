@@ -134,9 +134,24 @@ and the final stage wrote 6_final.odb, then stopped in its extraction::
     Signal 11 received
 
 The stock platform's extraction rules are a link to its sibling sky130hs, which the platform copy
-kept as a dangling link. Commit 906dada copies the link's target instead. No GDS, SPEF, hand-off
-views or sign-off run came out of R14: the build stopped there, and was not restarted in this
-session.
+kept as a dangling link. Commit 906dada copies the link's target instead.
+
+`make finish` at 906dada then regenerated the platform copy, whose rewritten SRAM views and
+config.mk were newer than the synthesis results, and the flow began synthesis again; it was stopped
+within a minute, after only its canonicalization step had rewritten its output. The three rewritten
+files were byte for byte the same as before, so their dates and that of the canonicalization output
+were set back by hand (the build folder is a cache; no result was taken from elsewhere), and the
+stage digests found every stage's inputs unchanged. A changed platform script therefore costs a
+whole rebuild through the flow's own date checks, which is open.
+
+The second `make finish` wrote the GDS (6_final.gds, 492 MB, KLayout merge in 38 seconds) but
+counted the final report as done, since the stopped report had left its log; the report stage was
+run again directly (`do-6_report`).
 
 .. image:: r14_layout.png
    :alt: R14 routed layout (6_final.odb before extraction), signal wires shown
+
+The report stage then extracted the layout (OpenRCX, the platform's rules, one extraction corner:
+405,069 nets, 6_final.spef of 482 MB) and wrote the final database. This is where R14 ends: the
+hand-off views, the project's checks on the final layout (scan shift, clock report, floorplan check)
+and `signoff run` were not run in this session.

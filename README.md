@@ -22,10 +22,10 @@ There the design is placed at -0.59 ns and is within 0.65 ns of the 75 MHz perio
 (R14, placement parasitics), and global routing ends without overflow once the scan chains follow
 the leaf clock nets by distance and the clock nets may use every layer (R13h, R14). The sign-off build
 then routed the design without router violations (R14, commit 9abc523), with 1,180 nets left with
-antenna violations, and stopped in the final report's extraction on a platform file (fixed in
-906dada); at global-routing parasitics the core clock misses by 1.78 ns and hold at ff by 0.53 ns,
-because the clock arrivals move once the tree is routed (R14). No GDS and no whole sign-off run exist
-yet. Open items are listed in signoff/pending and below.
+antenna violations, and after a fix to the platform copy (906dada) wrote the GDS and the extracted
+parasitics. At global-routing parasitics the core clock misses by 1.78 ns and hold at ff by 0.53 ns,
+because the clock arrivals move once the tree is routed (R14). The hand-off views, the project's
+checks on the final layout and the sign-off command have not been run on it yet. Open items are listed in signoff/pending and below.
 
 ![R14 routed layout](runs/r14_layout.png)
 
@@ -58,7 +58,7 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 | Port budgets | 8.7 ns (source), 9 ns (bitstream) | constrained (early check); source port registers clocked 5.61 to 5.79 ns late at ss, and the reset port path at +1.454 ns | R09, `make clock-report` |
 | Static IR drop | 3% a rail with 6 mW a macro | not run | |
 | Global routing | no overflow before detailed routing | none, 27.46 m of wire, on R13d's tree (chains by leaf clock net and distance) with the clock nets on met1 to met5 and all met3 tracks (R13h); 201 with the clock nets held to met3 to met5 (R13f); 1,162 on the tree-walk chain order (R13c); 47,414 at 66% on the 30% outline (R12); 152,761 (80%) on the 46% outline (R10, quick) | R13h (flow ae905d3 settings), R13f, R13c, R12, R10 |
-| DRC, LVS, antennas | clean | router: 0 violations after eight passes (21.51 m of wire); 1,180 nets with antenna violations, the repair after routing being off; no GDS, so no DRC or LVS run | R14, 9abc523 |
+| DRC, LVS, antennas | clean | router: 0 violations after eight passes (21.51 m of wire); 1,180 nets with antenna violations, the repair after routing being off; GDS written, DRC and LVS not run | R14, 9abc523 and 906dada |
 
 The measured size is about eight times the plan's. Most of R04's -14.5 ns came from the flow (buffer
 ladders, enable flops, no timing repair, wirelength placement): on the same RTL the new flow reads
