@@ -218,8 +218,8 @@ standard cells only.
      - sign-off build at 9abc523 (tree at 5ca851a): global and detailed routing, fill; GDS and extraction at 906dada; sign-off steps not run
      - as R13d less 1,027 buffers, plus 399 diodes
      - 5,097,436 um2 design area with fill and diodes (41%)
-     - -0.650 after the tree (placement parasitics); -1.784 at global routing; not extracted
-     - -144.0; -615.1 at global routing
-     - 0.032 at ff after the tree; -0.533 at ff at global routing; -0.746 at ss (scan_in[3])
+     - -0.650 after the tree (placement parasitics); -1.784 at global routing; -4.294 extracted
+     - -144.0; -615.1 at global routing; -1435.7 extracted
+     - 0.032 at ff after the tree; -0.533 at ff at global routing; -0.163 at ff extracted; -0.908 at ss extracted
      - 0
      - 0 (router); 1,180 nets with antenna violations

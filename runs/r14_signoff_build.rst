@@ -155,3 +155,19 @@ The report stage then extracted the layout (OpenRCX, the platform's rules, one e
 405,069 nets, 6_final.spef of 482 MB) and wrote the final database. This is where R14 ends: the
 hand-off views, the project's checks on the final layout (scan shift, clock report, floorplan check)
 and `signoff run` were not run in this session.
+
+Timing of the routed layout at its extracted parasitics (build/flow/s3/relfinal_timing.tcl: the same
+report on 6_final.odb with 6_final.spef read for both corners, propagated clocks; one extraction
+corner, so the ss and ff figures differ in cell delays only; SRAM paths are estimates)::
+
+    slow max core_clk: worst slack -4.294 ns, TNS -1435.7 ns, 1445 violating endpoints
+    slow max transport_clk: worst slack 5.969 ns, TNS 0.0 ns, 0 violating endpoints
+    fast min core_clk: worst slack -0.163 ns, TNS -7.7 ns, 166 violating endpoints
+    fast min transport_clk: worst slack 0.100 ns, TNS 0.0 ns, 0 violating endpoints
+    worst slack min -0.908
+
+The worst setup path runs from the control register u_enc_seq.req_nxn_8x8 into the predictor's
+output register (27 cells, arrival 23.24 ns). The routed layout misses the 75 MHz period by 4.3 ns:
+the flow repairs nothing after the tree, and its global-routing figure had already shown 1.8 ns of
+the miss. A repair stage on the routed layout (resizing and buffering at extracted parasitics, then
+incremental routing) is the next step and does not exist yet.

@@ -23,8 +23,9 @@ There the design is placed at -0.59 ns and is within 0.65 ns of the 75 MHz perio
 the leaf clock nets by distance and the clock nets may use every layer (R13h, R14). The sign-off build
 then routed the design without router violations (R14, commit 9abc523), with 1,180 nets left with
 antenna violations, and after a fix to the platform copy (906dada) wrote the GDS and the extracted
-parasitics. At global-routing parasitics the core clock misses by 1.78 ns and hold at ff by 0.53 ns,
-because the clock arrivals move once the tree is routed (R14). The hand-off views, the project's
+parasitics. The routed layout misses the core clock by 4.3 ns at its extracted parasitics (1.78 ns already at
+global routing, where the clock arrivals move once the tree is routed), since the flow repairs
+nothing after the tree (R14). The hand-off views, the project's
 checks on the final layout and the sign-off command have not been run on it yet. Open items are listed in signoff/pending and below.
 
 ![R14 routed layout](runs/r14_layout.png)
@@ -52,7 +53,7 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 | Constraints | both modes constrained, every exception with a reason | early check pass | R03, `signoff run --early` |
 | Scan chains shift | every chain, by the project's own simulation | 8 chains (4,414 flops each and 59), reordered along the clock tree, no mismatch | R09 tree database, `make scan-shift`, this commit |
 | Core clock | 75 MHz at ss 1.60 V 100 C, placed within 5% (-0.67 ns) | -0.588 ns worst setup slack on the 25% outline (placed and repaired, ideal clocks; SRAM paths are estimates); -0.454 ns on the synthesized-area outline (R07), -1.077 ns on the 46% outline (R10) | R13, 00d9f50 with the outline of 31cc898; R07; R10 |
-| Core clock after the clock tree | 75 MHz | -0.650 ns, TNS -144.0 ns, 657 failing endpoints, chains by leaf clock net and distance (placement parasitics, own script); -1.784 ns, 1,183 endpoints, at global-routing parasitics (R14 at ae905d3), where the clock arrivals moved; -2.113 ns without the scan-link buffers on the 30% outline (R12) | R14 (tree at 5ca851a, routing at ae905d3), R12 |
+| Core clock after the clock tree | 75 MHz | -4.294 ns, 1,445 failing endpoints, on the routed layout at its extracted parasitics (one extraction corner); -1.784 ns at global-routing parasitics; -0.650 ns after the tree at placement parasitics (own script; SRAM paths are estimates) | R14 (tree at 5ca851a, routing at 9abc523, extraction at 906dada) |
 | Transport clock | 50 MHz | +6.577 ns (placed, ideal clocks) | R07 |
 | Hold | at ff with 50 ps | +0.032 ns at ff after the tree with 922 hold buffers (placement parasitics), -0.533 ns at ff on 923 endpoints at global-routing parasitics (R14); -0.746 ns at ss on the scan_in[3] port path, not repaired (hold repair runs at ff only); +0.146 ns placed (R13) | R14, R13 |
 | Port budgets | 8.7 ns (source), 9 ns (bitstream) | constrained (early check); source port registers clocked 5.61 to 5.79 ns late at ss, and the reset port path at +1.454 ns | R09, `make clock-report` |
