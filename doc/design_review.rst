@@ -216,12 +216,14 @@ README's results table and in signoff/pending.
        core_clk latency falls from 7.53 ns to 4.74 ns and the skew between register groups grows:
        setup goes from -0.650 ns to -1.784 ns and hold at ff from +0.032 ns to -0.533 ns on 923
        endpoints, the worst a scan link into a clock-gated group of the source block register.
+       On the routed layout at its extracted parasitics setup misses by 4.294 ns and hold at ff by
+       0.163 ns.
      - serious
      - None yet. The flow repairs nothing after the tree (global-routing repair is skipped for its
        run time, and a trial of it from the written guides stopped with RSZ-0074), so the misses
        go into the routed layout; a repair stage on the routed database is open under
        venc:slack.
-     - Run R14 (tree, global routing, own timing scripts at both parasitics).
+     - Run R14 (tree, global routing, extracted layout; own timing scripts at each).
    * - R24
      - The antenna repair after detailed routing found 1,180 violations and inserted 1,588 diodes,
        11 of which detailed placement could not place, which stopped the stage before it wrote the

@@ -55,7 +55,7 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 | Core clock | 75 MHz at ss 1.60 V 100 C, placed within 5% (-0.67 ns) | -0.588 ns worst setup slack on the 25% outline (placed and repaired, ideal clocks; SRAM paths are estimates); -0.454 ns on the synthesized-area outline (R07), -1.077 ns on the 46% outline (R10) | R13, 00d9f50 with the outline of 31cc898; R07; R10 |
 | Core clock after the clock tree | 75 MHz | -4.294 ns, 1,445 failing endpoints, on the routed layout at its extracted parasitics (one extraction corner); -1.784 ns at global-routing parasitics; -0.650 ns after the tree at placement parasitics (own script; SRAM paths are estimates) | R14 (tree at 5ca851a, routing at 9abc523, extraction at 906dada) |
 | Transport clock | 50 MHz | +6.577 ns (placed, ideal clocks) | R07 |
-| Hold | at ff with 50 ps | +0.032 ns at ff after the tree with 922 hold buffers (placement parasitics), -0.533 ns at ff on 923 endpoints at global-routing parasitics (R14); -0.746 ns at ss on the scan_in[3] port path, not repaired (hold repair runs at ff only); +0.146 ns placed (R13) | R14, R13 |
+| Hold | at ff with 50 ps | -0.163 ns at ff on 166 endpoints and -0.908 ns at ss on the routed layout at its extracted parasitics; -0.533 ns at ff at global-routing parasitics; +0.032 ns at ff after the tree with 922 hold buffers (placement parasitics); hold repair runs at ff only | R14 |
 | Port budgets | 8.7 ns (source), 9 ns (bitstream) | constrained (early check); source port registers clocked 5.61 to 5.79 ns late at ss, and the reset port path at +1.454 ns | R09, `make clock-report` |
 | Static IR drop | 3% a rail with 6 mW a macro | not run | |
 | Global routing | no overflow before detailed routing | none, 27.46 m of wire, on R13d's tree (chains by leaf clock net and distance) with the clock nets on met1 to met5 and all met3 tracks (R13h); 201 with the clock nets held to met3 to met5 (R13f); 1,162 on the tree-walk chain order (R13c); 47,414 at 66% on the 30% outline (R12); 152,761 (80%) on the 46% outline (R10, quick) | R13h (flow ae905d3 settings), R13f, R13c, R12, R10 |
