@@ -34,6 +34,8 @@ export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SR
 # Synthesis
 # An empty adder map keeps full adders out of long sums, which would otherwise become ripple chains.
 export SYNTH_HDL_FRONTEND = slang
+# Arrays become one register a word before synthesis, so that registers keep the RTL's names (review row R26).
+export SYNTH_CANONICALIZE_TCL = $(VENC_ROOT)/flow/synth_canonicalize.tcl
 # A flat netlist is 17% smaller than a hierarchical one here (2.12 against 2.52 mm2 of cells), because
 # ABC then optimizes across the 358 small modules. Booth multipliers in place of the default adder
 # map save a little more.

@@ -48,7 +48,7 @@ $(RTL_SOURCE): $(RTL_FILES)
 
 # Synthesis and the outline it sizes
 synth: platform sources
-	$(STAGE_INPUTS) synth '1_*' flow/config.mk constraints/func.sdc
+	$(STAGE_INPUTS) synth '1_*' flow/config.mk flow/synth_canonicalize.tcl constraints/func.sdc
 	$(ORFS) synth
 
 # From the RTL freeze the outline follows the frozen design's placed standard-cell area (run R07, scan
