@@ -8,8 +8,9 @@
 # R26). Mapping each memory to one register a word here, before any memory pass can widen it, gives
 # the netlist the RTL's names, coef[7][135] and so on. Every array in this design is a register
 # array: the SRAMs are macros, instantiated by name.
-proc
-opt_clean
-memory_collect
-memory_map
-opt_clean
+# The hook is Tcl, where proc is a keyword: the Yosys passes are called through 'yosys'.
+yosys proc
+yosys opt_clean
+yosys memory_collect
+yosys memory_map
+yosys opt_clean
