@@ -265,6 +265,10 @@ README's results table and in signoff/pending.
        and the 2,972 next states that read them are not shown equal (1,142 differ, 2,017 undecided),
        although the gate-level bench passes on the same netlist.
      - moderate
-     - None yet. The synthesis front end's handling of unpacked arrays of packed arrays is the
-       first place to look; the RTL is not changed for it. Open under venc:rtl.
+     - The slang front end makes each unpacked array a memory, and the synthesis script's memory
+       passes widen one whose words are all written in one cycle into a single word. A synthesis
+       hook (flow/synth_canonicalize.tcl, commit f2400ee) maps every such array one register a word
+       before those passes; on the 8x8 loop alone the registers then read coef[0][0] to coef[7][135].
+       The RTL is not changed. The registers renamed by synthesis (_604438_ and on) are not
+       addressed by it. Open under venc:rtl until a sign-off run on a layout built with the hook.
      - Run R16 (sign-off command, rtl check; names read from the synthesized netlist).
