@@ -5,14 +5,19 @@
 # so that no pin lands behind another group's clock gate.
 set block [ord::get_db_block]
 
+# The walk goes up through every buffer and inverter of the tree: the tree builder's clock buffers, its
+# latency-balancing delay buffers (clkbuf_16 as well) and the plain buf_16 that its clock-net repair puts
+# on a long trunk wire (wire164347 and two more on core_clk in R17's first tree). Stopping at those left
+# no leaf under core_clk, and all twenty SRAM clock pins went to the root, clocked about 6 ns before
+# the flops (-6.9 ns after the tree in R17's first try).
 proc tree_root {net} {
-    for {set depth 0} {$depth < 40} {incr depth} {
+    for {set depth 0} {$depth < 60} {incr depth} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             return $net
         }
         set inst [$driver getInst]
-        if {![string match *clkbuf* [[$inst getMaster] getName]] && ![string match *clkinv* [[$inst getMaster] getName]]} {
+        if {![regexp {^sky130_fd_sc_hd__(clkbuf|buf|clkinv|inv|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$} [[$inst getMaster] getName]]} {
             return $net
         }
         set net [[$inst findITerm A] getNet]
@@ -30,6 +35,7 @@ foreach inst [$block getInsts] {
 }
 
 set joined 0
+set unjoined {}
 foreach item $::sram_clock_pins {
     lassign $item inst_name pin net_name
     set iterm [[$block findInst $inst_name] findITerm $pin]
@@ -47,14 +53,18 @@ foreach item $::sram_clock_pins {
         }
     }
     if {$best eq ""} {
-        utl::warn FLW 956 "$inst_name/$pin: no leaf buffer under $net_name, joined at the root"
-        $iterm connect [$block findNet $net_name]
+        utl::warn FLW 956 "$inst_name/$pin: no leaf buffer under $net_name"
+        lappend unjoined $inst_name/$pin
         continue
     }
     $iterm connect [[[lindex $best 1] findITerm X] getNet]
     incr joined
 }
 utl::info FLW 957 "$joined SRAM clock pins joined to leaf buffers of the register tree"
+# A pin at the root is clocked several nanoseconds before the flops: the stage stops instead.
+if {[llength $unjoined] > 0} {
+    utl::error FLW 966 "[llength $unjoined] SRAM clock pins found no leaf buffer of their clock: [lrange $unjoined 0 3]"
+}
 
 # Clock ports
 # Each port's driver, a buf_4 by the SDC, met the tree's root 1.5 mm away: in R07 that wire cost 1.5 ns
