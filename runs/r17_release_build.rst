@@ -1,0 +1,120 @@
+R17: make signoff from an empty build folder
+=============================================
+
+R17 is `make signoff FLOW_CORES=14` in a fresh clone whose build folder started empty: the machine
+had been replaced, and none of R14's or R15's results were left. It started at commit e5e6694 and was
+restarted three times, each time after a commit that changed a stage's inputs; the content digests of
+the stages (scripts/stage_inputs.py) kept every finished stage whose inputs had not changed:
+
+1. e5e6694: stopped in global placement, to take the synthesis hook of f2400ee.
+2. f2400ee: the hook stopped synthesis at once (Tcl took its first pass, proc, as its own keyword);
+   9aa2e9c calls the passes through `yosys`.
+3. 9aa2e9c: synthesis, floorplan and placement finished; the tree step put all twenty SRAM clock
+   pins at the clock's root and was stopped in its timing repair (below).
+4. 401bc02: the tree step again, with placement and everything before it kept.
+
+Synthesis
+---------
+
+Synthesis took 10 minutes: 337,711 cells (the ten SRAMs among them) and 4,050,430 um2 with the
+SRAMs, 30,911 flops (synth_stat.txt). R07's netlist of the same RTL had 334,982 cells and 30,957
+flops, so the hook changes the netlist little.
+
+The hook (flow/synth_canonicalize.tcl) maps every register array one register a word before the
+synthesis script's memory passes, which had widened an array whose words are all written in one
+cycle into one register (review row R26). Before it, the 8x8 loop's coefficient array was
+coef[0][0] to coef[0][1087] in the netlist; now it is coef[0][0] to coef[7][135], as the sign-off
+command reads the RTL, and no flop of the netlist has a name of the form _NNN_.
+
+The RTL proof on the synthesized netlist
+----------------------------------------
+
+To see what the hook does for the sign-off command's proof against the RTL without waiting for a
+layout, the command's rtl check ran alone on the synthesized database, 1_synth.odb (a configuration
+outside the repository that differs from signoff/venc.toml only in its odb and gds entries; one
+core; no scan in that database)::
+
+    probe 1 (hook, no retimed list), 1,714 s:
+    FAIL  rtl          5 of 6 items passed
+            fail registers: 270 of 32282 registers' next states differ from the RTL:
+                 u_enc_seq.u_r8.g_lane[0].u_quant.part_1[0][10], ... and 265 more
+            note: 96 registers of the RTL have no partner: u_enc_seq.u_r8.g_lane[14].u_quant.mf_1[13], ...
+            note: every difference comes through those registers
+
+    probe 2 (hook and the retimed list of commit 5b60f4c), 2,942 s:
+    PASS  rtl          7 of 7 items passed
+            note: compared only with scan_en = 0, test_mode = 0
+            note: not a full proof: 3883 of 96893 compare points rest on 20000 random cycles
+
+R16's run of the same check on R14's final layout, before the hook, paired 29,897 registers and left
+2,502 of the RTL and 2,595 of the netlist without a partner. Of the 96 left without one in probe 1,
+80 are bits of nbr_store's above_y that feed nothing, and 16 are factor-table bits of the 8x8 loop and
+the lane registers that copy them: bit 7 of quantizer class 4, bit 13 of class 5 and bit 5 of scaling
+class 2 are 1 for all six values of qp_mod6 (computed from the tables of quant_factor8 and
+scale_factor8), so synthesis gave them no flop. signoff/venc.toml lists those 16 under [[retimed]],
+and the registers that read them then rest on the command's random runs, as probe 2 shows. The
+probes judge the synthesized netlist only; the check on the final layout is part of the whole
+sign-off run.
+
+Placement
+---------
+
+Global placement took 35 minutes at fourteen threads and the timing repair at placement 38 minutes
+(3_5_place_dp.log)::
+
+    repair_design: 951 slew and 404 capacitance violations; 877 cells resized, 1,814 buffers
+    repair_timing: 2,237 endpoints failing at -4.494 ns; 20% of them repaired
+    Design area 4365119 um^2 35% utilization.
+    worst slack max -1.397    tns max -1028.806    worst slack min 0.166
+
+The worst setup path ends in the predictor's output register (u_enc_seq.u_pred.pred[26] during the
+repair). R13, on the same outline and an earlier flow, read -0.588 ns at this point, and R12 read
+0.67 ns worse than R13 from the outline alone, so placements of this design spread by that much;
+this placement misses the 5% bar of -0.67 ns by 0.73 ns.
+
+The first clock tree
+--------------------
+
+The tree builder's clock-net repair put three buf_16 (wire164347 to wire164349) on core_clk's trunk
+between the pin and the latency-balancing delay buffers. The tree step's walk from each leaf buffer
+back to its clock stopped at any cell that was not a clkbuf or clkinv, so no leaf led back to
+core_clk, and all twenty SRAM clock pins were joined at the root::
+
+    [WARNING FLW-0956] u_level_buf.u_ls0.u_ram/clk0: no leaf buffer under core_clk, joined at the root
+    ...
+    [INFO FLW-0957] 0 SRAM clock pins joined to leaf buffers of the register tree
+
+The SRAMs were then clocked about 6 ns before the flops, and the timing repair after the tree read
+-6.946 ns (2,749 failing endpoints) after 980 passes; the run was stopped there. A session of its
+own on 3_place.odb (the same tree, 81 s) showed the chain from a leaf to the pin::
+
+    clkbuf_leaf_958_core_clk_regs, clkbuf_7_0_0_core_clk_regs, ... clkbuf_regs_0_core_clk,
+    delaybuf_81_core_clk ... delaybuf_78_core_clk (clkbuf_16), wire164347 ... wire164349 (buf_16), core_clk
+
+Commit 401bc02 lets the walk pass every buffer and inverter of the kit, and stops the step with an
+error (FLW-0966) if any SRAM clock pin finds no leaf of its own clock, instead of joining it at the
+root. In the same session, all twenty pins joined leaves; with one pin's clock name changed to one
+that does not exist, the step stopped::
+
+    [WARNING FLW-0956] u_level_buf.u_ls0.u_ram/clk0: no leaf buffer under no_such_clock
+    [INFO FLW-0957] 19 SRAM clock pins joined to leaf buffers of the register tree
+    [ERROR FLW-0966] 1 SRAM clock pins found no leaf buffer of their clock: u_level_buf.u_ls0.u_ram/clk0
+
+The tree
+--------
+
+With 401bc02 all twenty SRAM clock pins joined register-tree leaves. The timing repair after the
+tree started at -2.361 ns (2,488 failing endpoints, the worst on the enable of a reference-block
+clock gate).
+The tree step took 53 minutes (3,166 s, 4.7 GB), 50 of them in its timing repair::
+
+    repair_design: 141 slew and 44 capacitance violations; 137 cells resized, 157 buffers
+    repair_timing (setup, 20% of the failing endpoints):
+         0 | -2.361 ns | StTNS -1202.0 | EnTNS -1893.7 | 2488 endpoints
+     final | -1.705 ns | StTNS  -837.6 | EnTNS -1323.7 | 2127 endpoints
+             (35 buffers removed, 322 inserted, 2,324 cells resized, 445 pin swaps, 4 clones)
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    hold: 1,950 endpoints; 1,354 hold buffers, worst hold +0.081 ns
+
+These are placement parasitics with the built tree (SRAM paths are estimates). R14's tree step had
+ended at -0.650 ns on the placement of R13d.

@@ -18,22 +18,28 @@ reference model word for word on all twelve bench runs, and is frozen (commit 4b
 about ten times the planned size, and its wiring outgrows met1 to met5 on the 46% outline that the
 freeze asks for (R10: 152,761 gcell-layers of global-routing overflow). The flow therefore sizes the
 outline at 25% of the free core, a waived miss of the floorplan target (mk/flow.mk, runs R12 and R13).
-The sign-off build routed the design without router violations (R14), wrote the GDS and the
-extracted parasitics, and `make signoff` ran on that layout (R16): the hand-off views, the
-withdrawn-macro check, the four-state reset check, both latency benches, the floorplan check on the
-routed layout, the scan shift of the routed netlist and the clock report all pass, and the sign-off
-command passes design, bench, coverage, mutants, structure, equivalence with the synthesized
-netlist, the gate-level bench on both netlists, placement, macros, grid, DRC, LVS, the reset and FIFO
-crossings, the extracted parasitics and corners, and power. Its own process needs
-about 28 GB on this design, and the kernel stopped it twice on this 47 GB machine, so the layout,
-timing and deck checks run as a separate `--only` run (R16, run 3). Open: the size; 1,180 nets with
-antenna violations; the RTL proof, which leaves 2,972 register next states unshown, mostly behind
-registers named differently in the RTL and the netlist; and timing: the routed layout misses the
-core clock by 4.3 ns at its extracted parasitics (own script) and 5.27 ns at the sign-off command's
-slow extraction, because global routing cleared its overflow by detours that nothing repaired (R14,
-review row R25). The flow now repairs at global-routing parasitics in the routing session, which took
-the global-routing figure from -3.23 ns to -1.18 ns (trial R15); the routed result of that change is
-not measured yet. Open items are listed in signoff/pending and below.
+R14 routed the design without router violations and wrote the GDS and the extracted parasitics, and
+`make signoff` ran on that layout (R16): the hand-off views, the withdrawn-macro check, the four-state
+reset check, both latency benches, the floorplan check on the routed layout, the scan shift of the
+routed netlist and the clock report all passed, and the sign-off command passed design, bench,
+coverage, mutants, structure, equivalence with the synthesized netlist, the gate-level bench on both
+netlists, placement, macros, grid, DRC, LVS, the reset and FIFO crossings, the extracted parasitics and
+corners, and power. Its own process needs about 28 GB on this design, and the kernel stopped it
+twice on this 47 GB machine, so the layout, timing and deck checks ran as a separate `--only` run
+(R16, run 3), which had not finished its drop, routing, clock and constraint checks when it was
+recorded.
+
+`make signoff` has not yet run to its end in one piece. R17 started it from an empty build folder on
+a new machine; the flow alone takes most of a working session at this size, and the sign-off
+command at two checks at a time takes three to five hours more. R17 brought in two fixes on the way:
+synthesis now keeps the RTL's register names for arrays (review row R26), after which the sign-off
+command's proof against the RTL passes on the synthesized netlist (R17's probe; on R14's layout it
+had left 2,972 next states unshown), and the tree step joins the SRAM clock pins to the register
+tree again where the tree builder had put plain buffers on the trunk (R17's first tree had clocked
+every SRAM about 6 ns early). Open: the size; timing (R16's routed layout missed the core clock by
+5.27 ns at the sign-off command's slow extraction, R17's placement by 1.40 ns); hold at every corner;
+antenna violations (1,180 nets on R14's layout); slew and capacitance on long nets; and the RTL proof
+on a final layout. Open items are listed in signoff/pending and below.
 
 ![R14 routed layout](runs/r14_layout.png)
 
@@ -53,7 +59,7 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 | Coverage | 90% of lines and branches | 97.9% of lines, 95.5% of branches | `make ci-bench`, 4ba6e25 |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20; the six survivors (22, 24, 91, 103, 105, 106) read as equivalent from the RTL and by hand-mutated bench runs, not proved, and are listed in signoff/pending | `signoff run --only lock,design,bench,coverage,mutants`, 2ffa6c7 |
 | Four-state reset check | no unknown control output | pass | `make four-state`, a2df48e |
-| Cells | about 38,000 (1.5 x 76,000 allowed in synthesis) | 334,972 (2.14 mm2 of cells, 30,957 flops) | R07, 4ba6e25 |
+| Cells | about 38,000 (1.5 x 76,000 allowed in synthesis) | 334,972 (2.14 mm2 of cells, 30,957 flops); 337,711 with 30,911 flops after the naming hook | R07, 4ba6e25; R17, 9aa2e9c |
 | Utilization | 46% of the free core at RTL freeze | missed, waived with its reason: the flow sizes the outline at 25% of the frozen design's placed area (26.9% placed and repaired, R13), because 46% overflows global routing (R10: 46.0% sized, 47.6% placed) | R13, R10, check-floorplan, 31cc898 |
 | Outline | 1.4:1 rectangle | 4,202.10 x 3,002.88 um (1.399:1) at 25% (R13); the 46% outline of the freeze would be 3,292.68 x 2,352.80 um | R13, R10 |
 | Macro arrangement, pins, grid layers, scan chains | the plan's first arrangement, met1 to met5, grid on met4 and met5, eight chains | pass | R07, check-floorplan and check-place, 4ba6e25 |
@@ -61,8 +67,8 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 | Scan chains shift | every chain, by the project's own simulation | 8 chains (4,414 flops each and 59) on the routed netlist, no mismatch | R16 (`make signoff`, scan-final), a86df80 |
 | Gate-level bench | the bench on the synthesized and final netlists | pass, 24 of 24 items (the 25th was the pending row, now removed) | R16, sign-off command, a86df80 |
 | Final netlist equal to the synthesized one | proved | pass with scan_en and test_mode at 0 (scan outputs not compared) | R16, sign-off command, a86df80 |
-| Final netlist equal to the RTL | proved, or random cycles where the proof is incomplete | open: 2,972 of 29,897 register next states not shown equal; 2,502 RTL and 2,595 netlist registers without a partner | R16, sign-off command, a86df80 |
-| Core clock | 75 MHz at ss 1.60 V 100 C, placed within 5% (-0.67 ns) | -0.588 ns worst setup slack on the 25% outline (placed and repaired, ideal clocks; SRAM paths are estimates); -0.454 ns on the synthesized-area outline (R07), -1.077 ns on the 46% outline (R10) | R13, 00d9f50 with the outline of 31cc898; R07; R10 |
+| Final netlist equal to the RTL | proved, or random cycles where the proof is incomplete | open on a final layout: 2,972 of 29,897 register next states not shown equal on R14's layout, 2,502 RTL and 2,595 netlist registers without a partner (R16, a86df80). With the naming hook and the retimed list, the same check passes on the synthesized netlist: 32,282 registers paired, 3,883 of 96,893 compare points on random cycles (R17 probe, 5b60f4c) | R16; R17 |
+| Core clock | 75 MHz at ss 1.60 V 100 C, placed within 5% (-0.67 ns) | -1.397 ns in the sign-off build R17 (placed and repaired, ideal clocks, TNS -1,028.8 ns); -0.588 ns worst setup slack on the 25% outline (placed and repaired, ideal clocks; SRAM paths are estimates); -0.454 ns on the synthesized-area outline (R07), -1.077 ns on the 46% outline (R10) | R17, 9aa2e9c; R13, 00d9f50 with the outline of 31cc898; R07; R10 |
 | Core clock after the clock tree | 75 MHz | -5.274 ns worst setup at ss in func mode, 1,980 of 62,520 endpoints, and -0.059 ns recovery on the core reset input (sign-off command, R16 run 3); -4.294 ns, 1,445 failing endpoints, at the flow's extraction (own script); -0.650 ns after the tree at placement parasitics (SRAM paths are estimates). At global-routing parasitics in the routing session: -3.230 ns before repair, -1.178 ns after (trial R15, not routed yet) | R16 run 3 (d5cfcc4) and R14 (tree at 5ca851a, routing at 9abc523, extraction at 906dada); R15 |
 | Transport clock | 50 MHz | +6.577 ns (placed, ideal clocks) | R07 |
 | Hold | at ff with 50 ps | -0.100 ns at ff (61 endpoints), -0.205 ns at tt (91) and -0.369 ns at ss (56) (sign-off command, R16 run 3); -0.163 ns at ff on 166 endpoints and -0.908 ns at ss at the flow's extraction (own script); +0.032 ns at ff after the tree with 922 hold buffers (placement parasitics); in the routing session, 142 hold misses at global-routing parasitics were repaired (R15) | R16, R14, R15 |
