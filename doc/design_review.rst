@@ -269,6 +269,22 @@ README's results table and in signoff/pending.
        passes widen one whose words are all written in one cycle into a single word. A synthesis
        hook (flow/synth_canonicalize.tcl, commit f2400ee) maps every such array one register a word
        before those passes; on the 8x8 loop alone the registers then read coef[0][0] to coef[7][135].
-       The RTL is not changed. The registers renamed by synthesis (_604438_ and on) are not
-       addressed by it. Open under venc:rtl until a sign-off run on a layout built with the hook.
-     - Run R16 (sign-off command, rtl check; names read from the synthesized netlist).
+       The RTL is not changed. In the synthesized netlist of R17 no flop has a name of the form
+       _NNN_. Sixteen factor-table bits that are 1 for every QP have no flop after synthesis and are
+       listed under [[retimed]] (commit 5b60f4c). With both, the command's rtl check passes on the
+       synthesized netlist. Open under venc:rtl until a sign-off run on a final layout built with
+       the hook.
+     - Run R16 (sign-off command, rtl check on R14's layout); run R17 (the same check on the
+       synthesized netlist, without and with the retimed list).
+   * - R27
+     - The tree step hangs the SRAM clock pins on the nearest register-tree leaf whose chain of
+       buffers leads back to the pin's own clock. The walk up that chain stopped at any cell that
+       was not a clkbuf or clkinv, and the tree builder's clock-net repair had put three buf_16 on
+       core_clk's trunk, so no leaf led back to core_clk: all twenty SRAM clock pins were joined at
+       the root, clocked about 6 ns before the flops, and the timing after the tree read -6.9 ns.
+       The step only warned.
+     - high
+     - The walk passes every buffer, delay buffer and inverter of the kit, and the step stops with
+       an error (FLW-0966) when a pin finds no leaf of its own clock (commit 401bc02). Seen to stop
+       with one pin given a clock name that does not exist.
+     - Run R17 (first tree, stopped; the tree step again with the fix: twenty pins joined).
