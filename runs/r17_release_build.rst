@@ -118,3 +118,54 @@ The tree step took 53 minutes (3,166 s, 4.7 GB), 50 of them in its timing repair
 
 These are placement parasitics with the built tree (SRAM paths are estimates). R14's tree step had
 ended at -0.650 ns on the placement of R13d.
+
+What binds after the tree
+-------------------------
+
+A timing session on the tree database (4_cts.odb, placement parasitics, propagated clocks, ss; one
+session, four threads) counted 2,007 failing endpoints: 886 in the 8x8 loop (u_enc_seq.u_r8), 277 in
+the 4x4 loop, 159 in the predictor, 136 in the DC transform, 132 in the cost unit and 131 in mb_ctrl.
+The three worst paths are not data paths but recovery checks of the core reset, -1.268 ns into
+u_mb_ctrl.c_rec[95]::
+
+    u_core_reset_sync.stage[1] clocked at 7.502 ns (the register tree's leaf)
+    stage[1]/Q 1.215 ns, three wire buffers (1.7 ns), place161909, wire164480, the test bypass mux
+    _433602_ (12.984 ns), the nine relay buffers relay_core_rst_n_0 to _8 (3.3 ns), then the
+    placement buffers of the reset tree to c_rec[95]/RESET_B at 20.518 ns
+    c_rec[95] is clocked at 19.460 - 13.333 = 6.127 ns behind its group's clock gate
+
+so the released reset takes five buffers and the test bypass mux (4.3 ns from Q), although the tree
+step moves the synchronizer and its bypass next to the pin, and then runs down the relay chain that
+the tree step built to the reset tree. Where the two cells ended up was not looked at. R16's
+sign-off run saw only -0.059 ns of recovery on the reset input itself, on R14's layout. The fourth
+path is the reset input into the bypass mux (_433602_/A1, the max_delay of the reset inputs), -1.020 ns, where the input delay
+counts from the mean register clock arrival (7.6 ns). The flow's repair logs name data endpoints
+only; whether its repair_timing works on these two kinds of check was not looked at.
+
+Global routing
+--------------
+
+Global routing (fourteen threads) took 7 minutes of pin access and 14 minutes of routing::
+
+    met1 65.35%  met2 51.54%  met3 41.55%  met4 19.04%  met5 25.11%   overflow 0 on every layer
+    [INFO GRT-0018] Total wirelength: 30684838 um
+    [INFO GRT-0014] Routed nets: 415981
+
+R14 and R15 had 27,458,936 um on R13d's tree. At the routes' parasitics, in the same session::
+
+    repair_design: 450 slew and 102 capacitance violations; 397 cells resized, 300 buffers in
+                   510 nets (630 s)
+    repair_timing -setup_margin 0.05 -hold_margin 0.08 -repair_tns 20, 1,124 of 5,622 endpoints:
+         0 | -4.230 ns | StTNS -3781.9 | EnTNS -5420.6 | 5622 endpoints
+      3570 | -1.970 ns | StTNS -2858.5 | EnTNS -4099.5 | (after 52 minutes, still running)
+
+At the time of this record the setup repair was still running; the hold repair, the antenna repair,
+detailed routing, fill, the GDS, the extraction and the sign-off steps had not started. The run was
+left going in its build folder, where the stage digests let a later `make signoff` go on from the
+last finished stage.
+
+.. image:: r17_density.png
+   :alt: R17 after the tree: placement density over the 25% outline, SRAMs in the two rows and the band
+
+The picture is the placement density of the tree database (flow/picture.tcl on 4_cts.odb, scaled
+down to 900 pixels).
