@@ -136,10 +136,19 @@ u_mb_ctrl.c_rec[95]::
 
 so the released reset takes five buffers and the test bypass mux (4.3 ns from Q), although the tree
 step moves the synchronizer and its bypass next to the pin, and then runs down the relay chain that
-the tree step built to the reset tree. Where the two cells ended up was not looked at. R16's
-sign-off run saw only -0.059 ns of recovery on the reset input itself, on R14's layout. The fourth
-path is the reset input into the bypass mux (_433602_/A1, the max_delay of the reset inputs), -1.020 ns, where the input delay
-counts from the mean register clock arrival (7.6 ns). The flow's repair logs name data endpoints
+the tree step built to the reset tree. The cells' places in 4_cts.odb show why: both synchronizer
+flops (x = 12.42 um) and the bypass mux (x = 9.20 um) sit beside the reset pin (y = 1,328.9 um), but
+the net from stage[1] to the mux still holds a placement buffer, place161909, at x = 3,922 um, which
+the tree step left in place when it moved the synchronizer and the mux to the pin. The only loads of stage[1] are the
+mux and the scan input of stage[0]; the path runs wire164499 (x = 609), wire164498 (1,706),
+wire164497 (2,802), place161909 (3,922) and wire164480 (2,021) back to the mux, about 8 mm of wire
+and buffers between two cells 3 um apart. The tree step takes the buffers between the reset pin and
+the synchronizer out ("5 buffers removed"), not those between stage[1] and the bypass mux; taking
+those out too is the fix that this points to, and it is not made yet: it would redo the tree and
+every stage after it. R16's sign-off run saw only -0.059 ns of recovery on the reset input itself,
+on R14's layout. The fourth path is the reset input into the bypass mux (_433602_/A1, the max_delay
+of the reset inputs), -1.020 ns, where the input delay counts from the mean register clock arrival
+(7.6 ns). The flow's repair logs name data endpoints
 only; whether its repair_timing works on these two kinds of check was not looked at.
 
 Global routing
