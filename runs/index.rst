@@ -242,11 +242,11 @@ standard cells only.
      - 0
      - DRC and LVS clean (sign-off command, SRAMs as the kit's black boxes); 1,180 nets with antenna violations
    * - R17
-     - make signoff from an empty build folder (tree at 401bc02, synthesis at 9aa2e9c); not finished at this record (setup repair of global routing running)
+     - make signoff from an empty build folder (tree at 401bc02, synthesis at 9aa2e9c); detailed routing running at this record
      - 337,711 synthesized (30,911 flops); 418,363 placed after the tree
      - 4,365,119 um2 design area with the SRAMs at placement (35%)
-     - -1.397 placed; -1.705 after the tree (placement parasitics); -4.230 at global routing before repair, -1.970 during it
-     - -1,028.8 placed; -837.6 after the tree; -3,781.9 at global routing before repair
-     - +0.166 at ff placed; +0.081 after the tree with 1,354 hold buffers
+     - -1.397 placed; -1.705 after the tree (placement parasitics); -4.230 at global routing before repair, -1.964 after it
+     - -1,028.8 placed; -837.6 after the tree; -3,781.9 at global routing before repair, -2,782.6 after it
+     - +0.166 at ff placed; +0.081 after the tree with 1,354 hold buffers; 40 hold misses at global routing repaired with 35 buffers
      - 0 (30,684,838 um)
-     - not routed
+     - not routed yet; 49 nets with antenna violations after global routing

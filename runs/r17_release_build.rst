@@ -166,12 +166,21 @@ R14 and R15 had 27,458,936 um on R13d's tree. At the routes' parasitics, in the 
                    510 nets (630 s)
     repair_timing -setup_margin 0.05 -hold_margin 0.08 -repair_tns 20, 1,124 of 5,622 endpoints:
          0 | -4.230 ns | StTNS -3781.9 | EnTNS -5420.6 | 5622 endpoints
-      3570 | -1.970 ns | StTNS -2858.5 | EnTNS -4099.5 | (after 52 minutes, still running)
+     final | -1.964 ns | StTNS -2782.6 | EnTNS -3962.6 | 5153 endpoints
+             (20 buffers removed, 417 inserted, 3,156 cells resized, 604 pin swaps, 8 clones)
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    hold: 40 endpoints; 35 hold buffers, worst hold +0.081 ns (4,111 s for setup and hold)
+    antenna repair: 5,537 violations, then 2,420, 840, 465, 191, 142, 79, 72, 57 and 52 in its rounds
+    [INFO ANT-0002] Found 49 net violations.
 
-At the time of this record the setup repair was still running; the hold repair, the antenna repair,
-detailed routing, fill, the GDS, the extraction and the sign-off steps had not started. The run was
-left going in its build folder, where the stage digests let a later `make signoff` go on from the
-last finished stage.
+The stage took 1 h 49 min at fourteen threads (11.1 GB), 68 minutes of it in the setup and hold
+repair; R15's repair at the same point on R14's tree took the figure from -3.230 to -1.178 ns. The
+worst endpoint after the repair is the predictor's output register (u_enc_seq.u_pred.pred[116]).
+
+Detailed routing started at 19:45. At the time of this record it was running, and fill, the GDS,
+the extraction, the sign-off steps and the sign-off command had not started. The run was left going
+in its build folder, where the stage digests let a later `make signoff` go on from the last finished
+stage; the stages after global routing have inputs that no later commit of this record changes.
 
 .. image:: r17_density.png
    :alt: R17 after the tree: placement density over the 25% outline, SRAMs in the two rows and the band

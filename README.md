@@ -75,7 +75,7 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 | Port budgets | 8.7 ns (source), 9 ns (bitstream) | constrained (early check); on the routed layout the source port registers are clocked 6.64 to 6.72 ns late at ss and the bitstream port registers 0.63 to 1.61 ns | R16 (`make clock-report` at extracted parasitics), R09 |
 | Clock trees | SRAM clock pins balanced with the flops; clock-tree slew within the SDC's 1.5 ns | core_clk at the registers 5.97 to 8.18 ns at ss and 2.45 to 3.29 ns at ff; worst clock-pin slew 1.121 ns at ss, none over | R16 (`make clock-report`, routed layout, extracted parasitics) |
 | Static IR drop | 3% a rail with 6 mW a macro | in the sign-off command's run 3, unfinished at this record | R16 |
-| Global routing | no overflow before detailed routing | none, 27.46 m of wire, on R13d's tree (chains by leaf clock net and distance) with the clock nets on met1 to met5 and all met3 tracks (R13h); 201 with the clock nets held to met3 to met5 (R13f); 1,162 on the tree-walk chain order (R13c); 47,414 at 66% on the 30% outline (R12); 152,761 (80%) on the 46% outline (R10, quick) | R13h (flow ae905d3 settings), R13f, R13c, R12, R10 |
+| Global routing | no overflow before detailed routing | none on 30.68 m of wire in the sign-off build R17 (401bc02), 49 nets left with antenna violations after the repair there; none, 27.46 m of wire, on R13d's tree (chains by leaf clock net and distance) with the clock nets on met1 to met5 and all met3 tracks (R13h); 201 with the clock nets held to met3 to met5 (R13f); 1,162 on the tree-walk chain order (R13c); 47,414 at 66% on the 30% outline (R12); 152,761 (80%) on the 46% outline (R10, quick) | R17; R13h (flow ae905d3 settings), R13f, R13c, R12, R10 |
 | DRC, LVS, antennas | clean | router: 0 violations after eight passes (21.51 m of wire); 1,180 nets with antenna violations (sign-off command, R16), the repair after routing being off; DRC: clean, the kit's KLayout deck on the whole GDS with the SRAMs as the kit's black boxes and density not checked (sign-off command, R16 run 3, 7,740 s); LVS: clean (SRAMs as the kit's black boxes; sign-off command, R16 run 3) | R14, 9abc523 and 906dada; R16 |
 
 The measured size is about eight times the plan's. Most of R04's -14.5 ns came from the flow (buffer
