@@ -177,7 +177,8 @@ The stage took 1 h 49 min at fourteen threads (11.1 GB), 68 minutes of it in the
 repair; R15's repair at the same point on R14's tree took the figure from -3.230 to -1.178 ns. The
 worst endpoint after the repair is the predictor's output register (u_enc_seq.u_pred.pred[116]).
 
-Detailed routing started at 19:45. At the time of this record it was running, and fill, the GDS,
+Detailed routing started at 19:45 (fourteen threads, 16 GB); its first pass left 262,228 violations
+(R14's: 235,457), and the router had gone on to its second pass when this record was made. It was running, and fill, the GDS,
 the extraction, the sign-off steps and the sign-off command had not started. The run was left going
 in its build folder, where the stage digests let a later `make signoff` go on from the last finished
 stage; the stages after global routing have inputs that no later commit of this record changes.
