@@ -178,8 +178,9 @@ repair; R15's repair at the same point on R14's tree took the figure from -3.230
 worst endpoint after the repair is the predictor's output register (u_enc_seq.u_pred.pred[116]).
 
 Detailed routing started at 19:45 (fourteen threads, 16 GB); its first pass left 262,228 violations
-(R14's: 235,457), and the router had gone on to its second pass when this record was made. It was running, and fill, the GDS,
-the extraction, the sign-off steps and the sign-off command had not started. The run was left going
+(R14's: 235,457), and the router had gone on to its second pass when this record was made. Fill,
+the GDS, the extraction, the sign-off steps and the sign-off command had not started. The run was
+left going
 in its build folder, where the stage digests let a later `make signoff` go on from the last finished
 stage; the stages after global routing have inputs that no later commit of this record changes.
 
