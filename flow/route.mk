@@ -3,6 +3,9 @@
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(VENC_ROOT)/flow/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Antenna repair at global routing runs in the hook below, with a ratio margin, in place of the flow's.
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(VENC_ROOT)/flow/post_global_route.tcl
 # Repair at global-routing parasitics, in the routing session. The router clears its overflow by
 # detours, and on R14's routed layout (no repair here) a nand2_1 drove 1.7 mm of detoured wire to a
 # load 325 um away: 4.0 ns on the worst path, -4.294 ns at the extracted parasitics. In R15 the routes
