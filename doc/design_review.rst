@@ -310,3 +310,14 @@ README's results table and in signoff/pending.
      - The tree step gives each load of test_mode a buffer beside the pin and a buffer chain of its
        own (commit c21920d; on R17's placement two chains of ten buffers).
      - Run R17 (the flow's extraction, make final-timing). No tree has been built with the fix yet.
+   * - R30
+     - The flow repairs antennas at global routing to the rules' bare ratios, and the detailed routes
+       then differ from the guides: R17's repair left 49 nets over, and the router's check after
+       detailed routing found 1,418 (the repair after detailed routing is off, since in R14 it
+       stopped the stage on 11 diodes that it could not place). The sign-off command's antenna
+       check fails on all of them.
+     - moderate
+     - The repair at global routing runs in a hook of its own with a 30% ratio margin, in place of
+       the flow's (commit 265f536), so that a detailed route longer on a layer than its guide still
+       passes.
+     - Run R18 (the router's antenna check after detailed routing, then the sign-off command's).
