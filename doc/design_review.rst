@@ -321,3 +321,19 @@ README's results table and in signoff/pending.
        the flow's (commit 265f536), so that a detailed route longer on a layer than its guide still
        passes.
      - Run R18 (the router's antenna check after detailed routing, then the sign-off command's).
+   * - R31
+     - The sign-off limit on clock-pin slew is 150 ps at the typical corner. With leaf clusters of
+       80 registers within 150 um, 14,096 of 30,911 register clock pins were over it on R17's routed
+       layout. Clusters of 20 within 50 um (commit 3bf2c7e) left 2,010 over on R18's tree at
+       placement parasitics: the last level of each gated clock's tree is a plain H-tree level whose
+       buffers sit at branch points and drive up to 16 registers over long wires (0.49 ns at tt on
+       mb_ctrl's record registers, driven from 1 mm away), and registers that share a net with
+       other tree buffers see that net's slew.
+     - moderate
+     - After the tree, the registers of every clock-tree net are split into groups of at most 12
+       within 80 um, each with a clkbuf_8 at its centre (flow/clock_split.tcl). On R18's tree
+       database, at placement parasitics, 4 clock pins stay over 150 ps at tt (SRAM clock pins on
+       register-tree leaves), for 6,651 buffers; the latest register clock arrival at ss moves from
+       9.11 to 9.52 ns.
+     - Trial on R18's tree database (placement parasitics, outside the flow). No layout has been
+       built with the split yet; R18's layout has the clusters of 20 within 50 um only.
