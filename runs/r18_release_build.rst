@@ -1,0 +1,87 @@
+R18: make signoff from an empty build folder on a new machine
+=============================================================
+
+The machine had been replaced, and none of R17's results were left. R18 is `make signoff
+FLOW_CORES=12 SIGNOFF_RUN_CORES=3` in a fresh clone whose build folder started empty, with a 24 GB swap
+file added to the machine first (outside the repository; R17 ran out of memory without one). Twelve
+threads leave three cores for trial runs beside it. It started at commit 2bd6dd0 at 03:52 and was
+restarted once, at 05:08, at commit 3bf2c7e, as its tree stage began: the content digests of the stages
+(scripts/stage_inputs.py) kept synthesis, floorplan and placement, and the tree stage ran with the
+changed tree-builder arguments (below). Commit 265f536 (the antenna repair at global routing, review row
+R30) was in the restart as well. The flow inputs of every stage are those of commit 3bf2c7e.
+
+Synthesis, floorplan and placement
+----------------------------------
+
+Synthesis took 8 minutes (337,711 cells with the ten SRAMs, 4,050,430 um2 with the SRAMs: the same
+netlist as R17's, whose flow inputs through placement are the same). Floorplan and placement took
+67 minutes at twelve threads (global placement 31 minutes, the timing repair 23). The placement is
+R17's to the figure::
+
+    worst slack max -1.397    tns max -1028.806    worst slack min 0.166
+
+The tree
+--------
+
+Trial trees on the database after global placement and resizing (3_4_place_resized.odb), built in
+sessions of their own with the tree step's pre-tree hook and one core each, and measured at tt with
+placement parasitics (register clock pins, all 30,931 with the SRAM clock pins)::
+
+    clusters of 80 within 150 um (R17):  4,356 clock buffers and inverters, 1,074 leaf buffers;
+                                         13,518 pins over 150 ps, worst 0.631 ns
+    clusters of 20 within 50 um:         9,621 clock buffers and inverters, 3,972 leaf buffers;
+                                          2,006 pins over 150 ps, worst 0.631 ns
+    (the same with configure_cts_characterization -max_slew 0.3: the same tree)
+
+The first line agrees with R17's routed figure from the sign-off command (14,096 of 30,911 over at
+754 ps). Commit 3bf2c7e sets the clusters of 20 within 50 um in the tree step's hook, so that
+config.mk, an input of every stage, stays as it was and placement is kept (review row R31).
+
+The tree stage took 53 minutes (3,005 s in its hook, 2,666 s of it in the timing repair)::
+
+    repair_design: 140 slew and 42 capacitance violations; 137 cells resized, 152 buffers
+    repair_timing (setup, 20% of the failing endpoints):
+         0 | -2.239 ns | StTNS -1171.9 | EnTNS -1767.5 | 2262 endpoints
+     final | -1.732 ns | StTNS  -858.9 | EnTNS -1346.8 | 1992 endpoints
+    hold: 2,207 endpoints; 1,665 hold buffers, worst hold +0.080 ns
+
+R17's tree stage started its repair at -2.361 ns and ended at -1.705 ns with 1,354 hold buffers. The
+reset synchronizer fixes of commits 69b86f4 and c21920d acted as tested (review rows R28 and R29)::
+
+    [INFO FLW-0967] core_rst_n: 3 pins of moved cells put on their drivers' nets, 1 buffers between them removed
+    [INFO FLW-0958] core_rst_n: 3 cells moved to the pin, 5 buffers removed, 9 relay buffers
+    [INFO FLW-0968] test_mode: 2 loads, each on a chain of its own from the pin, 19 buffers
+
+On the tree database (4_cts.odb), at tt with placement parasitics, 2,010 of the 30,931 register clock
+pins are over 150 ps (worst 0.511 ns, mb_ctrl's record registers). They sit on the last level of the
+gated clocks' trees, where an H-tree buffer at a branch point drives up to 16 registers over long
+wires: one at x = 1,986 um drove record registers at x = 959 to 1,746 um. Commit d57a692 splits the
+registers of each clock-tree net into groups of at most 12 within 80 um with a clkbuf_8 each
+(flow/clock_split.tcl). Applied to a copy of R18's tree database, in a session of its own::
+
+    [INFO FLW-0970] 1766 clock-tree nets: registers split into 6651 groups, a sky130_fd_sc_hd__clkbuf_8 each
+    tt: 4 of 30,931 clock pins over 150 ps, worst 0.193 ns (SRAM clock pins on register-tree leaves)
+    ss: latest register clock arrival 9.52 ns (9.11 without the split); worst setup -1.81 ns (-1.74)
+
+The split came after R18's tree, so it is not in R18's layout.
+
+The RTL proof on the databases of the stages
+--------------------------------------------
+
+R17's sign-off run left 8,588 register next states of the final netlist not shown equal to the RTL,
+where the same check passed on the synthesized netlist. To find the stage that changes this, the
+command's rtl check ran alone (`--only rtl`, one core, a configuration outside the repository that
+differs from signoff/venc.toml only in its odb entry) on R18's databases:
+
+    2_floorplan.odb (scan flops in, chains not stitched): PASS, 3,883 of 96,893 points on random cycles
+    3_place.odb (chains stitched, placement repair):      PASS, 3,873 of 96,893 points on random cycles
+    4_cts.odb (tree, scan order, hold buffers):           PASS, 3,888 of 96,893 points on random cycles (2,641 s)
+
+The check's search for register partners that names do not give stops after a fixed 30 minutes of
+wall-clock time (the command's own limit, which patience does not scale), and R17's sign-off run
+ran its rtl check while the machine had run out of memory (the kernel reclaiming pages at full load,
+R17 record). That the search ran short there is a possible cause of R17's result, not a shown one:
+no stage up to the tree changes the outcome, and the routed and final databases have not been
+probed alone.
+
+The flip-flop names of 1_synth.odb and 2_floorplan.odb are the same (31,111 flops and clock gates).
