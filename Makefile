@@ -14,7 +14,7 @@ SIGNOFF_RUN_CORES ?= 2
 
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help units ci ci-bench ci-early signoff signoff-run
+.PHONY: help units ci ci-bench ci-early signoff signoff-checks signoff-run
 
 help:
 	@echo "make model          reference model checked against an independent decoder"
@@ -38,15 +38,28 @@ ci-early: ci-place
 
 ci: check-withdrawn ci-bench four-state ci-early
 
-# Full sign-off: the flow to GDS from this checkout, the project's own checks on the final layout, then
-# the sign-off command. Every step runs even when an earlier one fails, and the target fails if any did.
-SIGNOFF_STEPS := handoff check-withdrawn four-state fetch-latency loop-latency final-checks scan-final clock-report signoff-run
+# Full sign-off: the flow to GDS from this checkout, then the sign-off command and the project's own
+# checks on the final layout. The command starts as soon as the final layout exists, and the project's
+# steps run beside it, since they take about 25 minutes and the command several hours on this design
+# (R17); the command's lines go to build/signoff-run.log and are printed when it ends. Every step runs
+# even when an earlier one fails, and the target fails if any did.
+SIGNOFF_STEPS := handoff check-withdrawn four-state fetch-latency loop-latency final-checks scan-final clock-report
 
 signoff: finish
-	@status=0; for step in $(SIGNOFF_STEPS); do \
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-checks:
+	@mkdir -p build; status=0; run_status=0; \
+	$(MAKE) --no-print-directory signoff-run > build/signoff-run.log 2>&1 & run=$$!; \
+	echo "== signoff-run started, its lines in build/signoff-run.log"; \
+	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "== $$step FAILED"; status=1; }; \
-	done; exit $$status
+	done; \
+	wait $$run || run_status=$$?; \
+	echo "== signoff-run"; cat build/signoff-run.log; \
+	if [ $$run_status -ne 0 ]; then echo "== signoff-run FAILED"; status=1; fi; \
+	exit $$status
 
 signoff-run:
 	$(SIGNOFF) run signoff/venc.toml -j $(SIGNOFF_RUN_CORES)
