@@ -138,12 +138,15 @@ decoder of the model's streams), and the sky130A PDK with its SRAM macros under 
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of the final layout |
 | `make place-trial` | Buffers the widest nets, repairs the placement and reports placed timing |
 | `make scan-shift` | Shifts a pattern through every scan chain of the placed netlist |
-| `make signoff` | The flow to GDS, the hand-off views, the project's own checks on the final layout, then the full sign-off command (two checks at a time, SIGNOFF_RUN_CORES, since the command's own process needs 19 to 28 GB on this design) |
+| `make signoff` | The flow to GDS, then the full sign-off command (two checks at a time by default, SIGNOFF_RUN_CORES, since the command's own process needs 19 to 28 GB on this design) and, beside it, the hand-off views and the project's own checks on the final layout; the command's lines are kept in build/signoff-run.log and printed at its end |
 
 The flow's stages run in a build folder that may outlive the checkout. Before any flow goal, make dates
 each committed file by its last commit (scripts/restore_mtime.py), and each stage compares a digest of
 its own hook scripts and settings with the one kept beside its results (scripts/stage_inputs.py), so a
 stage is redone when the content of its inputs changed, and not because a checkout is newer. Routing
 settings live in flow/route.mk, so that a change there redoes only the routing stages. A whole
-`make signoff` from an empty folder takes longer than one working session at this size; started again
-in the same folder, it goes on from the last finished stage.
+`make signoff` from an empty folder takes longer than one working session at this size (R18 reached
+global routing three hours after its start at twelve threads, and the sign-off command ran over four
+hours in R17 without ending); started again in the same folder, it goes on from the last finished stage. Settings of
+the tree step that take effect without a change to flow/config.mk are set in the tree step's hook
+(flow/pre_cts.tcl), since config.mk is an input of every stage.
