@@ -55,15 +55,45 @@ reset synchronizer fixes of commits 69b86f4 and c21920d acted as tested (review 
 On the tree database (4_cts.odb), at tt with placement parasitics, 2,010 of the 30,931 register clock
 pins are over 150 ps (worst 0.511 ns, mb_ctrl's record registers). They sit on the last level of the
 gated clocks' trees, where an H-tree buffer at a branch point drives up to 16 registers over long
-wires: one at x = 1,986 um drove record registers at x = 959 to 1,746 um. Commit d57a692 splits the
+wires: one at x = 1,986 um drove record registers at x = 959 to 1,746 um. Commit d57a692 split the
 registers of each clock-tree net into groups of at most 12 within 80 um with a clkbuf_8 each
-(flow/clock_split.tcl). Applied to a copy of R18's tree database, in a session of its own::
+(flow/clock_split.tcl; withdrawn from the flow again by the next commit until R18's sign-off run has
+ended, so that R18's stages are kept, review row R31). Applied to a copy of R18's tree database, in a
+session of its own::
 
     [INFO FLW-0970] 1766 clock-tree nets: registers split into 6651 groups, a sky130_fd_sc_hd__clkbuf_8 each
     tt: 4 of 30,931 clock pins over 150 ps, worst 0.193 ns (SRAM clock pins on register-tree leaves)
     ss: latest register clock arrival 9.52 ns (9.11 without the split); worst setup -1.81 ns (-1.74)
 
-The split came after R18's tree, so it is not in R18's layout.
+The split came after R18's tree and is not in R18's layout.
+
+Global routing
+--------------
+
+At 07:49 the run was stopped as its detailed routing began and started again at commit 72a6db6 with
+fourteen threads (`make signoff FLOW_CORES=14 SIGNOFF_RUN_CORES=4`): the flow inputs of every stage
+at 72a6db6 are those of 3bf2c7e (the split had been withdrawn), so every stage through global routing
+reported "inputs unchanged", and 72a6db6 runs the project's steps beside the sign-off command
+(Makefile). Global routing at twelve threads took 1 h 48 min: pin access 511 s, routing 894 s::
+
+    met1 65.47%  met2 51.55%  met3 41.64%  met4 19.31%  met5 25.09%   overflow 0 on every layer
+    [INFO GRT-0018] Total wirelength: 30800516 um
+    repair_design: 456 slew and 96 capacitance violations; 415 cells resized, 288 buffers in 513 nets (679 s)
+    repair_timing -setup_margin 0.05 -hold_margin 0.08 -repair_tns 20 (3,721 s with hold):
+         0 | -4.345 ns | StTNS -3831.5 | EnTNS -4853.4 | 4034 endpoints
+     final | -2.286 ns | StTNS -3097.9 | EnTNS -3747.5 | 3683 endpoints
+             (10 buffers removed, 301 inserted, 2,321 cells resized, 417 pin swaps, 4 clones)
+    hold: 48 endpoints; 46 hold buffers, worst hold +0.081 ns
+    antenna repair with the 30% margin (flow/post_global_route.tcl, 421 s): 8,897 violations, then
+    3,778, 1,764, 939, 547, 399, 237, 194, 134 and 121 in its rounds, four warnings GRT-0243
+    (nets that already have diodes); the check against the rules afterwards:
+    [INFO ANT-0002] Found 70 net violations.
+
+R17 read -4.230 ns before this repair and -1.964 ns after it, on its own tree; the worst endpoint
+is again the predictor's output register (pred[136]). Its path from u_enc_seq.req_nxn_8x8 (on the
+tree database, at placement parasitics, -1.74 ns) runs through the 8x8 line select and a three-tap
+filter sum mapped as a chain of nand2, a21boi, o21ai and nor2 cells, 25 cells from the register to
+the predictor's mode select.
 
 The RTL proof on the databases of the stages
 --------------------------------------------
