@@ -92,8 +92,8 @@ reported "inputs unchanged", and 72a6db6 runs the project's steps beside the sig
 R17 read -4.230 ns before this repair and -1.964 ns after it, on its own tree; the worst endpoint
 is again the predictor's output register (pred[136]). Its path from u_enc_seq.req_nxn_8x8 (on the
 tree database, at placement parasitics, -1.74 ns) runs through the 8x8 line select and a three-tap
-filter sum mapped as a chain of nand2, a21boi, o21ai and nor2 cells, 25 cells from the register to
-the predictor's mode select.
+filter sum mapped as a chain of nand2, a21boi, o21ai and nor2 cells: 41 cells from the register's
+output to the predictor's output register, 12 of them placement and repair buffers.
 
 The RTL proof on the databases of the stages
 --------------------------------------------
