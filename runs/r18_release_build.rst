@@ -106,12 +106,13 @@ differs from signoff/venc.toml only in its odb entry) on R18's databases:
     2_floorplan.odb (scan flops in, chains not stitched): PASS, 3,883 of 96,893 points on random cycles
     3_place.odb (chains stitched, placement repair):      PASS, 3,873 of 96,893 points on random cycles
     4_cts.odb (tree, scan order, hold buffers):           PASS, 3,888 of 96,893 points on random cycles (2,641 s)
+    5_1_grt.odb (repair at global routing, diodes):       PASS, 3,900 of 96,893 points on random cycles (2,354 s)
 
 The check's search for register partners that names do not give stops after a fixed 30 minutes of
 wall-clock time (the command's own limit, which patience does not scale), and R17's sign-off run
 ran its rtl check while the machine had run out of memory (the kernel reclaiming pages at full load,
 R17 record). That the search ran short there is a possible cause of R17's result, not a shown one:
-no stage up to the tree changes the outcome, and the routed and final databases have not been
-probed alone.
+no stage up to global routing changes the outcome, and the routed and final databases have not
+been probed alone.
 
 The flip-flop names of 1_synth.odb and 2_floorplan.odb are the same (31,111 flops and clock gates).
