@@ -320,7 +320,9 @@ README's results table and in signoff/pending.
      - The repair at global routing runs in a hook of its own with a 30% ratio margin, in place of
        the flow's (commit 265f536), so that a detailed route longer on a layer than its guide still
        passes.
-     - Run R18 (the router's antenna check after detailed routing, then the sign-off command's).
+     - Run R18: 70 nets over after the repair at global routing, and 1,202 after detailed routing
+       (R17: 1,418), so the margin does not reach the cause; the detailed routes differ from the
+       guides more than 30% on those nets. Open under venc:antenna.
    * - R31
      - The sign-off limit on clock-pin slew is 150 ps at the typical corner. With leaf clusters of
        80 registers within 150 um, 14,096 of 30,911 register clock pins were over it on R17's routed

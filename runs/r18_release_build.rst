@@ -95,6 +95,29 @@ tree database, at placement parasitics, -1.74 ns) runs through the 8x8 line sele
 filter sum mapped as a chain of nand2, a21boi, o21ai and nor2 cells: 41 cells from the register's
 output to the predictor's output register, 12 of them placement and repair buffers.
 
+Detailed routing
+----------------
+
+Detailed routing (fourteen threads, from 07:50) took 72 minutes and ended without violations after
+twelve passes::
+
+    [INFO DRT-0199]   Number of violations = 274725.   (pass 0)
+    [INFO DRT-0199]   Number of violations = 149769.   (pass 1)
+    [INFO DRT-0199]   Number of violations = 136452.   (pass 2)
+    [INFO DRT-0199]   Number of violations = 14825.    (pass 3)
+    [INFO DRT-0199]   Number of violations = 909.      (pass 4)
+    [INFO DRT-0199]   Number of violations = 106, 24, 11, 6, 6, 4   (passes 5 to 10)
+    [INFO DRT-0199]   Number of violations = 0.        (pass 11)
+    [INFO DRT-0198] Complete detail routing.
+    Total wire length = 24816716 um.  Total number of vias = 2942216.
+    [INFO ANT-0002] Found 1202 net violations.
+    [INFO ANT-0001] Found 1570 pin violations.
+
+The margin of the repair at global routing took the antenna nets after detailed routing from R17's
+1,418 to 1,202 (review row R30): the repair does not reach the cause, which is in the detailed
+routes themselves, and the repair after detailed routing stays off (route.mk). Fill, extraction and
+the final report followed (09:02 to FINISH_PLACEHOLDER).
+
 The RTL proof on the databases of the stages
 --------------------------------------------
 
