@@ -250,3 +250,12 @@ standard cells only.
      - +0.166 at ff placed; +0.081 after the tree with 1,354 hold buffers; 40 hold misses at global routing repaired with 35 buffers; -0.051 at ff extracted (17 endpoints); -0.109 at ss, -0.041 at tt, -0.004 at ff (sign-off command; 3, 6 and 1 endpoints)
      - 0 (30,684,838 um)
      - 0 (router, ten passes, 24.69 m); LVS clean (sign-off command); DRC deck running when recorded; 1,418 nets with antenna violations
+   * - R18
+     - make signoff from an empty build folder on a replaced machine (stages through global routing at 3bf2c7e, detailed routing on at 72a6db6, same flow inputs); routed without violations, fill and GDS; sign-off command started, stopped with the session after four lines
+     - 337,711 synthesized (30,911 flops); final: 257,454 logic cells, 80,896 repair buffers, 6,961 clock buffers, 3,731 clock inverters, 32,235 diodes
+     - 4,365,119 um2 design area with the SRAMs at placement (35%), as R17
+     - -1.397 placed; -1.732 after the tree (placement parasitics; reset recovery met by 3.24); -4.345 at global routing before repair, -2.286 after it; not measured on the routed layout
+     - -1,028.8 placed; -858.9 after the tree; -3,831.5 at global routing before repair, -3,097.9 after it
+     - +0.166 at ff placed; +0.080 after the tree with 1,665 hold buffers; 48 hold misses at global routing repaired with 46 buffers
+     - 0 (30,800,516 um)
+     - 0 (router, twelve passes, 24.82 m, 2,942,216 vias); 1,202 nets with antenna violations (router's check)

@@ -116,7 +116,13 @@ twelve passes::
 The margin of the repair at global routing took the antenna nets after detailed routing from R17's
 1,418 to 1,202 (review row R30): the repair does not reach the cause, which is in the detailed
 routes themselves, and the repair after detailed routing stays off (route.mk). Fill, extraction and
-the final report followed (09:02 to FINISH_PLACEHOLDER).
+the final report followed (09:02 to 09:17), and the GDS merge ended at 09:19. The final
+report counts 30,911 flops, 257,454 other logic cells, 80,896 timing-repair buffers, 6,961 clock
+buffers, 3,731 clock inverters, 32,235 antenna diodes, 141,150 well taps and 1,125,388 fill cells
+(R17: 3,145 clock buffers, 1,434 clock inverters, 16,317 diodes). The flow's vectorless supply
+analysis gives a worst drop of 0.238 V on VDD and 0.242 V on VSS at the slow corner (3.21 W); the
+sign-off command's drop check, with the workload's activity and the supplies fed at the strap ends,
+is the one that counts (0.83% on R17's layout).
 
 The RTL proof on the databases of the stages
 --------------------------------------------
@@ -139,3 +145,26 @@ no stage up to global routing changes the outcome, and the routed and final data
 been probed alone.
 
 The flip-flop names of 1_synth.odb and 2_floorplan.odb are the same (31,111 flops and clock gates).
+
+The project's steps and the sign-off command
+--------------------------------------------
+
+From 09:20, `make signoff` ran the sign-off command (`signoff run signoff/venc.toml -j 4`) with the
+project's steps beside it. At this record the hand-off step was running and the command had printed::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  design       14 of 14 items passed, 3 s
+    OPEN  size         1 of 2 items passed, 62 s
+            fail cells: 3.249e+05 cells (at most 1.14e+05), buffers and ties aside; 76000 planned
+    PASS  bench        16 of 16 items passed, 153 s
+
+The working session ends with this record, and every run with it, so R18's sign-off command gives no
+verdict in it. The build folder holds the final layout (6_final.odb, .gds, .spef, .v); in the same
+folder `make signoff` at a commit whose flow inputs are 72a6db6's keeps every stage and goes on with
+the project's steps and the sign-off command alone. The register split of review row R31 changes the
+tree step's inputs and waits until that run has ended. No final timing, clock report or scan shift
+was taken on R18's layout in this session.
+
+The routed layout (runs/r18_layout.png, from 6_final.odb by `make pictures PICTURE_ROUTED=1`):
+
+.. image:: r18_layout.png
