@@ -307,7 +307,7 @@ Its lines, in the order printed (the reason of each open row left out)::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (the clone sits outside the project's usual place: nothing to compare)
     PASS  design       14 of 14 items passed, 4 s
     OPEN  size         1 of 2 items passed, 71 s
             fail cells: 3.249e+05 cells (at most 1.14e+05), buffers and ties aside; 76000 planned

@@ -152,7 +152,7 @@ The project's steps and the sign-off command
 From 09:20, `make signoff` ran the sign-off command (`signoff run signoff/venc.toml -j 4`) with the
 project's steps beside it. At this record the hand-off step was running and the command had printed::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (the clone sits outside the project's usual place: nothing to compare)
     PASS  design       14 of 14 items passed, 3 s
     OPEN  size         1 of 2 items passed, 62 s
             fail cells: 3.249e+05 cells (at most 1.14e+05), buffers and ties aside; 76000 planned
