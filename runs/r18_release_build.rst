@@ -150,20 +150,35 @@ The project's steps and the sign-off command
 --------------------------------------------
 
 From 09:20, `make signoff` ran the sign-off command (`signoff run signoff/venc.toml -j 4`) with the
-project's steps beside it. At this record the hand-off step was running and the command had printed::
+project's steps beside it. By 09:31 the steps had printed::
+
+    == handoff          venc.gds and the other hand-off views written
+    == check-withdrawn  check-withdrawn: pass
+    == four-state       FOUR-STATE PASS
+    == fetch-latency    FIGURE fetch_latency 3, PASS nbr_store
+    == loop-latency     FIGURE loop_latency 12, UNIT PASS loop_latency
+    == final-checks     utilization: placed cells 3266992 um2 over a free core of 10635279 um2 = 30.7%
+                        WAIVED utilization of the sizing cell area 25.0% is not 46%: ...
+                        scan: chains 0 to 6 have 4407 or 4408 flops on core_clk, chain 7 59 on transport_clk
+                        check-floorplan: pass
+    == scan-final       (running)
+
+and the command::
 
     N/A   lock         (the clone sits outside the project's usual place: nothing to compare)
     PASS  design       14 of 14 items passed, 3 s
     OPEN  size         1 of 2 items passed, 62 s
             fail cells: 3.249e+05 cells (at most 1.14e+05), buffers and ties aside; 76000 planned
     PASS  bench        16 of 16 items passed, 153 s
+    PASS  structure    6 of 6 items passed, 205 s
+    PASS  equiv        6 of 6 items passed, 473 s
+    PASS  coverage     3 of 3 items passed, 526 s
 
 The working session ends with this record, and every run with it, so R18's sign-off command gives no
-verdict in it. The build folder holds the final layout (6_final.odb, .gds, .spef, .v); in the same
+verdict in it, and the scan shift and clock report of the routed netlist did not finish. The build folder holds the final layout (6_final.odb, .gds, .spef, .v); in the same
 folder `make signoff` at a commit whose flow inputs are 72a6db6's keeps every stage and goes on with
 the project's steps and the sign-off command alone. The register split of review row R31 changes the
-tree step's inputs and waits until that run has ended. No final timing, clock report or scan shift
-was taken on R18's layout in this session.
+tree step's inputs and waits until that run has ended. No final timing was taken on R18's layout in this session.
 
 The routed layout (runs/r18_layout.png, from 6_final.odb by `make pictures PICTURE_ROUTED=1`):
 

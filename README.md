@@ -55,8 +55,10 @@ tree and global routing, passes on each (runs/r18_release_build.rst).
 Detailed routing ended without violations after twelve passes (24.82 m of wire, 72 minutes at
 fourteen threads), with 1,202 nets over an antenna rule (R17: 1,418); fill, the final report and
 the GDS followed, and `make signoff` started the sign-off command on the final layout with the
-project's steps beside it. The working session ended 25 minutes later, with the command four lines
-in (design passed, size open, bench passed), so R18 has no verdict yet; the build folder holds its
+project's steps beside it. By the end of the working session, eleven minutes later, the hand-off views, the
+withdrawn-macro check, the four-state check, both latency benches and the floorplan check on the
+routed layout had passed, and the command had passed design, bench, structure, equivalence and
+coverage with size open; the run ended there, so R18 has no verdict yet; the build folder holds its
 final layout, and `make signoff` there goes on with the checks alone.
 
 Open: the size; timing (-4.224 ns setup at ss and -3.1 ns recovery on the core reset's distribution
