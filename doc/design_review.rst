@@ -322,7 +322,12 @@ README's results table and in signoff/pending.
        passes.
      - Run R18: 70 nets over after the repair at global routing, and 1,202 after detailed routing
        (R17: 1,418), so the margin does not reach the cause; the detailed routes differ from the
-       guides more than 30% on those nets. Open under venc:antenna.
+       guides more than 30% on those nets. R19: 62 and 1,167, and the sign-off command's antenna
+       check lists the same 1,167 nets as the router's. The repair stage on the routed layout
+       (flow/eco.tcl) puts a diode beside each gate pin that the router's check lists, places it with
+       the other changed cells and routes its net again: in its trial on R19's layout (run R20) 547
+       nets were left, so one round is not enough; the finish stage does not read that stage yet.
+       Open under venc:antenna.
    * - R31
      - The sign-off limit on clock-pin slew is 150 ps at the typical corner. With leaf clusters of
        80 registers within 150 um, 14,096 of 30,911 register clock pins were over it on R17's routed
@@ -341,4 +346,6 @@ README's results table and in signoff/pending.
        30,931 clock pins over 150 ps at tt at placement parasitics, worst 0.194 ns. The chains
        still visit the clock nets by distance, and with groups of 12 they change net about every
        dozen flops, so the tree stage needed 3,942 hold buffers on scan links where R18's needed
-       1,665 (open: chains ordered so that the clock arrival falls along them).
+       1,665 (open: chains ordered so that the clock arrival falls along them). On R19's routed
+       layout the sign-off command's clock-pin slew check passes: worst 79.9 ps at tt, 0 of 30,911
+       pins over (R17: 14,096).

@@ -20,7 +20,7 @@ OPENROAD_CHECK = openroad -exit -no_init -threads $(FLOW_CORES)
 
 # Date every committed file by its last change before any flow goal, so that a build folder kept from
 # an earlier checkout redoes only the stages whose inputs changed (scripts/restore_mtime.py).
-FLOW_GOALS = synth outline floorplan place cts grt route finish handoff signoff final-checks scan-final \
+FLOW_GOALS = synth outline floorplan place cts grt route eco finish handoff signoff final-checks scan-final \
     clock-report ci ci-place ci-early
 ifneq ($(filter $(FLOW_GOALS),$(MAKECMDGOALS)),)
 ifeq ($(MAKELEVEL),0)
@@ -28,7 +28,7 @@ $(info $(shell $(PYTHON) scripts/restore_mtime.py 2>&1))
 endif
 endif
 
-.PHONY: platform sources synth outline floorplan place cts grt route finish pictures ci-place check-withdrawn check-floorplan check-place
+.PHONY: platform sources synth outline floorplan place cts grt route eco finish pictures ci-place check-withdrawn check-floorplan check-place
 
 # Platform
 platform: $(PLATFORM_COPY)/.stamp
@@ -76,6 +76,8 @@ PLACE_INPUTS = flow/config.mk flow/place_gp.tcl flow/prebuffer.tcl flow/scan_sti
 CTS_INPUTS = flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_split.tcl flow/relay.tcl flow/scan_order.tcl flow/cell_padding.tcl
 GRT_INPUTS = flow/route.mk flow/global_route.tcl flow/post_global_route.tcl flow/dead_buffers.tcl flow/cell_padding.tcl
 ROUTE_INPUTS = flow/route.mk
+ECO_INPUTS = flow/route.mk flow/eco.mk flow/eco_extract.tcl flow/eco.tcl
+include flow/eco.mk
 
 floorplan: outline
 	$(STAGE_INPUTS) floorplan '2_*' $(FLOORPLAN_INPUTS)
@@ -95,8 +97,26 @@ grt: cts
 	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
 
 route: grt
-	$(STAGE_INPUTS) route '5_2_* 5_3_* 5_route*' $(ROUTE_INPUTS)
+	$(STAGE_INPUTS) route '5_2_* 5_3_* 5_4_* 5_route*' $(ROUTE_INPUTS)
 	$(ORFS) route
+
+# Timing and antenna repair on the routed layout at extracted parasitics (flow/eco.tcl). It reads the
+# routed database 5_3_fillcell.odb and writes 5_4_eco.odb beside it; the finish stage does not read
+# that yet, since the trial on R19's layout (run R20) ended with a worse worst path than it started
+# from. The two extractions run side by side, each in a session of its own.
+eco: route
+	$(STAGE_INPUTS) eco '5_4_*' $(ECO_INPUTS)
+	if [ ! -f $(FLOW_RESULTS)/5_4_eco.odb ]; then \
+	  pids=; \
+	  for corner in slow fast; do \
+	    $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract_$$corner \
+	      ECO_CORNER=$$corner ECO_INPUT=5_3_fillcell.odb NUM_CORES=1 run > /dev/null & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || exit 1; done; \
+	  test -s $(FLOW_RESULTS)/5_4_extract_5_3_fillcell_slow.spef && test -s $(FLOW_RESULTS)/5_4_extract_5_3_fillcell_fast.spef || exit 1; \
+	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_SETTINGS) run || exit 1; \
+	  test -s $(FLOW_RESULTS)/5_4_eco.odb || exit 1; \
+	fi
 
 finish: route
 	$(STAGE_INPUTS) finish '6_*' $(ROUTE_INPUTS)

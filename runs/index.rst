@@ -260,11 +260,20 @@ standard cells only.
      - 0 (30,800,516 um)
      - 0 (router, twelve passes, 24.82 m, 2,942,216 vias); 1,202 nets with antenna violations (router's check)
    * - R19
-     - make signoff from an empty build folder at cf90bc7 (register split of the clock tree in the flow); routed without violations, fill and GDS; sign-off command started, stopped with the session after five lines
-     - 337,711 synthesized (30,918 flops and clock gates), as R18
-     - 4,365,119 um2 design area with the SRAMs at placement (35%), as R18
-     - -1.397 placed; -1.740 after the tree (placement parasitics); -4.316 at global routing before repair, -2.162 after it; not measured on the routed layout
-     - -1,028.8 placed; -744.2 after the tree; -3,596.0 at global routing before repair, -2,605.9 after it
-     - +0.166 at ff placed; +0.080 after the tree with 3,942 hold buffers (3,950 endpoints, worst -2.248 on scan links); 90 hold misses at global routing repaired with 91 buffers
+     - make signoff from an empty build folder at cf90bc7 (register split of the clock tree in the flow); routed without violations, fill and GDS; in the kept build folder the next session ran every project step and the whole sign-off command to its verdict: SIGNOFF FAIL (19 passed; rtl and goals fail only on pending rows that cover no miss any more; drc and routing on one met5 notch; open: size, antenna, slack, clocks, electrical, record)
+     - 337,711 synthesized (30,918 flops and clock gates), as R18; 3.249e+05 counted by the sign-off command
+     - 4,365,119 um2 design area with the SRAMs at placement (35%), as R18; 3,382,245 um2 of cells placed on the final layout (31.8%)
+     - -1.397 placed; -1.740 after the tree (placement parasitics); -4.316 at global routing before repair, -2.162 after it; -3.929 on the routed layout (sign-off command, 2,480 endpoints); -3.918 at the flow's own extraction with the kit's max rules (run R20)
+     - -1,028.8 placed; -744.2 after the tree; -3,596.0 at global routing before repair, -2,605.9 after it; -2,111 on the routed layout (sign-off command)
+     - +0.166 at ff placed; +0.080 after the tree with 3,942 hold buffers (3,950 endpoints, worst -2.248 on scan links); 90 hold misses at global routing repaired with 91 buffers; on the routed layout +0.0084 at ff and -0.0077 at ss on one endpoint (sign-off command)
      - 0 (30,581,096 um)
-     - 0 (router, nine passes, 24.46 m, 2,951,455 vias); 1,167 nets with antenna violations (router's check)
+     - 0 (router, nine passes, 24.46 m, 2,951,455 vias); the kit's deck: one m5.2 marker (a met5 notch inside net163961); LVS clean; 1,167 nets with antenna violations (router's check and sign-off command)
+   * - R20
+     - trial of the timing and antenna repair on R19's routed database (flow/eco.tcl, a build variant of its own): extraction with the kit's max and min rules, repair, a diode at each of 1,578 gate pins over an antenna ratio, legalization of the changed cells, routing of 11,549 nets again; not read by the finish stage
+     - R19's and 1,924 new cells, 3,466 resized
+     - as R19, +0.4% in the repair
+     - -3.918 before (own extraction, max rules); -2.718 at the repair's own estimates; -9.425 after routing, at a new extraction: a clone 940 um from its driver
+     - -2,104.9 before; -1,981.5 after
+     - -0.135 before; -0.026 after, 136 hold buffers
+     - 0 (the stage's global route of the 11,549 nets)
+     - 0 (router, eight passes, 24.77 m, 2,975,264 vias); 547 nets with antenna violations (router's check; 1,167 before)

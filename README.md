@@ -19,33 +19,26 @@ about ten times the planned size, and its wiring outgrows met1 to met5 on the 46
 freeze asks for (R10: 152,761 gcell-layers of global-routing overflow). The flow therefore sizes the
 outline at 25% of the free core, a waived miss of the floorplan target (mk/flow.mk, runs R12 and R13).
 
-`make signoff` has not yet run to its end in one piece. From an empty build folder the flow takes
-about five and a half hours to the GDS at twelve to fifteen threads, and the sign-off command more
-than four (R17), which is longer than one working session; the build folder was lost with the
-machine before R18 and again before R19, so each of them started from nothing. Every part has run
-on some layout: R16 passed the project's steps and most of the command's checks on R14's layout,
-DRC and LVS among them, and R17's command printed 29 lines on its own layout before it was stopped
-(runs/r16_make_signoff.rst, runs/r17_release_build.rst).
+`make signoff` ran to its verdict for the first time on R19's layout (commit cf90bc7): the flow
+from an empty build folder to the GDS in one working session (about five and a half hours), and, in
+the same build folder kept into the next session, the project's steps and the whole sign-off command
+(3 h 23 min at four checks at a time). Its verdict is **SIGNOFF FAIL**: 19 checks passed, LVS, the
+drop, power, gate simulation, equivalence with the synthesized netlist and the proof against the RTL
+among them, and all of the project's steps passed (hand-off, withdrawn macro, four-state, both latency
+benches, floorplan, scan shift of the routed netlist, clock report). Open, with their rows in
+signoff/pending: size, antennas (1,167 nets), setup (-3.929 ns at ss on 2,480 endpoints) with one
+hold miss of 7.7 ps at ss and a recovery miss on the core reset port, port-register clock skew at ss
+(0.824 ns against 0.5), slew and capacitance on the routed wires, and the record. Failed outside the
+pending list: one met5 notch inside a net that the kit's deck and the routing check find (now listed),
+and the rows for the RTL proof and the goals, which no longer cover a miss and are removed
+(runs/r19_release_build.rst).
 
-R19 (commit cf90bc7) is the current build. It has the tree step's fixes for the reset path and the
-test_mode net (review rows R28 and R29), leaf clusters of 20 registers within 50 um, the register
-split of long clock-tree nets (R31) and the antenna repair at global routing with a 30% margin (R30).
-Placement reads -1.397 ns, as R17 and R18. After the tree, 4 of 30,931 clock pins are over the
-150 ps limit at tt (R18: 2,010) and setup reads -1.740 ns; the split cost 3,942 hold buffers on scan
-links where R18 needed 1,665. About 3,000 endpoints in every major unit miss by 1.3 to 1.76 ns at
-that stage, so no single path holds the clock back. Global routing has no overflow on 30.58 m and
-ends its repair at -2.162 ns, with 62 nets over an antenna rule
-(runs/r19_release_build.rst). Detailed routing ended without violations after nine passes
-(24.46 m of wire, 59 minutes at fifteen threads), with 1,167 nets over an antenna rule. The final
-layout and the hand-off views were written, and when the working session ended the withdrawn-macro
-check, the four-state check and both latency benches had passed, and the sign-off command had
-passed design, bench, coverage and structure with size open; R19 has no verdict.
-
-Open: the size; setup (-4.224 ns at ss in the sign-off command on R17's layout, -2.162 ns at global
-routing on R19's); hold (-0.109 ns over three corners on R17's layout); antennas after detailed
-routing (1,167 nets on R19's layout); slew and capacitance on long nets; port-register skew; and the
-RTL proof on the final layout. The timing repair on the routed layout (an ECO stage at extracted
-parasitics) is not written into the flow yet.
+The timing repair on the routed layout is written as a stage of its own (`make eco`, flow/eco.tcl,
+between detailed routing and fill): it reads the routed wires as extracted with the rules that
+sign-off uses, repairs slew, capacitance, setup and hold there, puts a diode beside each gate pin over
+an antenna ratio, legalizes only the changed cells and routes again only the nets whose pins changed.
+Its trial on R19's routed database is run R20 (runs/r20_eco_trial.rst); no layout that the sign-off
+command has read has it yet.
 
 ![R19 routed layout](runs/r19_layout.png)
 
@@ -70,19 +63,19 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 | Outline | 1.4:1 rectangle | 4,202.10 x 3,002.88 um (1.399:1) at 25% (R13); the 46% outline of the freeze would be 3,292.68 x 2,352.80 um | R13, R10 |
 | Macro arrangement, pins, grid layers, scan chains | the plan's first arrangement, met1 to met5, grid on met4 and met5, eight chains | pass | R07, check-floorplan and check-place, 4ba6e25 |
 | Constraints | both modes constrained, every exception with a reason | early check pass | R03, `signoff run --early` |
-| Scan chains shift | every chain, by the project's own simulation | 8 chains (4,407 or 4,408 flops each and 59) on the routed netlist, no mismatch | R17 (`make signoff`, scan-final), c86aea2; R16, a86df80 |
-| Gate-level bench | the bench on the synthesized and final netlists | pass, 24 of 24 items | R17, sign-off command, c86aea2; R16 |
-| Final netlist equal to the synthesized one | proved | pass with scan_en and test_mode at 0 (scan outputs not compared) | R17, sign-off command, c86aea2; R16 |
-| Final netlist equal to the RTL | proved, or random cycles where the proof is incomplete | open: on R17's final layout 8,588 of 31,753 register next states not shown equal (17 differ, 1,762 undecided, 8,571 behind 1,326 RTL and 58 netlist registers without a partner), although the same check passes on R17's synthesized netlist (32,282 registers paired, 3,883 of 96,893 compare points on random cycles) and the final netlist is proved equal to the synthesized one; the cause of the different pairing is not found | R17 (sign-off command, c86aea2; probe, 5b60f4c); R16 |
+| Scan chains shift | every chain, by the project's own simulation | 8 chains (4,407 or 4,408 flops each and 59) on the routed netlist, no mismatch | R19 (`make signoff`, scan-final), cf90bc7 at 959ecad; R17, c86aea2 |
+| Gate-level bench | the bench on the synthesized and final netlists | pass, 24 of 24 items | R19, sign-off command, cf90bc7 at 959ecad; R17 |
+| Final netlist equal to the synthesized one | proved | pass with scan_en and test_mode at 0 (scan outputs not compared): 30,911 of 30,911 registers' next states, 35 outputs and 570 macro inputs | R19, sign-off command, cf90bc7 at 959ecad; R17 |
+| Final netlist equal to the RTL | proved, or random cycles where the proof is incomplete | pass on R19's final layout: 28,374 of 32,281 register next states proved, the other 3,907 of 96,890 compare points on 64 random runs of 20,000 cycles without a difference (not a full proof); R17's final layout had left 8,588 next states not shown equal | R19, sign-off command, cf90bc7 at 959ecad; R17 |
 | Core clock | 75 MHz at ss 1.60 V 100 C, placed within 5% (-0.67 ns) | -1.397 ns in the sign-off build R17 (placed and repaired, ideal clocks, TNS -1,028.8 ns); -0.588 ns worst setup slack on the 25% outline (placed and repaired, ideal clocks; SRAM paths are estimates); -0.454 ns on the synthesized-area outline (R07), -1.077 ns on the 46% outline (R10) | R17, 9aa2e9c; R13, 00d9f50 with the outline of 31cc898; R07; R10 |
-| Core clock after the clock tree | 75 MHz | R19 (split tree, commit cf90bc7): -1.740 ns after the tree at placement parasitics, about 3,000 endpoints in every major unit between -1.3 and -1.76 ns; -4.316 ns at global routing before the repair there, -2.162 ns after it; -4.224 ns worst setup at ss in func mode, 2,623 of 62,430 endpoints, and -3.1 ns recovery on the core reset's distribution (sign-off command, R17); -3.569 ns, 4,722 failing endpoints, at the flow's extraction (own script); -1.964 ns at global-routing parasitics after the repair there; sizing alone on the routed wires would give -2.942 ns (probe, no reroute). SRAM paths are estimates. R16 on R14's layout: -5.274 ns. R18 (reset path fixed in the tree step): -1.732 ns after the tree, the core reset's recovery met by 3.24 ns (placement parasitics), -2.286 ns at global-routing parasitics after the repair there | R17 (tree 401bc02, routed and signed at c86aea2); R16; R18, 3bf2c7e; R19, cf90bc7 |
+| Core clock after the clock tree | 75 MHz | R19 (cf90bc7): -3.929 ns worst setup at ss in func mode on the routed layout, 2,480 of 62,430 endpoints, by 2,111 ns in all, worst u_enc_seq.req_nxn_8x8 to u_enc_seq.u_pred.pred[136] (sign-off command); -3.918 ns at the flow's own extraction with the kit's max rules (run R20); -1.740 ns after the tree at placement parasitics, about 3,000 endpoints in every major unit between -1.3 and -1.76 ns; -4.316 ns at global routing before the repair there, -2.162 ns after it; recovery -0.462 ns at ss from core_rst_n to the first reset synchronizer stage (2 endpoints; the reset port's input delay counts from the mean clock arrival). SRAM paths are estimates. R17: -4.224 ns (sign-off command) | R19, cf90bc7 at 959ecad; R20; R17, c86aea2 |
 | Transport clock | 50 MHz | +6.577 ns (placed, ideal clocks) | R07 |
-| Hold | at ff with 50 ps | -0.109 ns at ss (3 endpoints), -0.041 ns at tt (6), -0.004 ns at ff (1) (sign-off command, R17); -0.051 ns at ff on 17 endpoints at the flow's extraction (own script); R16 on R14's layout: -0.369, -0.205 and -0.100 ns | R17, c86aea2; R16 |
-| Port budgets | 8.7 ns (source), 9 ns (bitstream) | constrained (sign-off command: constrained, exceptions and SDC pass); on the routed layout the source port registers are clocked 6.95 to 7.03 ns late at ss and the bitstream port registers 0.56 to 1.48 ns; the sign-off command finds two port registers more than 0.5 ns from the mean clock arrival at ss (1.047 ns) | R17 (`make clock-report` and sign-off command, c86aea2) |
-| Clock trees | SRAM clock pins balanced with the flops; clock-tree slew within the SDC's 1.5 ns; the specification's 150 ps at tt | R19 (register split of review row R31 in the flow): 4 of 30,931 clock pins over 150 ps at tt, worst 0.194 ns, at placement parasitics (own probe); core_clk at the registers 6.0 to 9.5 ns at ss; R17: core_clk at the registers 5.52 to 8.98 ns at ss and 2.29 to 3.60 ns at ff; worst clock-pin slew 1.010 ns at ss against the SDC's 1.5 ns, none over (own script); at tt 14,096 of 30,911 register clock pins over 150 ps, worst 754 ps (sign-off command); R18's tree (clusters of 20 within 50 um): 2,010 of 30,931 clock pins over 150 ps at tt at placement parasitics (own trial script), and 4 with the register split of review row R31 (trial on that tree, in no layout) | R17 (`make clock-report` and sign-off command, c86aea2); R18 trials, 3bf2c7e and d57a692; R19, cf90bc7 |
-| Static IR drop | 3% a rail with 6 mW a macro | 0.83% on VDD (14.9 mV worst) and 0.82% on VSS (14.7 mV), fed at the 60 pin shapes of each supply on met5; an estimate, since the SRAM power is only what its Liberty states (sign-off command, ir check pass) | R17, c86aea2 |
+| Hold | at ff with 50 ps | -0.0077 ns at ss on one endpoint in both modes, +0.0012 ns at tt, +0.0084 ns at ff (sign-off command on R19's layout); R17: -0.109, -0.041 and -0.004 ns | R19, cf90bc7 at 959ecad; R17, c86aea2 |
+| Port budgets | 8.7 ns (source), 9 ns (bitstream) | constrained (sign-off command: constrained, exceptions and SDC pass); on R19's routed layout the source port registers are clocked 6.83 to 6.88 ns late at ss and the bitstream port registers 0.56 to 1.73 ns (`make clock-report`); the sign-off command finds 3 of 48 core_clk port registers more than 0.5 ns from the mean clock arrival at ss (0.824 ns), none at tt (0.464) and ff (0.311), and the transport_clk port registers within 0.141 ns | R19, cf90bc7 at 959ecad; R17 |
+| Clock trees | SRAM clock pins balanced with the flops; clock-tree slew within the SDC's 1.5 ns; the specification's 150 ps at tt | R19 (register split of review row R31): clock-pin slew at tt 79.9 ps at worst, 0 of 30,911 pins over (sign-off command); worst clock-tree slew 1.018 ns at ss against the SDC's 1.5 ns, none over; core_clk at the registers 5.94 to 9.38 ns at ss and 2.42 to 3.72 ns at ff (`make clock-report`); R17: 14,096 of 30,911 clock pins over 150 ps at tt | R19, cf90bc7 at 959ecad; R17, c86aea2 |
+| Static IR drop | 3% a rail with 6 mW a macro | 1.04% on VDD (18.7 mV) and 1.02% on VSS (18.4 mV) at worst, beside u_nbr_store.u_rb3.u_ram, fed at the 60 pin shapes of each supply on met5; an estimate, since the SRAM power is only what its Liberty states (sign-off command, ir check pass) | R19, cf90bc7 at 959ecad; R17 |
 | Global routing | no overflow before detailed routing | none on 30.58 m of wire in R19 (cf90bc7), 62 nets over an antenna rule after the repair there; none on 30.80 m of wire in R18 (3bf2c7e), 70 nets over an antenna rule after the repair there with a 30% margin; none on 30.68 m of wire in the sign-off build R17 (401bc02), 49 nets left with antenna violations after the repair there; none, 27.46 m of wire, on R13d's tree (chains by leaf clock net and distance) with the clock nets on met1 to met5 and all met3 tracks (R13h); 201 with the clock nets held to met3 to met5 (R13f); 1,162 on the tree-walk chain order (R13c); 47,414 at 66% on the 30% outline (R12); 152,761 (80%) on the 46% outline (R10, quick) | R17; R13h (flow ae905d3 settings), R13f, R13c, R12, R10 |
-| DRC, LVS, antennas | clean | R19 (cf90bc7): router 0 violations after nine passes (24.46 m, 2,951,455 vias), 1,167 nets with antenna violations (router's check), DRC and LVS not run on its layout; R18 (72a6db6): router 0 violations after twelve passes (24.82 m, 2,942,216 vias), 1,202 nets with antenna violations (router's check), DRC and LVS not yet run on its GDS; R17: router: 0 violations after ten passes (24.69 m of wire, 2,882,712 vias); LVS clean (sign-off command, SRAMs as the kit's black boxes, R17); DRC: the kit's deck was still running at this record (R16 found R14's GDS clean); 1,418 nets with antenna violations (sign-off command), the repair after routing being off | R17, c86aea2; R16; R19 |
+| DRC, LVS, antennas | clean | R19 (cf90bc7): LVS clean (1,717,700 instances, 433,565 nets, SRAMs as the kit's black boxes); the kit's DRC deck: one m5.2 marker, a 1.39 um notch between two legs of net163961 on met5, which the command's routing check also finds (the router's last pass reported 0 violations; density not checked by the command); 1,167 nets with antenna violations (router's check and sign-off command alike); R17: LVS clean, 1,418 antenna nets; R16 found R14's GDS clean | R19, sign-off command, cf90bc7 at 959ecad; R17; R16 |
 
 The measured size is about eight times the plan's. Most of R04's -14.5 ns came from the flow (buffer
 ladders, enable flops, no timing repair, wirelength placement): on the same RTL the new flow reads
@@ -131,7 +124,7 @@ decoder of the model's streams), and the sky130A PDK with its SRAM macros under 
 | `make bench` | The twelve top-level bench runs on the RTL (Verilator) |
 | `make units` | Unit benches, including the fetch latency (at most 3) and loop latency (at most 13) |
 | `make place` | Synthesis, floorplan and timing-driven placement with repair (ORFS); `make check-floorplan` checks the result |
-| `make cts`, `make grt`, `make route`, `make finish` | The clock tree, global and detailed routing, fill and GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | The clock tree, global and detailed routing, the timing and antenna repair on the routed layout at extracted parasitics (flow/eco.tcl), fill and GDS |
 | `make clock-report` | Clock insertion delay and skew at the port registers, and the slew at every clock-tree pin against the SDC's limit, a session for each corner and mode |
 | `make final-timing` | Timing of the routed layout at the flow's extracted parasitics, both corners, with the worst paths and the slew and capacitance violators (own script) |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of the final layout |
@@ -144,6 +137,7 @@ each committed file by its last commit (scripts/restore_mtime.py), and each stag
 its own hook scripts and settings with the one kept beside its results (scripts/stage_inputs.py), so a
 stage is redone when the content of its inputs changed, and not because a checkout is newer. Routing
 settings live in flow/route.mk, so that a change there redoes only the routing stages. A whole
-`make signoff` from an empty folder takes longer than one working session at this size (R19 reached
-detailed routing 4 h 16 min after its start at twelve threads, and the sign-off command ran over
-four hours in R17 without ending); started again in the same folder, it goes on from the last finished stage.
+`make signoff` from an empty folder takes longer than one working session at this size (R19: about
+five and a half hours to the GDS at twelve to fifteen threads, then 3 h 23 min for the project's steps
+and the sign-off command at four checks at a time); started again in the same folder, it goes on from
+the last finished stage, which is how R19's ran to its verdict.
