@@ -33,12 +33,15 @@ pending list: one met5 notch inside a net that the kit's deck and the routing ch
 and the rows for the RTL proof and the goals, which no longer cover a miss and are removed
 (runs/r19_release_build.rst).
 
-The timing repair on the routed layout is written as a stage of its own (`make eco`, flow/eco.tcl,
-between detailed routing and fill): it reads the routed wires as extracted with the rules that
-sign-off uses, repairs slew, capacitance, setup and hold there, puts a diode beside each gate pin over
-an antenna ratio, legalizes only the changed cells and routes again only the nets whose pins changed.
-Its trial on R19's routed database is run R20 (runs/r20_eco_trial.rst); no layout that the sign-off
-command has read has it yet.
+The timing and antenna repair on the routed layout is a stage of its own (`make eco`, flow/eco.tcl):
+it reads the routed wires as extracted with the rules that sign-off uses (11 ps from sign-off's worst
+slack on R19's layout), repairs slew, capacitance, setup and hold there, puts a diode beside each gate
+pin over an antenna ratio, legalizes only the changed cells and routes again only the nets whose pins
+changed. In its trial on R19's routed database (run R20, runs/r20_eco_trial.rst) the total negative
+slack, hold, slew, capacitance and antenna figures all improved (antenna nets 1,167 to 547), but one
+clone that the repair placed 940 um from its driver, judged by the wire-load model, left the worst
+path at -9.425 ns. The finish stage therefore still reads the routed database as before; placement as
+the repair's source for the changed nets is the next setting to try.
 
 ![R19 routed layout](runs/r19_layout.png)
 
