@@ -52,8 +52,7 @@ repository, in the trial's build variant):
   nets in 4 min 23 s, no overflow).
 - Placement as the source without the incremental global route (probe R20b, a copy of the stage
   with that one line, four threads): the repair starts from the extraction and buffers again (no
-  RSZ-0075); after 1,200 of its moves it read -2.581 ns where the wire-load form read -2.72 ns after
-  400. It had not ended its repair when this record was made, so it gives no routed result.
+  RSZ-0075). It is slower: 3,523 s for the repair, against 1,328 s without a source.
 
 The repair
 ----------
@@ -125,6 +124,30 @@ PICTURE_ROUTED=1`):
 
 .. image:: r20_layout.png
 
+Two more trials
+---------------
+
+Both ran on the same copy of R19's routed database, each in a build variant of its own: R20b beside
+the first trial's routing, and R20c, the stage as it stands with the resizer's gate cloning turned off
+(SKIP_GATE_CLONING=1), after it. Neither had ended its detailed routing when this record was made, so neither gives a routed
+result, and their slack after the repair is at the repair's own estimates::
+
+                                 R20 (no source)   R20b (placement)   R20c (no source, no cloning)
+    worst setup after repair     -2.718 ns         -2.424 ns          -2.718 ns
+    setup TNS after repair       -1,192.5 ns       -1,530.2 ns        -1,193.2 ns
+    failing endpoints            2,056             2,374              2,051
+    buffers inserted / removed   1 / 0             406 / 99           76 / 0 (load splits)
+    cells sized up, pin swaps    3,930, 1,250      1,920, 683         3,957, 1,237
+    clones                       77                2                  0
+    hold buffers                 136               136                136
+    nets routed again            11,549            7,784              11,597
+
+The totals are not comparable between the columns, since R20 and R20c judge new and resized nets by
+the wire-load model and R20b by their placement. R20b's worst path after the repair moved from the
+predictor's output register to the DC transform (u_enc_seq.u_dcx) and back; R20c is R20 without the
+move that made its -9.425 ns; its 76 load-split buffers are new nets judged by the wire-load model as
+well.
+
 What the trial shows
 --------------------
 
@@ -133,9 +156,9 @@ What the trial shows
   its work before sign-off.
 - Repair on a routed database needs a parasitics source for the nets that it changes. Without one,
   sizing and hold repair work, but every new net is judged by the wire-load model, and one clone
-  900 um from its driver cost 5.5 ns. Placement as the source, without the incremental global route,
-  keeps the extraction for the other nets and buffers again (probe R20b); that is the setting to try
-  next, with gate cloning checked against the distance it creates.
+  940 um from its driver cost 5.5 ns. Placement as the source, without the incremental global route,
+  keeps the extraction for the other nets and buffers again (R20b, -2.424 ns at its estimates); the
+  routed and extracted results of R20b and R20c decide between them.
 - The diodes take the antenna nets from 1,167 to 547 in one round; a second round, on the stage's
   own routed database, would take the rest.
 - Until a trial ends with a better worst path than it starts from, the finish stage reads the routed
