@@ -1,10 +1,10 @@
 Guadix-VENC engine specification
 ================================
 
-The venc engine is one intra encoder of the chip's four. It takes 4:2:2 10-bit macroblocks from a
+The venc engine is one intra encoder of the chip's five. It takes 4:2:2 10-bit macroblocks from a
 valid/ready source stream, chooses an intra mode for each, reconstructs it, and writes an H.264
-High 4:2:2 Intra slice onto a 32-bit bitstream port in the transport clock domain. The four engines
-take every fourth picture each, so together they carry 1080i60 or 1080p30 at 10 bits. The block is
+High 4:2:2 Intra slice onto a 32-bit bitstream port in the transport clock domain. The engines
+take the pictures in turn, so together they carry 1080i60 or 1080p30 at 10 bits. The block is
 hardened as one level, venc, on sky130hd at 75 MHz, with ten sky130_sram_1kbyte_1rw1r_32x256_8
 macros. The ports, word formats and reset behaviour seen from outside are in the interface
 document; this one describes how the engine works and why its sizes are what they are.
@@ -95,17 +95,33 @@ the winner's final pass remains. The figures are for 16 lanes with every mode al
 The level buffer takes one word (two levels) a cycle. The 4x4 candidate's luma levels are written
 while it is decided and the chroma levels during the chroma reconstruction, so a final pass writes at
 most the 128 luma words of an Intra_8x8 or Intra_16x16 winner. The Intra_8x8 rerun runs each block
-twice and writes two level groups a run, because recon8x8 takes a new block 17 cycles after the last
-and the staging holds two groups. The worst macroblock measured on the sustained workload takes 806
-cycles (bench run workload), against the budget of 1,000. Stage L takes 173 cycles a macroblock
-and stage C at most 735 (the first macroblock of a picture of nearly all escape codes, with its
-slice header, in the make cavlc-units bench; 585 on the workload case there).
+once. recon8x8 keeps the block's levels in its level register and hands the four groups to the level
+staging as it has room, while the reconstruction goes on.
 
-The 16 lanes are the width of the decision datapath: the candidate prediction and SATD tree handle
-one 4x4 block a cycle. At 8 lanes a block takes two cycles of the SATD tree and the worst macroblock
-measured in the stage E unit bench takes 1,239 cycles against 1,300. The reconstruction loop is 16
-samples wide at every LANES. LANES is set in venc_pkg and stays at the planned 16 (see the first
-synthesis record in runs/).
+LANES is the width of the decision datapath: at 16 the candidate prediction and SATD tree handle one
+4x4 block a cycle, and at 8 a block takes two cycles of the SATD tree. The reconstruction loop and
+quant are 16 samples wide at every LANES. LANES is set to 8, the value nearest the planned size,
+because stage E then meets its budget of 1,300 cycles. The chip then carries a fifth engine.
+
+.. list-table:: Worst macroblock of stage E (cycles)
+   :header-rows: 1
+
+   * - Bench
+     - LANES 8 (budget 1,300)
+     - LANES 16 (budget 1,000)
+   * - Top-level bench, run workload
+     - 1,257
+     - not run
+   * - Stage E unit bench, worst of its six cases (workload)
+     - 1,255
+     - 816
+   * - Stage E unit bench, by winner (I4, I8, I16, I_PCM)
+     - 1,082, 1,239, 1,253, 1,255
+     - 643, 800, 815, 816
+
+At 8 lanes the Intra_16x16 winner sets the worst case, 45 cycles under the budget. Stage L takes 173
+cycles a macroblock and stage C at most 735 (the first macroblock of a picture of nearly all escape
+codes, with its slice header, in the make cavlc-units bench; 585 on the workload case there).
 
 Mode decision
 -------------
@@ -162,7 +178,7 @@ through the table of ITU-T H.264, clause 8.5.8, and 12 is added. The 4:2:2 chrom
 
 * 4x4 forward transform: W = Cf X Cf^T, Cf = [[1, 1, 1, 1], [2, 1, -1, -2], [1, -1, -1, 1],
   [1, -2, 2, -1]].
-* 4x4 quantization: qbits = 15 + QP'/6, f = 682 << (qbits - 11), level = sign(W) x ((|W| x
+* 4x4 quantization: qbits = 15 + QP'/6, f = 682 << (qbits - 11), level = sign(W) x ((\|W\| x
   MF4[QP'%6][k] + f) >> qbits), where k is 0 when i and j are both even, 1 when both are odd and 2
   otherwise, and MF4 is [[13107, 5243, 8066], [11916, 4660, 7490], [10082, 4194, 6554],
   [9362, 3647, 5825], [8192, 3355, 5243], [7282, 2893, 4559]]. The factor 682/2048 (about 1/3) is
@@ -185,15 +201,88 @@ through the table of ITU-T H.264, clause 8.5.8, and 12 is added. The 4:2:2 chrom
   and j%4 are 0, 1 when i and j are odd, 2 when i%4 and j%4 are 2, 3 when one of i, j is 0 modulo 4
   and the other odd, 4 when one is 0 and the other 2 modulo 4, and 5 otherwise.
 * Intra_16x16 luma DC: the W[0][0] of the 16 blocks form dc[i][j] by block row and column.
-  Y = (H dc H) >> 1, level = sign(Y) x ((|Y| x MF4[QP'%6][0] + 2f) >> (qbits + 1)).
+  Y = (H dc H) >> 1, level = sign(Y) x ((\|Y\| x MF4[QP'%6][0] + 2f) >> (qbits + 1)).
 * 4:2:2 chroma DC, each component: dc[i][j] with i the block row (0 to 3) and j the block column,
-  Y = H dc H2 with H2 = [[1, 1], [1, -1]], level = sign(Y) x ((|Y| x MF4[q%6][0] + 2f) >> (qbits + 1))
+  Y = H dc H2 with H2 = [[1, 1], [1, -1]], level = sign(Y) x ((\|Y\| x MF4[q%6][0] + 2f) >> (qbits + 1))
   with q = QP'c + 3 and qbits = 15 + q/6.
 * Every level is saturated to -32,768 to 32,767, and the reconstruction uses the saturated level,
   so the encoder and the decoder stay matched.
 
 The dequantizer and the inverse transforms follow ITU-T H.264, clauses 8.5.6 to 8.5.14, with flat
 scaling lists. Reconstructed samples are clipped to 0 to 1023.
+
+Shared quantizer
+~~~~~~~~~~~~~~~~
+
+One unit, quant, holds the engine's only 16 quantizer lanes and 16 scaling (dequantizer) lanes. A
+quantizer lane multiplies a 20-bit coefficient by a 15-bit MF in two 8-bit slices, rounds and shifts
+in the next stage and saturates in the third, so levels leave three cycles after the issue. A scaling
+lane multiplies by a 7-bit factor and shifts in the next stage, so scaled values leave two cycles
+after its issue. Each issue carries its kind and its QP, and the lanes take their factors from it,
+so blocks of luma, Cb, Cr and DC QPs can be in flight together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - User
+     - Quantizer issue
+     - Scaling issue
+     - Issues a macroblock
+   * - 4x4 loop (Intra_4x4, the Intra_16x16 bound and write passes, chroma AC)
+     - loop cycle 4, announced in cycle 3
+     - loop cycle 7, fixed by its quantizer issue
+     - up to 16 + 17 + 16 + 16
+   * - 8x8 path (candidates and rerun)
+     - two columns of coefficients
+     - two rows of levels
+     - 4 and 4 a block
+   * - DC transforms (Intra_16x16 luma DC, each chroma component's DC)
+     - 16 or 8 coefficients
+     - 16 or 8 values after the inverse Hadamard
+     - 1 and 1 a transform
+
+The loop's stages are fixed, so it owns the quantizer slot that it announces and the scaling slot
+three cycles later, and it never waits. The 8x8 path and the DC transforms issue in the free
+cycles, the 8x8 path first because its blocks are in the candidate chain. A waiting user keeps its
+operand in its own register, outside the loop's stages, until the cycle of its grant. A request in
+cycle t is for an issue in cycle t + 1, and the grant is high in the cycle that the lanes read the
+operand. The kind and the QP are read with the request, a cycle ahead of the operand, so that the
+lane factors are registered before the multiply. The 8x8 path and the DC transforms each have one
+QP for their quantizer and scaling requests, which holds because each works on one macroblock's
+QP at a time.
+
+Example: the loop announces an issue in cycle 10 while the 8x8 path and a chroma DC transform both
+request. The loop issues in cycle 11 and scales in cycle 14. The 8x8 path issues in cycle 12 if
+the loop announces nothing in cycle 11, and the DC transform follows in the next free cycle after
+the 8x8 path's last column pair.
+
+The 8x8 path runs a block through two eight-point units in each direction, two rows or two columns
+a cycle, with a transpose register between each pair of passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles after quarter 0
+     - Step
+   * - 0 to 3
+     - Quarters in (raster quarters of 16 samples), residuals
+   * - 2 to 5
+     - Forward rows, two a cycle, into the first transpose register
+   * - 6 to 9
+     - Forward columns, two a cycle, each pair parked for quant
+   * - 7 to 10
+     - Quantizer issues of the column pairs, levels into the level transpose register
+   * - 14 to 17
+     - Scaling issues of the row pairs, and the level groups to stage E (row pairs)
+   * - 16 to 19
+     - Inverse rows, two a cycle, into the last transpose register
+   * - 20 to 23
+     - Inverse columns, two a cycle, prediction added, clipped, column pairs out
+
+A block therefore takes 24 cycles from quarter 0 to its last reconstructed column pair when the
+quantizer is free, and one more cycle for each cycle that it waits for a slot. The level groups go
+to the level staging as it has room, on their own read pointer, so the rerun's level writes never
+hold up the reconstruction.
 
 The 4x4 loop
 ------------
@@ -213,11 +302,11 @@ the 13 that the decision schedule allows, and no stage can be added.
    * - 3
      - Forward transform columns
    * - 4, 5
-     - Quantization multiply, split over two stages, and rounding
+     - Quantization multiply, split over two stages, and rounding (quant)
    * - 6
      - Shift, saturate to 16 bits, level out
    * - 7, 8
-     - Dequantization multiply and shift
+     - Dequantization multiply and shift (quant)
    * - 9
      - Inverse transform rows
    * - 10
@@ -245,7 +334,7 @@ B = 128 + the sum of a list bound over every luma and chroma coefficient list.
 
 A list of N coefficients with TC nonzero levels, the largest of magnitude M, is bounded by
 16 (coeff_token) + 9 (total_zeros) + 11 x min(TC - 1, N - TC) (run_before), the last two only when
-TC > 0, plus Lb(|l|) for each nonzero level. Lb(v) is the longest level_prefix plus level_suffix
+TC > 0, plus Lb(\|l\|) for each nonzero level. Lb(v) is the longest level_prefix plus level_suffix
 that v can take at any suffixLength from 0 up to smax, and smax = min(6, 1 + (M > 3) + (M > 6) +
 (M > 12) + (M > 24) + (M > 48)), because suffixLength only grows past a level above 3, 6, 12, 24 or
 48. An 8x8 block counts as one group of 64 with 4 x 16 coeff_token bits and 4 x 9 total_zeros bits.

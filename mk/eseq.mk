@@ -7,7 +7,7 @@ ESEQ_CASES ?= back_to_back field qp_low qp_high stalls workload
 
 ESEQ_RTL := rtl/venc_pkg.sv rtl/clock_gate.sv \
   $(wildcard rtl/intra_pred*.sv rtl/mode_decide*.sv rtl/recon4x4*.sv rtl/recon8x8*.sv) \
-  $(wildcard rtl/dc_xform*.sv rtl/bits_bound*.sv rtl/xform_*.sv rtl/quant_*.sv rtl/enc_seq*.sv)
+  $(wildcard rtl/dc_xform*.sv rtl/bits_bound*.sv rtl/xform_*.sv rtl/quant*.sv rtl/enc_seq*.sv)
 ESEQ_CELLS := $(ESEQ_DIR)/clock_gate_cell.v
 
 .PHONY: eseq-units eseq-lint eseq-stim
@@ -48,20 +48,21 @@ eseq-lint: $(ESEQ_CELLS)
 	verilator --lint-only -Wall --top-module enc_seq $(ESEQ_TB)/lint.vlt $(ESEQ_RTL) $(ESEQ_CELLS) 2>&1 \
 	  | grep -E '^%(Warning|Error)' | grep 'rtl/enc_seq' ; test $${PIPESTATUS[0]} -eq 0 -o $${PIPESTATUS[0]} -eq 1
 
-$(ESEQ_DIR)/lanes8/sim: $(ESEQ_RTL) $(ESEQ_CELLS) $(ESEQ_TB)/eseq_tb.sv
+# The other lane count of the size rule, so that both figures stay measured
+$(ESEQ_DIR)/lanes16/sim: $(ESEQ_RTL) $(ESEQ_CELLS) $(ESEQ_TB)/eseq_tb.sv
 	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --build-jobs $(ESEQ_THREADS) \
-	  --top-module eseq_tb -GNUM_LANES=8 --Mdir $(ESEQ_DIR)/lanes8 -o sim \
-	  $(ESEQ_RTL) $(ESEQ_CELLS) $(ESEQ_TB)/eseq_tb.sv > $(ESEQ_DIR)/lanes8_build.log 2>&1 \
-	  || (tail -30 $(ESEQ_DIR)/lanes8_build.log; false)
+	  --top-module eseq_tb -GNUM_LANES=16 --Mdir $(ESEQ_DIR)/lanes16 -o sim \
+	  $(ESEQ_RTL) $(ESEQ_CELLS) $(ESEQ_TB)/eseq_tb.sv > $(ESEQ_DIR)/lanes16_build.log 2>&1 \
+	  || (tail -30 $(ESEQ_DIR)/lanes16_build.log; false)
 
 # A copy of a case with one expected level word wrong
 $(ESEQ_DIR)/corrupt/count.hex: $(ESEQ_DIR)/back_to_back/trace/pic0.txt $(ESEQ_TB)/eseq_stim.py
 	$(PYTHON) $(ESEQ_TB)/eseq_stim.py tests/cases/back_to_back $(ESEQ_DIR)/back_to_back/trace $(ESEQ_DIR)/corrupt --corrupt
 
-# Every case on Verilator at 16 lanes, two at 8 lanes and two on Icarus, then two
+# Every case on Verilator at the engine's 8 lanes and at 16, two on Icarus, then two
 # runs that must fail: a wrong expected level word, and a write-back queue held
 # full long enough to break the cycle budget.
-eseq-units: eseq-stim $(ESEQ_DIR)/corrupt/count.hex $(ESEQ_DIR)/verilator/sim $(ESEQ_DIR)/lanes8/sim \
+eseq-units: eseq-stim $(ESEQ_DIR)/corrupt/count.hex $(ESEQ_DIR)/verilator/sim $(ESEQ_DIR)/lanes16/sim \
             $(ESEQ_DIR)/icarus/sim.vvp
 	@status=0; for c in $(ESEQ_CASES); do \
 	  $(ESEQ_DIR)/verilator/sim +case=$(ESEQ_DIR)/$$c > $(ESEQ_DIR)/$$c.verilator.log 2>&1; \
@@ -70,11 +71,11 @@ eseq-units: eseq-stim $(ESEQ_DIR)/corrupt/count.hex $(ESEQ_DIR)/verilator/sim $(
 	  printf '%-14s %-10s %s  %s\n' $$c verilator "$${verdict:-no verdict}" "$$figure"; \
 	  case "$$verdict" in PASSED*) ;; *) status=1 ;; esac; \
 	done; \
-	for c in back_to_back qp_high; do \
-	  $(ESEQ_DIR)/lanes8/sim +case=$(ESEQ_DIR)/$$c > $(ESEQ_DIR)/$$c.lanes8.log 2>&1; \
-	  verdict=$$(grep -E '^(PASSED|FAILED)' $(ESEQ_DIR)/$$c.lanes8.log | tail -1); \
-	  figure=$$(grep -E '^FIGURE mb_cycles' $(ESEQ_DIR)/$$c.lanes8.log | tail -1); \
-	  printf '%-14s %-10s %s  %s\n' $$c "8 lanes" "$${verdict:-no verdict}" "$$figure"; \
+	for c in $(ESEQ_CASES); do \
+	  $(ESEQ_DIR)/lanes16/sim +case=$(ESEQ_DIR)/$$c > $(ESEQ_DIR)/$$c.lanes16.log 2>&1; \
+	  verdict=$$(grep -E '^(PASSED|FAILED)' $(ESEQ_DIR)/$$c.lanes16.log | tail -1); \
+	  figure=$$(grep -E '^FIGURE mb_cycles' $(ESEQ_DIR)/$$c.lanes16.log | tail -1); \
+	  printf '%-14s %-10s %s  %s\n' $$c "16 lanes" "$${verdict:-no verdict}" "$$figure"; \
 	  case "$$verdict" in PASSED*) ;; *) status=1 ;; esac; \
 	done; \
 	for c in back_to_back qp_low; do \

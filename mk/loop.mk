@@ -5,21 +5,22 @@ LOOP_VECTORS := $(LOOP_DIR)/vectors
 LOOP_TB := tb/unit/loop
 LOOP_THREADS ?= 2
 
-LOOP_RTL_4X4 := rtl/venc_pkg.sv rtl/xform_fwd4.sv rtl/xform_inv4.sv rtl/quant_fwd.sv rtl/quant_inv.sv rtl/recon4x4.sv
-LOOP_RTL_8X8 := rtl/venc_pkg.sv rtl/xform_fwd8.sv rtl/xform_inv8.sv rtl/quant_fwd.sv rtl/quant_inv.sv rtl/recon8x8.sv
-LOOP_RTL_DC := rtl/venc_pkg.sv rtl/xform_hadamard4.sv rtl/quant_fwd.sv rtl/quant_inv.sv rtl/dc_xform.sv
+LOOP_RTL_4X4 := rtl/venc_pkg.sv rtl/xform_fwd4.sv rtl/xform_inv4.sv rtl/quant_fwd.sv rtl/quant_inv.sv rtl/quant.sv rtl/recon4x4.sv
+LOOP_RTL_8X8 := rtl/venc_pkg.sv rtl/xform_fwd8.sv rtl/xform_inv8.sv rtl/quant_fwd.sv rtl/quant_inv.sv rtl/quant.sv rtl/recon8x8.sv
+LOOP_RTL_DC := rtl/venc_pkg.sv rtl/xform_hadamard4.sv rtl/quant_fwd.sv rtl/quant_inv.sv rtl/quant.sv rtl/dc_xform.sv
 LOOP_RTL_BOUND := rtl/venc_pkg.sv rtl/bits_bound.sv
 LOOP_RTL_QUANT := rtl/quant_fwd.sv
+LOOP_RTL_QUANT_UNIT := rtl/venc_pkg.sv rtl/quant_fwd.sv rtl/quant_inv.sv rtl/quant.sv
 LOOP_RTL_PRED := $(sort $(wildcard rtl/intra_pred*.sv))
 
-LOOP_UNITS := recon4x4 recon8x8 dc_xform bits_bound quant_fwd
+LOOP_UNITS := recon4x4 recon8x8 dc_xform bits_bound quant_fwd quant
 
 LOOP_VERILATOR := verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --build-jobs $(LOOP_THREADS)
 LOOP_ICARUS := iverilog -g2012 -gsupported-assertions
 
 .PHONY: loop-units loop-latency loop-vectors
 
-$(LOOP_VECTORS)/recon4x4.args: $(LOOP_TB)/gen_vectors.py $(LOOP_TB)/golden.py
+$(LOOP_VECTORS)/recon4x4.args: $(LOOP_TB)/gen_vectors.py $(LOOP_TB)/golden.py model/quant.py model/tables.py
 	python3 $(LOOP_TB)/gen_vectors.py $(LOOP_VECTORS)
 
 loop-vectors: $(LOOP_VECTORS)/recon4x4.args
@@ -42,6 +43,7 @@ $(eval $(call loop_unit_rules,recon8x8,$(LOOP_RTL_8X8)))
 $(eval $(call loop_unit_rules,dc_xform,$(LOOP_RTL_DC)))
 $(eval $(call loop_unit_rules,bits_bound,$(LOOP_RTL_BOUND)))
 $(eval $(call loop_unit_rules,quant_fwd,$(LOOP_RTL_QUANT)))
+$(eval $(call loop_unit_rules,quant,$(LOOP_RTL_QUANT_UNIT)))
 
 # Every unit on both simulators, then the golden against the reference model
 loop-units: loop-vectors $(foreach u,$(LOOP_UNITS),$(LOOP_DIR)/$(u)/verilator/sim $(LOOP_DIR)/$(u)/icarus/sim.vvp)

@@ -1,8 +1,7 @@
 // DC transforms of Intra_16x16 luma (4x4) and 4:2:2 chroma (4 rows of 2). The loaded DCs go
-// through the forward Hadamard, are quantized four at a time, go back through the decoder's
-// inverse Hadamard and are scaled four at a time (ITU-T H.264, clauses 8.5.10 and 8.5.11.2).
-// One work array of 16 entries holds every step, with chroma in its columns 0 and 1. While
-// the lanes read it, the array turns up one row a cycle, so they always read row 0.
+// through the forward Hadamard, are quantized in one issue to quant, go back through the decoder's
+// inverse Hadamard and are scaled in one more issue (ITU-T H.264, clauses 8.5.10 and 8.5.11.2).
+// One work array of 16 entries holds every step, with chroma in its columns 0 and 1.
 module dc_xform
   import venc_pkg::*;
 (
@@ -21,61 +20,81 @@ module dc_xform
   input  logic [2:0] qp_mod6,
   output logic busy,
 
-  // done is high for one cycle, 18 cycles after start. levels and dc_out hold until the next start.
-  // Chroma uses positions 0..7 and gives 0 at 8..15.
+  // quant issues
+  output logic dc_req,
+  output logic [15:0][19:0] dc_coef,
+  input  logic dc_grant,
+  output logic dc_scale_req,
+  output logic [15:0][19:0] dc_scale_in,
+  input  logic dc_scale_grant,
+  output logic [3:0] dc_div6,
+  output logic [2:0] dc_mod6,
+  input  logic [15:0][LEVEL_BITS-1:0] quant_levels,
+  input  logic quant_levels_dc,
+  input  logic [15:0][18:0] quant_scaled,
+  input  logic quant_scaled_dc,
+
+  // done is high for one cycle, at least 12 cycles after start. levels and dc_out hold until the
+  // next start. Chroma uses positions 0..7 and gives 0 at 8..15.
   output logic done,
   output logic [15:0][LEVEL_BITS-1:0] levels,
   output logic [15:0][18:0] dc_out
 );
 
   localparam int WORK_BITS = 20;
-  localparam int DC_BITS = 19;
 
-  // Step schedule
-  localparam int STEP_FWD_ROW = 0;
-  localparam int STEP_FWD_COLUMN = 1;
-  localparam int STEP_QUANT = 2;
-  localparam int STEP_LEVEL = STEP_QUANT + 3;
-  localparam int STEP_INV_ROW = 9;
-  localparam int STEP_INV_COLUMN = 10;
-  localparam int STEP_SCALE = 11;
-  localparam int STEP_DC = STEP_SCALE + 2;
-  localparam int STEP_LAST = STEP_DC + 3;
+  typedef enum logic [3:0] {
+    S_IDLE, S_ROW, S_COLUMN, S_QUANT, S_LEVELS, S_INV_ROW, S_INV_COLUMN, S_SCALE, S_SCALED
+  } state_t;
 
-  // step[k] is high in step k
-  logic [STEP_LAST:0] step;
+  state_t state;
   logic chroma_pairs;
   logic is_chroma;
-  logic [3:0] div6;
-  logic [13:0] quant_factor;
-  logic [4:0] scale_factor;
   logic [15:0][WORK_BITS-1:0] work;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      state <= S_IDLE;
       busy <= 1'b0;
-      step <= '0;
       done <= 1'b0;
     end else begin
-      done <= step[STEP_LAST];
-      step <= {step[STEP_LAST-1:0], start};
-      if (start) begin
-        busy <= 1'b1;
-      end else if (step[STEP_LAST]) begin
-        busy <= 1'b0;
-      end
+      done <= 1'b0;
+      case (state)
+        S_IDLE: if (start) begin
+          state <= S_ROW;
+          busy <= 1'b1;
+        end
+        S_ROW: state <= S_COLUMN;
+        S_COLUMN: state <= S_QUANT;
+        S_QUANT: if (dc_grant) state <= S_LEVELS;
+        S_LEVELS: if (quant_levels_dc) state <= S_INV_ROW;
+        S_INV_ROW: state <= S_INV_COLUMN;
+        S_INV_COLUMN: state <= S_SCALE;
+        S_SCALE: if (dc_scale_grant) state <= S_SCALED;
+        S_SCALED: if (quant_scaled_dc) begin
+          state <= S_IDLE;
+          busy <= 1'b0;
+          done <= 1'b1;
+        end
+        default: state <= S_IDLE;
+      endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    chroma_pairs <= start && chroma;
-    if (start) begin
+    chroma_pairs <= start && chroma && state == S_IDLE;
+    if (start && state == S_IDLE) begin
       is_chroma <= chroma;
-      div6 <= qp_div6;
-      quant_factor <= dc_quant_factor(qp_mod6);
-      scale_factor <= dc_scale_factor(qp_mod6);
+      dc_div6 <= qp_div6;
+      dc_mod6 <= qp_mod6;
     end
   end
+
+  // quant requests: the operand stands in work from the cycle after the request
+  assign dc_req = state == S_COLUMN || (state == S_QUANT && !dc_grant);
+  assign dc_coef = work;
+  assign dc_scale_req = state == S_INV_COLUMN || (state == S_SCALE && !dc_scale_grant);
+  assign dc_scale_in = work;
 
   // Hadamard passes, rows then columns
   logic [3:0][WORK_BITS-1:0] row_in [4];
@@ -124,103 +143,50 @@ module dc_xform
     end
   end
 
-  // Quantizer and scaling lanes, one row of the work array a cycle
-  logic [3:0][LEVEL_BITS-1:0] lane_level;
-  logic [3:0][DC_BITS-1:0] lane_dc;
-
-  function automatic logic [13:0] dc_quant_factor(input logic [2:0] m);
-    case (m)
-      3'd0: return 14'd13107;
-      3'd1: return 14'd11916;
-      3'd2: return 14'd10082;
-      3'd3: return 14'd9362;
-      3'd4: return 14'd8192;
-      default: return 14'd7282;
-    endcase
-  endfunction
-
-  function automatic logic [4:0] dc_scale_factor(input logic [2:0] m);
-    case (m)
-      3'd0: return 5'd10;
-      3'd1: return 5'd11;
-      3'd2: return 5'd13;
-      3'd3: return 5'd14;
-      3'd4: return 5'd16;
-      default: return 5'd18;
-    endcase
-  endfunction
-
-  for (genvar j = 0; j < 4; j++) begin : g_lane
-    quant_fwd #(
-      .COEF_BITS (WORK_BITS),
-      .MF_BITS (14),
-      .QBITS_BASE (16)
-    ) u_quant (
-      .clk (clk),
-      .coef (work[j]),
-      .mf (quant_factor),
-      .div6 (div6),
-      .level (lane_level[j])
-    );
-
-    quant_inv #(
-      .IN_BITS (WORK_BITS),
-      .SCALE_BITS (5),
-      .FRAC (2),
-      .OUT_BITS (DC_BITS)
-    ) u_scale (
-      .clk (clk),
-      .c (work[j]),
-      .scale (scale_factor),
-      .div6 (div6),
-      .d (lane_dc[j])
-    );
-  end
-
-  // Work array. From the first quantizer step to the last level step the rows turn up, and
-  // the levels come in at row 3, so that they stand in place after the last one. The scaling
-  // steps turn the rows the same way.
-  logic turn;
-  logic turn_levels;
-
-  assign turn = |step[STEP_LEVEL+3:STEP_QUANT] || |step[STEP_SCALE+2:STEP_SCALE];
-  assign turn_levels = |step[STEP_LEVEL+3:STEP_LEVEL];
-
+  // Work array
   always_ff @(posedge clk) begin
     if (in_valid && !busy) begin
       work[in_pos] <= WORK_BITS'(in_dc);
-    end else if (step[STEP_FWD_ROW] || step[STEP_INV_ROW]) begin
+    end else if (state == S_ROW || state == S_INV_ROW) begin
       work <= row_result;
-    end else if (step[STEP_FWD_COLUMN]) begin
+    end else if (state == S_COLUMN) begin
       // The luma DC Hadamard halves its output, the chroma one does not.
       work <= is_chroma ? column_result : column_halved;
-    end else if (step[STEP_INV_COLUMN]) begin
+    end else if (state == S_INV_COLUMN) begin
       work <= column_result;
-    end else if (turn) begin
-      work[11:0] <= work[15:4];
-      for (int j = 0; j < 4; j++)
-        work[12 + j] <= turn_levels ? WORK_BITS'(signed'(lane_level[j])) : work[j];
+    end else if (state == S_LEVELS && quant_levels_dc) begin
+      for (int k = 0; k < 16; k++)
+        work[k] <= WORK_BITS'(signed'(quant_levels[k]));
     end
   end
 
   // Outputs, in the caller's positions
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (start && state == S_IDLE) begin
       levels <= '0;
       dc_out <= '0;
     end else begin
       for (int r = 0; r < 4; r++)
         for (int j = 0; j < 4; j++) begin
-          if (step[STEP_LEVEL + r] && !is_chroma)
-            levels[4*r + j] <= lane_level[j];
-          else if (step[STEP_LEVEL + r] && j < 2)
-            levels[2*r + j] <= lane_level[j];
-          if (step[STEP_DC + r] && !is_chroma)
-            dc_out[4*r + j] <= lane_dc[j];
-          else if (step[STEP_DC + r] && j < 2)
-            dc_out[2*r + j] <= lane_dc[j];
+          if (state == S_LEVELS && quant_levels_dc) begin
+            if (!is_chroma)
+              levels[4*r + j] <= quant_levels[4*r + j];
+            else if (j < 2)
+              levels[2*r + j] <= quant_levels[4*r + j];
+          end
+          if (state == S_SCALED && quant_scaled_dc) begin
+            if (!is_chroma)
+              dc_out[4*r + j] <= quant_scaled[4*r + j];
+            else if (j < 2)
+              dc_out[2*r + j] <= quant_scaled[4*r + j];
+          end
         end
     end
   end
+
+  quant_order : assert property (@(posedge clk) disable iff (!rst_n)
+    !quant_levels_dc || state == S_LEVELS);
+  scale_order : assert property (@(posedge clk) disable iff (!rst_n)
+    !quant_scaled_dc || state == S_SCALED);
 
 endmodule

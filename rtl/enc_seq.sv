@@ -384,8 +384,6 @@ module enc_seq
   logic [3:0]  pred_mode8;
   logic [3:0]  mode8 [4];
   logic [3:0]  code8 [4];
-  logic [1:0]  run;
-  logic [4:0]  gap;
   logic        f8_edges_ready;
 
   assign raster4 = raster_of(blk4);
@@ -486,6 +484,8 @@ module enc_seq
   logic [7:0]        r8_next_tag;
   logic              r8_group_valid;
   logic              r8_rec_valid;
+  logic              r8_ready;
+  logic              r8_lvl_ready;
   logic [1:0]        r8_rec_group;
   logic [15:0][9:0]  r8_recon;
   logic [7:0]        r8_rec_tag;
@@ -559,7 +559,7 @@ module enc_seq
   assign r4_rec_i16 = r4_rec_valid & (r4_rec_tag[7:6] == TAG_I16) & (r4_rec_tag[5:4] == STEP_WRITE);
   assign r4_rec_chroma = r4_rec_valid & (r4_rec_tag[7:6] == TAG_CHROMA) & (r4_rec_tag[5:4] == STEP_WRITE);
   assign r4_fwd_dc_valid = r4_fwd_valid & (r4_fwd_tag[7:6] != TAG_I4) & (r4_fwd_tag[5:4] == STEP_FWD);
-  assign r8_final_lvl = r8_lvl_valid & r8_lvl_tag[7] & (r8_lvl_group[1] == r8_lvl_tag[4]);
+  assign r8_final_lvl = r8_lvl_valid & r8_lvl_tag[7];
 
   // The candidate groups select the input of the bound over hundreds of level bits, so their
   // valid is registered from the look-ahead of recon8x8.
@@ -1011,6 +1011,73 @@ module enc_seq
     .tag_out   (md_tag_out)
   );
 
+  // Shared quantizer and scaling lanes
+  logic                        q_loop_next;
+  logic [3:0]                  q_loop_div6;
+  logic [2:0]                  q_loop_mod6;
+  logic [15:0][16:0]           q_loop_coef;
+  logic                        q_block8_req;
+  logic                        q_block8_odd;
+  logic [15:0][16:0]           q_block8_coef;
+  logic                        q_block8_grant;
+  logic                        q_block8_scale_req;
+  logic                        q_block8_scale_odd;
+  logic [15:0][LEVEL_BITS-1:0] q_block8_scale_levels;
+  logic                        q_block8_scale_grant;
+  logic [3:0]                  q_block8_div6;
+  logic [2:0]                  q_block8_mod6;
+  logic                        q_dc_req;
+  logic [15:0][19:0]           q_dc_coef;
+  logic                        q_dc_grant;
+  logic                        q_dc_scale_req;
+  logic [15:0][19:0]           q_dc_scale_in;
+  logic                        q_dc_scale_grant;
+  logic [3:0]                  q_dc_div6;
+  logic [2:0]                  q_dc_mod6;
+  logic [15:0][LEVEL_BITS-1:0] q_levels;
+  logic                        q_levels_loop;
+  logic                        q_levels_block8;
+  logic                        q_levels_dc;
+  logic [15:0][18:0]           q_scaled;
+  logic                        q_scaled_loop;
+  logic                        q_scaled_block8;
+  logic                        q_scaled_dc;
+
+  quant u_quant (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .loop_next           (q_loop_next),
+    .loop_div6           (q_loop_div6),
+    .loop_mod6           (q_loop_mod6),
+    .loop_coef           (q_loop_coef),
+    .block8_req          (q_block8_req),
+    .block8_odd          (q_block8_odd),
+    .block8_coef         (q_block8_coef),
+    .block8_grant        (q_block8_grant),
+    .block8_scale_req    (q_block8_scale_req),
+    .block8_scale_odd    (q_block8_scale_odd),
+    .block8_scale_levels (q_block8_scale_levels),
+    .block8_scale_grant  (q_block8_scale_grant),
+    .block8_div6         (q_block8_div6),
+    .block8_mod6         (q_block8_mod6),
+    .dc_req              (q_dc_req),
+    .dc_coef             (q_dc_coef),
+    .dc_grant            (q_dc_grant),
+    .dc_scale_req        (q_dc_scale_req),
+    .dc_scale_in         (q_dc_scale_in),
+    .dc_scale_grant      (q_dc_scale_grant),
+    .dc_div6             (q_dc_div6),
+    .dc_mod6             (q_dc_mod6),
+    .levels              (q_levels),
+    .levels_loop         (q_levels_loop),
+    .levels_block8       (q_levels_block8),
+    .levels_dc           (q_levels_dc),
+    .scaled              (q_scaled),
+    .scaled_loop         (q_scaled_loop),
+    .scaled_block8       (q_scaled_block8),
+    .scaled_dc           (q_scaled_dc)
+  );
+
   recon4x4 u_r4 (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -1026,6 +1093,12 @@ module enc_seq
     .fwd_valid (r4_fwd_valid),
     .fwd_dc    (r4_fwd_dc),
     .fwd_tag   (r4_fwd_tag),
+    .quant_next   (q_loop_next),
+    .quant_div6   (q_loop_div6),
+    .quant_mod6   (q_loop_mod6),
+    .quant_coef   (q_loop_coef),
+    .quant_levels (q_levels),
+    .quant_scaled (q_scaled),
     .lvl_valid (r4_lvl_valid),
     .levels    (r4_levels),
     .lvl_tag   (r4_lvl_tag),
@@ -1044,6 +1117,8 @@ module enc_seq
     .qp_div6        (qp_y_div6),
     .qp_mod6        (qp_y_mod6),
     .tag            (pred_tag),
+    .ready          (r8_ready),
+    .lvl_ready      (r8_lvl_ready),
     .lvl_valid      (r8_lvl_valid),
     .lvl_group      (r8_lvl_group),
     .levels         (r8_levels),
@@ -1053,8 +1128,26 @@ module enc_seq
     .rec_valid      (r8_rec_valid),
     .rec_group      (r8_rec_group),
     .recon          (r8_recon),
-    .rec_tag        (r8_rec_tag)
+    .rec_tag        (r8_rec_tag),
+    .block8_req          (q_block8_req),
+    .block8_odd          (q_block8_odd),
+    .block8_coef         (q_block8_coef),
+    .block8_grant        (q_block8_grant),
+    .block8_scale_req    (q_block8_scale_req),
+    .block8_scale_odd    (q_block8_scale_odd),
+    .block8_scale_levels (q_block8_scale_levels),
+    .block8_scale_grant  (q_block8_scale_grant),
+    .block8_div6         (q_block8_div6),
+    .block8_mod6         (q_block8_mod6),
+    .quant_levels        (q_levels),
+    .quant_levels_block8 (q_levels_block8),
+    .quant_scaled        (q_scaled),
+    .quant_scaled_block8 (q_scaled_block8)
   );
+
+  // Level groups of the rerun wait for room in the level staging
+  assign r8_lvl_ready = (bstate != B_F8_RUN && bstate != B_F8_SETUP && bstate != B_F8_SETWAIT
+                         && bstate != B_F8_TAIL) || (stage_entries < 2'd2);
 
   // DC transforms: Intra_16x16 transform pass, chroma, and the Intra_16x16 final pass
   logic       dcx_start;
@@ -1077,6 +1170,18 @@ module enc_seq
     .qp_div6  (dcx_qp_div6),
     .qp_mod6  (dcx_qp_mod6),
     .busy     (dcx_busy),
+    .dc_req          (q_dc_req),
+    .dc_coef         (q_dc_coef),
+    .dc_grant        (q_dc_grant),
+    .dc_scale_req    (q_dc_scale_req),
+    .dc_scale_in     (q_dc_scale_in),
+    .dc_scale_grant  (q_dc_scale_grant),
+    .dc_div6         (q_dc_div6),
+    .dc_mod6         (q_dc_mod6),
+    .quant_levels    (q_levels),
+    .quant_levels_dc (q_levels_dc),
+    .quant_scaled    (q_scaled),
+    .quant_scaled_dc (q_scaled_dc),
     .done     (dcx_done),
     .levels   (dcx_levels),
     .dc_out   (dcx_dc_out)
@@ -1273,7 +1378,7 @@ module enc_seq
                     lowest_mode(modes8_left)};
       end
       B_DRAIN: begin
-        want8 = best8_ready | last8_now;
+        want8 = (best8_ready | last8_now) & r8_ready;
         req8.best8 = 1'b1;
         req8.dest = DEST_R8;
         req8.tag = {6'd0, blk8};
@@ -1285,19 +1390,18 @@ module enc_seq
         req8.tag = {6'd0, blk8};
       end
       B_F8_RUN: begin
-        want8 = (quarter8 != 2'd0) || (gap == 5'd0);
+        want8 = (quarter8 != 2'd0) || r8_ready;
         req8.mode = mode8[blk8];
         req8.dest = DEST_R8;
-        req8.tag = {1'b1, 2'b00, run[0], 2'b00, blk8};
+        req8.tag = {1'b1, 5'd0, blk8};
       end
       default: begin
       end
     endcase
   end
 
-  // Intra_8x8 pass. The rerun of a winning Intra_8x8 runs each block twice and
-  // writes two level groups a run, because recon8x8 takes a new block only 17
-  // cycles after the last and the level staging holds two groups.
+  // Intra_8x8 pass. The rerun of a winning Intra_8x8 runs each block once, and
+  // recon8x8 holds its levels until the level staging has room.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bstate <= B_IDLE;
@@ -1306,17 +1410,11 @@ module enc_seq
       modes8_left <= '0;
       quarter8 <= 2'd0;
       pred_mode8 <= 4'd0;
-      run <= 2'd0;
-      gap <= 5'd0;
       for (int n = 0; n < 4; n++) begin
         mode8[n] <= 4'd2;
         code8[n] <= 4'd0;
       end
     end else begin
-      if (gap != 5'd0) begin
-        gap <= gap - 5'd1;
-      end
-
       case (bstate)
         B_IDLE: begin
           if (passes_start) begin
@@ -1407,26 +1505,19 @@ module enc_seq
           if (setup_done8) begin
             bstate <= B_F8_RUN;
             quarter8 <= 2'd0;
-            run <= 2'd0;
           end
         end
 
         B_F8_RUN: begin
           if (grant8) begin
             quarter8 <= quarter8 + 2'd1;
-            if (quarter8 == 2'd0) begin
-              gap <= 5'd16;
-            end
             if (quarter8 == 2'd3) begin
-              run <= run + 2'd1;
-              if (run == 2'd1) begin
-                if (blk8 == 2'd3) begin
-                  bstate <= B_F8_TAIL;
-                end else begin
-                  bstate <= B_F8_SETUP;
-                  blk8 <= blk8 + 2'd1;
-                  blk8_select <= {blk8_select[2:0], 1'b0};
-                end
+              if (blk8 == 2'd3) begin
+                bstate <= B_F8_TAIL;
+              end else begin
+                bstate <= B_F8_SETUP;
+                blk8 <= blk8 + 2'd1;
+                blk8_select <= {blk8_select[2:0], 1'b0};
               end
             end
           end
@@ -1457,15 +1548,15 @@ module enc_seq
     end
   end
 
-  // The next rerun block may set up once the first run of the previous one has written its edges
+  // The next rerun block may set up once the previous one has written its edges
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       f8_edges_ready <= 1'b0;
     end else if (bstate == B_DONE) begin
       f8_edges_ready <= 1'b1;
-    end else if (bstate == B_F8_RUN && grant8 && quarter8 == 2'd0 && run == 2'd0) begin
+    end else if (bstate == B_F8_RUN && grant8 && quarter8 == 2'd0) begin
       f8_edges_ready <= 1'b0;
-    end else if (r8_rec_valid && r8_rec_group == 2'd3 && r8_rec_tag[7] && !r8_rec_tag[4]) begin
+    end else if (r8_rec_valid && r8_rec_group == 2'd3 && r8_rec_tag[7]) begin
       f8_edges_ready <= 1'b1;
     end
   end

@@ -127,41 +127,42 @@ module enc_seq_refs
     end
   end
 
-  // Intra_8x8 edges
-  for (genvar g = 0; g < 2; g++) begin : g_edge8
+  // Intra_8x8 edges. The reconstruction comes as column pairs, so the bottom row builds up over
+  // the four pairs and the right column comes whole with the last.
+  for (genvar g = 0; g < 8; g++) begin : g_edge8
+    logic            columns_clk;
+    logic [1:0][9:0] bottom_part;
+
+    clock_gate u_columns_gate (
+      .clk       (clk),
+      .enable    (rec8_valid & ({rec8_blk[0], rec8_group} == 3'(g))),
+      .scan_en   (scan_en),
+      .gated_clk (columns_clk)
+    );
+
+    always_ff @(posedge columns_clk) begin
+      bottom_part <= {rec8_data[15], rec8_data[7]};
+    end
+
+    assign top_line8[2 * g +: 2] = bottom_part;
+  end
+
+  for (genvar g = 0; g < 2; g++) begin : g_left8
     logic            column_clk;
-    logic [7:0][9:0] bottom_part;
+    logic [7:0][9:0] right_part;
 
     clock_gate u_column_gate (
       .clk       (clk),
-      .enable    (rec8_valid & (rec8_group == 2'd3) & (rec8_blk[0] == 1'(g))),
+      .enable    (rec8_valid & (rec8_group == 2'd3) & (rec8_blk[1] == 1'(g))),
       .scan_en   (scan_en),
       .gated_clk (column_clk)
     );
 
     always_ff @(posedge column_clk) begin
-      bottom_part <= rec8_data[15:8];
+      right_part <= rec8_data[15:8];
     end
 
-    assign top_line8[8 * g +: 8] = bottom_part;
-  end
-
-  for (genvar g = 0; g < 8; g++) begin : g_left8
-    logic            rows_clk;
-    logic [1:0][9:0] right_part;
-
-    clock_gate u_rows_gate (
-      .clk       (clk),
-      .enable    (rec8_valid & ({rec8_blk[1], rec8_group} == 3'(g))),
-      .scan_en   (scan_en),
-      .gated_clk (rows_clk)
-    );
-
-    always_ff @(posedge rows_clk) begin
-      right_part <= {rec8_data[15], rec8_data[7]};
-    end
-
-    assign left_col8[2 * g +: 2] = right_part;
+    assign left_col8[8 * g +: 8] = right_part;
   end
 
   always_ff @(posedge clk) begin

@@ -61,6 +61,10 @@ module intra_pred (
   logic [24:0][9:0]  line4;
   logic [24:0][9:0]  line8;
   logic [24:0][9:0]  line;
+  logic [23:0][9:0]  two_tap4;
+  logic [24:0][9:0]  three_tap4;
+  logic [23:0][9:0]  two_tap8;
+  logic [24:0][9:0]  three_tap8;
   logic [9:0]        dc4;
   logic [9:0]        dc8;
   logic [11:0]       sum_left4;
@@ -133,17 +137,28 @@ module intra_pred (
     .avail_topright (setup_avail_topright),
     .avail_topleft  (setup_avail_topleft),
     .line           (line8),
+    .two_tap        (two_tap8),
+    .three_tap      (three_tap8),
     .dc             (dc8)
   );
 
+  intra_pred_taps u_taps4 (
+    .line      (line4),
+    .two_tap   (two_tap4),
+    .three_tap (three_tap4)
+  );
+
+  // The Intra_8x8 taps come from setup registers, so the line select sits after every filter.
   assign line = nxn_8x8 ? line8 : line4;
 
   intra_pred_4x4 u_nxn (
-    .line    (line),
-    .dc      (nxn_8x8 ? dc8 : dc4),
-    .mode    (mode),
-    .quarter (quarter),
-    .pred    (pred_nxn)
+    .line      (line),
+    .two_tap   (nxn_8x8 ? two_tap8 : two_tap4),
+    .three_tap (nxn_8x8 ? three_tap8 : three_tap4),
+    .dc        (nxn_8x8 ? dc8 : dc4),
+    .mode      (mode),
+    .quarter   (quarter),
+    .pred      (pred_nxn)
   );
 
   intra_pred_16x16 u_16x16 (

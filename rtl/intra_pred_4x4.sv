@@ -4,9 +4,12 @@
 // up in 0..7, top-left in 8, top in 9..24. An Intra_4x4 block sits in quarter
 // 0 with its line repeated outward at both ends, which makes the standard's
 // end cases of diagonal down left and horizontal up fall out of the 8x8
-// formulas. Every sample is a copy, a two-tap or a three-tap value of the line.
+// formulas. Every sample is a copy, a two-tap or a three-tap value of the line,
+// which come in already filtered (intra_pred_taps).
 module intra_pred_4x4 (
   input  logic [24:0][9:0]  line,
+  input  logic [23:0][9:0]  two_tap,
+  input  logic [24:0][9:0]  three_tap,
   input  logic [9:0]        dc,
   input  logic [3:0]        mode,
   input  logic [1:0]        quarter,
@@ -17,21 +20,6 @@ module intra_pred_4x4 (
   localparam logic [1:0] SRC_TWO = 2'd1;
   localparam logic [1:0] SRC_THREE = 2'd2;
   localparam logic [1:0] SRC_DC = 2'd3;
-
-  logic [23:0][9:0] two_tap;
-  logic [24:0][9:0] three_tap;
-
-  // filtered line
-  always_comb begin
-    for (int i = 0; i < 24; i++) begin
-      two_tap[i] = 10'((11'(line[i]) + 11'(line[i+1]) + 11'd1) >> 1);
-    end
-    three_tap[0] = 10'((12'(line[0]) + 12'(line[0]) + 12'(line[0]) + 12'(line[1]) + 12'd2) >> 2);
-    for (int i = 1; i < 24; i++) begin
-      three_tap[i] = 10'((12'(line[i-1]) + {1'b0, line[i], 1'b0} + 12'(line[i+1]) + 12'd2) >> 2);
-    end
-    three_tap[24] = 10'((12'(line[23]) + 12'(line[24]) + 12'(line[24]) + 12'(line[24]) + 12'd2) >> 2);
-  end
 
   // source of sample (x, y) of the 8x8 in a mode: {kind, index}
   function automatic logic [6:0] source(input int m, input int x, input int y);

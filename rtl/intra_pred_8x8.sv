@@ -3,7 +3,9 @@
 // The setup edge substitutes the top-right samples, filters the whole line
 // with the three-tap filter and keeps it in the 4x4 engine's order (left from
 // the bottom up, top-left, top). An unavailable neighbor of a filter tap is
-// replaced by the tap's own sample. The DC follows one edge later.
+// replaced by the tap's own sample. The DC and the line's two-tap and three-tap
+// values for the directional modes follow one edge later, so that no filter
+// sits between the request and the prediction register.
 module intra_pred_8x8 (
   input  logic              clk,
   input  logic              setup,
@@ -15,6 +17,8 @@ module intra_pred_8x8 (
   input  logic              avail_topright,
   input  logic              avail_topleft,
   output logic [24:0][9:0]  line,
+  output logic [23:0][9:0]  two_tap,
+  output logic [24:0][9:0]  three_tap,
   output logic [9:0]        dc
 );
 
@@ -73,6 +77,23 @@ module intra_pred_8x8 (
 
   always_ff @(posedge clk) begin
     setup_late <= setup;
+  end
+
+  // Taps of the filtered line
+  logic [23:0][9:0] line_two;
+  logic [24:0][9:0] line_three;
+
+  intra_pred_taps u_taps (
+    .line      (line),
+    .two_tap   (line_two),
+    .three_tap (line_three)
+  );
+
+  always_ff @(posedge clk) begin
+    if (setup_late) begin
+      two_tap <= line_two;
+      three_tap <= line_three;
+    end
   end
 
   // DC from the filtered samples

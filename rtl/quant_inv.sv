@@ -1,28 +1,21 @@
-// Scaling lane: d = ((c * v) << div6 + rounding) >> FRAC, flat weights folded into v
-module quant_inv #(
-  parameter int IN_BITS = 16,
-  parameter int SCALE_BITS = 5,
-  parameter int FRAC = 0,
-  parameter int OUT_BITS = 19
-) (
+// Scaling lane: d = ((c * v + rounding) << div6) >> 2, with the rounding of div6 < 2 when round is set
+module quant_inv (
   input  logic clk,
-  input  logic [IN_BITS-1:0] c,
-  input  logic [SCALE_BITS-1:0] scale,
+  input  logic [19:0] c,
+  input  logic [6:0] scale,
   input  logic [3:0] div6,
-  output logic [OUT_BITS-1:0] d
+  input  logic round,
+  output logic [18:0] d
 );
 
-  localparam int PRODUCT_BITS = IN_BITS + SCALE_BITS + 1;
-  localparam int WIDE_BITS = OUT_BITS + FRAC;
-
-  // Stage 1: multiply, with the rounding term of div6 < FRAC folded in
-  logic signed [IN_BITS-1:0] c_signed;
-  logic signed [PRODUCT_BITS-1:0] rounding;
-  logic signed [PRODUCT_BITS-1:0] product_1;
+  // Stage 1: multiply
+  logic signed [19:0] c_signed;
+  logic signed [27:0] rounding;
+  logic signed [27:0] product_1;
   logic [3:0] div6_1;
 
   assign c_signed = c;
-  assign rounding = PRODUCT_BITS'((2 ** FRAC) / 2) >> div6;
+  assign rounding = round ? 28'(2) >> div6 : '0;
 
   always_ff @(posedge clk) begin
     product_1 <= c_signed * signed'({1'b0, scale}) + rounding;
@@ -30,12 +23,12 @@ module quant_inv #(
   end
 
   // Stage 2: shift
-  logic signed [WIDE_BITS-1:0] shifted;
+  logic signed [20:0] shifted;
 
-  assign shifted = (WIDE_BITS'(product_1) <<< div6_1) >>> FRAC;
+  assign shifted = (21'(product_1) <<< div6_1) >>> 2;
 
   always_ff @(posedge clk) begin
-    d <= shifted[OUT_BITS-1:0];
+    d <= shifted[18:0];
   end
 
 endmodule

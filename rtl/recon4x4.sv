@@ -1,6 +1,7 @@
 // 4x4 reconstruction loop. A block of 16 residuals enters every cycle and goes through the
-// forward transform, the quantizer, the scaling and the inverse transform back to samples
-// in 10 stages (loop cycles 2 to 11). With ac_only the DC level is zero and the inverse
+// forward transform, the shared quantizer and scaling lanes (quant) and the inverse transform back
+// to samples in 10 stages (loop cycles 2 to 11). The loop holds fixed slots in quant, so its
+// latency never changes. With ac_only the DC level is zero and the inverse
 // transform takes dc_in at (0,0), as for Intra_16x16 and chroma AC blocks. A fwd_only block
 // stops after the forward transform and gives only fwd_dc.
 module recon4x4
@@ -25,6 +26,14 @@ module recon4x4
   output logic signed [15:0] fwd_dc,
   output logic [7:0] fwd_tag,
 
+  // quant issue in loop cycle 4, announced in cycle 3
+  output logic quant_next,
+  output logic [3:0] quant_div6,
+  output logic [2:0] quant_mod6,
+  output logic [15:0][16:0] quant_coef,
+  input  logic [15:0][LEVEL_BITS-1:0] quant_levels,
+  input  logic [15:0][18:0] quant_scaled,
+
   // levels, raster, valid 5 cycles after issue (end of loop cycle 6)
   output logic lvl_valid,
   output logic [15:0][LEVEL_BITS-1:0] levels,
@@ -48,8 +57,8 @@ module recon4x4
   logic loop_valid_at [3:12];
   logic [7:0] tag_at [3:12];
   logic ac_only_at [3:9];
-  logic [3:0] div6_at [3:7];
-  logic [2:0] mod6_at [3:6];
+  logic [3:0] div6_at [3:3];
+  logic [2:0] mod6_at [3:3];
   logic signed [D_BITS-1:0] dc_at [3:9];
   logic [15:0][SAMPLE_BITS-1:0] pred_at [3:11];
 
@@ -79,10 +88,6 @@ module recon4x4
       tag_at[c] <= tag_at[c-1];
     for (int c = 4; c <= 9; c++)
       ac_only_at[c] <= ac_only_at[c-1];
-    for (int c = 4; c <= 7; c++)
-      div6_at[c] <= div6_at[c-1];
-    for (int c = 4; c <= 6; c++)
-      mod6_at[c] <= mod6_at[c-1];
     for (int c = 4; c <= 9; c++)
       dc_at[c] <= dc_at[c-1];
     for (int c = 4; c <= 11; c++)
@@ -109,11 +114,10 @@ module recon4x4
     rows_at3 <= row_out;
   end
 
-  // Cycle 3: forward columns, quantizer factors
+  // Cycle 3: forward columns
   logic [3:0][ROW_BITS-1:0] column_in [4];
   logic [3:0][COEF_BITS-1:0] column_out [4];
   logic [15:0][COEF_BITS-1:0] coef_at4;
-  logic [2:0][13:0] mf_at4;
 
   for (genvar j = 0; j < 4; j++) begin : g_fwd_column
     for (genvar i = 0; i < 4; i++) begin : g_gather
@@ -130,68 +134,30 @@ module recon4x4
     for (int i = 0; i < 4; i++)
       for (int j = 0; j < 4; j++)
         coef_at4[4*i + j] <= column_out[j][i];
-    for (int k = 0; k < 3; k++)
-      mf_at4[k] <= quant_factor(mod6_at[3], k);
   end
 
   assign fwd_valid = fwd_valid_at[4];
   assign fwd_dc = coef_at4[0][15:0];
   assign fwd_tag = tag_at[4];
 
-  // Cycles 4 to 6: quantization
-  logic [15:0][COEF_BITS-1:0] quant_in;
-
-  assign quant_in[0] = ac_only_at[4] ? '0 : coef_at4[0];
-  assign quant_in[15:1] = coef_at4[15:1];
-
-  for (genvar k = 0; k < 16; k++) begin : g_quant
-    quant_fwd #(
-      .COEF_BITS (COEF_BITS),
-      .MF_BITS (14),
-      .QBITS_BASE (15)
-    ) u_quant (
-      .clk (clk),
-      .coef (quant_in[k]),
-      .mf (mf_at4[position_class(k)]),
-      .div6 (div6_at[4]),
-      .level (levels[k])
-    );
-  end
+  // Cycles 4 to 8: quantization and scaling in quant
+  assign quant_next = loop_valid_at[3];
+  assign quant_div6 = div6_at[3];
+  assign quant_mod6 = mod6_at[3];
+  assign quant_coef[0] = ac_only_at[4] ? '0 : coef_at4[0];
+  assign quant_coef[15:1] = coef_at4[15:1];
+  assign levels = quant_levels;
 
   assign lvl_valid = loop_valid_at[7];
   assign lvl_tag = tag_at[7];
-
-  // Cycles 7 and 8: scaling, v << div6 with flat weights
-  logic [2:0][4:0] scale_at7;
-  logic [15:0][D_BITS-1:0] scaled_at9;
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++)
-      scale_at7[k] <= scale_factor(mod6_at[6], k);
-  end
-
-  for (genvar k = 0; k < 16; k++) begin : g_scale
-    quant_inv #(
-      .IN_BITS (LEVEL_BITS),
-      .SCALE_BITS (5),
-      .FRAC (0),
-      .OUT_BITS (D_BITS)
-    ) u_scale (
-      .clk (clk),
-      .c (levels[k]),
-      .scale (scale_at7[position_class(k)]),
-      .div6 (div6_at[7]),
-      .d (scaled_at9[k])
-    );
-  end
 
   // Cycle 9: inverse rows, the DC of an ac_only block is taken as it is
   logic [15:0][D_BITS-1:0] d_matrix;
   logic [15:0][INV_ROW_BITS-1:0] inv_row_out;
   logic [15:0][INV_ROW_BITS-1:0] inv_rows_at10;
 
-  assign d_matrix[0] = ac_only_at[9] ? dc_at[9] : scaled_at9[0];
-  assign d_matrix[15:1] = scaled_at9[15:1];
+  assign d_matrix[0] = ac_only_at[9] ? dc_at[9] : quant_scaled[0];
+  assign d_matrix[15:1] = quant_scaled[15:1];
 
   for (genvar i = 0; i < 4; i++) begin : g_inv_row
     xform_inv4 #(.IN_BITS(D_BITS)) u_row (
@@ -258,45 +224,5 @@ module recon4x4
     !$past(rst_n, 10) || (rec_valid == $past(valid && !fwd_only, 10)));
   rec_tag_latency : assert property (@(posedge clk) disable iff (!rst_n)
     !$past(rst_n, 10) || !rec_valid || rec_tag == $past(tag, 10));
-
-  // MF of ITU-T H.264 quantizer design for class 0 (i, j even), 1 (i, j odd), 2 (others)
-  function automatic logic [13:0] quant_factor(input logic [2:0] mod6, input int position);
-    logic [2:0][13:0] row;
-    case (mod6)
-      3'd0: row = {14'd8066, 14'd5243, 14'd13107};
-      3'd1: row = {14'd7490, 14'd4660, 14'd11916};
-      3'd2: row = {14'd6554, 14'd4194, 14'd10082};
-      3'd3: row = {14'd5825, 14'd3647, 14'd9362};
-      3'd4: row = {14'd5243, 14'd3355, 14'd8192};
-      default: row = {14'd4559, 14'd2893, 14'd7282};
-    endcase
-    return row[position];
-  endfunction
-
-  // normAdjust4x4 (ITU-T H.264, clause 8.5.9) in the same classes
-  function automatic logic [4:0] scale_factor(input logic [2:0] mod6, input int position);
-    logic [2:0][4:0] row;
-    case (mod6)
-      3'd0: row = {5'd13, 5'd16, 5'd10};
-      3'd1: row = {5'd14, 5'd18, 5'd11};
-      3'd2: row = {5'd16, 5'd20, 5'd13};
-      3'd3: row = {5'd18, 5'd23, 5'd14};
-      3'd4: row = {5'd20, 5'd25, 5'd16};
-      default: row = {5'd23, 5'd29, 5'd18};
-    endcase
-    return row[position];
-  endfunction
-
-  function automatic int position_class(input int k);
-    int i;
-    int j;
-    i = k / 4;
-    j = k % 4;
-    if (i % 2 == 0 && j % 2 == 0)
-      return 0;
-    if (i % 2 == 1 && j % 2 == 1)
-      return 1;
-    return 2;
-  endfunction
 
 endmodule

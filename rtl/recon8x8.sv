@@ -1,16 +1,16 @@
-// 8x8 reconstruction path. The four raster quarters of a block come in on consecutive cycles, and
-// each half enters the row pass already reduced to the sums and differences of its first butterfly,
-// while the bottom rows leave it straight into the first column butterfly. After the column pass,
-// sixteen quantizer and scaling lanes take the block two rows at a time, and the inverse steps are
-// spread over the scaling, row, column and add stages. The samples leave in the same pairs of rows,
-// and the next block's quarter 0 may come with the first recon group.
+// Intra_8x8 reconstruction path. A block comes in as four raster quarters and goes through two
+// eight-point units in each direction, two rows or two columns a cycle, with a transpose register
+// after the forward rows, after quantization and after the inverse rows. The shared quant unit
+// quantizes column pairs and scales row pairs. Stage E and the scaling issues read the level
+// register on pointers of their own, so a slow level consumer never holds up the reconstruction.
 module recon8x8
   import venc_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
 
-  // raster quarters 0..3 on 4 consecutive cycles, qp and tag taken with quarter 0
+  // raster quarters 0..3 on consecutive cycles, quarter 0 taken while ready is high
+  output logic ready,
   input  logic valid,
   input  logic [1:0] quarter,
   input  logic [15:0][SAMPLE_BITS-1:0] pred,
@@ -19,362 +19,406 @@ module recon8x8
   input  logic [2:0] qp_mod6,
   input  logic [7:0] tag,
 
-  // levels of rows 2g and 2g+1 (lanes 0..7 row 2g), groups g = 0..3 on consecutive cycles,
-  // group 0 valid 9 cycles after quarter 0
+  // levels of rows 2g and 2g+1 (lanes 0..7 row 2g), a group leaves in a cycle with lvl_ready high
+  input  logic lvl_ready,
   output logic lvl_valid,
   output logic [1:0] lvl_group,
   output logic [15:0][LEVEL_BITS-1:0] levels,
   output logic [7:0] lvl_tag,
-  // lvl_valid and lvl_tag as they will be in the next cycle
+  // lvl_valid and lvl_tag as they will be in the next cycle if lvl_ready is high then
   output logic lvl_valid_next,
   output logic [7:0] lvl_tag_next,
 
-  // reconstruction in the same groups, group 0 valid 17 and group 3 valid 20 cycles after quarter 0
+  // reconstruction of columns 2p and 2p+1 (lanes 0..7 column 2p, rows 0..7)
   output logic rec_valid,
   output logic [1:0] rec_group,
   output logic [15:0][SAMPLE_BITS-1:0] recon,
-  output logic [7:0] rec_tag
+  output logic [7:0] rec_tag,
+
+  // shared quantizer
+  output logic block8_req,
+  output logic block8_odd,
+  output logic [15:0][16:0] block8_coef,
+  input  logic block8_grant,
+  output logic block8_scale_req,
+  output logic block8_scale_odd,
+  output logic [15:0][LEVEL_BITS-1:0] block8_scale_levels,
+  input  logic block8_scale_grant,
+  output logic [3:0] block8_div6,
+  output logic [2:0] block8_mod6,
+  input  logic [15:0][LEVEL_BITS-1:0] quant_levels,
+  input  logic quant_levels_block8,
+  input  logic [15:0][18:0] quant_scaled,
+  input  logic quant_scaled_block8
 );
 
   localparam int RESIDUAL_BITS = SAMPLE_BITS + 1;
-  localparam int BUTTERFLY_BITS = RESIDUAL_BITS + 1;
   localparam int ROW_BITS = RESIDUAL_BITS + 3;
-  localparam int COLUMN_BUTTERFLY_BITS = ROW_BITS + 1;
   localparam int COEF_BITS = ROW_BITS + 3;
-  localparam int PRODUCT_BITS = LEVEL_BITS + 7;
   localparam int D_BITS = 19;
-  localparam int WIDE_BITS = D_BITS + 2;
   localparam int INV_BITS = 20;
+  localparam int ROUND_BITS = 6;
 
-  // Block progress: phase[k] is high k cycles after quarter 0
+  // Block intake. The front (quarters, forward rows, forward columns) holds one block, and the
+  // next block may start once the last column pair has been granted.
   logic start;
-  logic [20:1] phase;
+  logic take;
+  logic [5:1] phase;
+  logic front_busy;
+  logic front_busy_next;
+  logic front_bank;
+  logic take_bank;
+  logic last_column_grant;
+  logic [7:0] front_tag;
+  logic [3:0] front_div6;
+  logic [2:0] front_mod6;
+  logic park_full;
+  logic [1:0] park_pair;
 
-  assign start = valid && quarter == 2'd0;
+  assign start = valid && quarter == 2'd0 && ready;
+  assign take = start || (valid && quarter != 2'd0);
+  assign take_bank = start ? !front_bank : front_bank;
+  assign last_column_grant = block8_grant && park_pair == 2'd3;
+  assign front_busy_next = start || (front_busy && !last_column_grant);
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       phase <= '0;
-    else
-      phase <= {phase[19:1], start};
+      front_busy <= 1'b0;
+      ready <= 1'b0;
+      front_bank <= 1'b0;
+    end else begin
+      phase <= {phase[4:1], start};
+      front_busy <= front_busy_next;
+      ready <= !front_busy_next;
+      if (start)
+        front_bank <= !front_bank;
+    end
   end
-
-  // Block constants
-  logic [3:0] div6;
-  logic [7:0] block_tag;
-  logic [5:0][14:0] mf_table;
-  logic [5:0][5:0] scale_table;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      div6 <= qp_div6;
-      block_tag <= tag;
-      for (int c = 0; c < 6; c++) begin
-        mf_table[c] <= quant_factor8(qp_mod6, c);
-        scale_table[c] <= scale_factor8(qp_mod6, c);
-      end
+      front_tag <= tag;
+      front_div6 <= qp_div6;
+      front_mod6 <= qp_mod6;
     end
   end
 
-  // Cycles 0 to 3: residuals and the first row butterfly. A left quarter waits in row_sum until
-  // its right neighbor comes, and then becomes the sums x[k] + x[7-k] while the differences go
-  // to row_difference.
-  logic signed [RESIDUAL_BITS-1:0] residual [16];
-  logic signed [BUTTERFLY_BITS-1:0] row_sum [16];
-  logic signed [BUTTERFLY_BITS-1:0] row_difference [16];
-  logic [15:0][SAMPLE_BITS-1:0] pred_store [4];
-
-  for (genvar k = 0; k < 16; k++) begin : g_residual
-    assign residual[k] = {1'b0, src[k]} - {1'b0, pred[k]};
-  end
+  // Residuals, and the prediction in one of two banks. The last stage reads a block's prediction
+  // up to cycle 23, when the next block is already in, so the banks alternate.
+  logic signed [RESIDUAL_BITS-1:0] residual [4][16];
+  logic [15:0][SAMPLE_BITS-1:0] pred_store [2][4];
 
   always_ff @(posedge clk) begin
-    if (valid) begin
-      for (int r = 0; r < 4; r++)
-        for (int k = 0; k < 4; k++)
-          if (quarter[0]) begin
-            row_sum[4*r+k] <= row_sum[4*r+k] + residual[4*r+3-k];
-            row_difference[4*r+k] <= row_sum[4*r+k] - residual[4*r+3-k];
-          end else begin
-            row_sum[4*r+k] <= residual[4*r+k];
-          end
-      pred_store[quarter] <= pred;
+    if (take) begin
+      for (int k = 0; k < 16; k++)
+        residual[quarter][k] <= signed'({1'b0, src[k]}) - signed'({1'b0, pred[k]});
+      pred_store[take_bank][quarter] <= pred;
     end
   end
 
-  // Cycles 2 and 4: forward rows of the top or bottom half. The top rows are kept as they are, and
-  // the bottom rows are combined with them at once into the first column butterfly, rows k and
-  // 7-k giving the sum in row_coef[k] and the difference in row_coef[4+k].
-  logic [7:0][BUTTERFLY_BITS-1:0] row_in [4];
-  logic [7:0][ROW_BITS-1:0] row_out [4];
-  logic signed [COLUMN_BUTTERFLY_BITS-1:0] row_coef [8][8];
+  // Forward rows, two a cycle in phases 2 to 5
+  logic [1:0] row_pair;
+  logic [7:0][ROW_BITS-1:0] row_out [2];
+  logic signed [ROW_BITS-1:0] row_coef [8][8];
 
-  for (genvar r = 0; r < 4; r++) begin : g_fwd_row
-    for (genvar k = 0; k < 4; k++) begin : g_butterfly
-      assign row_in[r][k] = row_sum[4*r+k];
-      assign row_in[r][4+k] = row_difference[4*r+k];
+  assign row_pair = {phase[4] || phase[5], phase[3] || phase[5]};
+
+  for (genvar r = 0; r < 2; r++) begin : g_fwd_row
+    logic signed [RESIDUAL_BITS-1:0] x [8];
+    logic [7:0][RESIDUAL_BITS:0] butterfly;
+
+    for (genvar b = 0; b < 8; b++) begin : g_sample
+      assign x[b] = residual[{row_pair[1], 1'(b / 4)}][{row_pair[0], 1'(r), 2'(b % 4)}];
     end
 
-    xform_fwd8 #(.IN_BITS(BUTTERFLY_BITS), .OUT_BITS(ROW_BITS)) u_row (
-      .butterfly (row_in[r]),
+    for (genvar k = 0; k < 4; k++) begin : g_butterfly
+      assign butterfly[k] = x[k] + x[7-k];
+      assign butterfly[4+k] = x[k] - x[7-k];
+    end
+
+    xform_fwd8 #(.IN_BITS(RESIDUAL_BITS + 1), .OUT_BITS(ROW_BITS)) u_row (
+      .butterfly (butterfly),
       .y         (row_out[r])
     );
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++)
-      for (int j = 0; j < 8; j++)
-        if (phase[2]) begin
-          row_coef[k][j] <= signed'(row_out[k][j]);
-        end else if (phase[4]) begin
-          row_coef[k][j] <= row_coef[k][j] + signed'(row_out[3-k][j]);
-          row_coef[4+k][j] <= row_coef[k][j] - signed'(row_out[3-k][j]);
-        end
-  end
-
-  // Cycle 5: forward columns. In cycles 6 to 8 the block moves up two rows a cycle, so the
-  // quantizer lanes read rows 0 and 1 with no group select in front of their multipliers.
-  logic [7:0][COLUMN_BUTTERFLY_BITS-1:0] column_in [8];
-  logic [7:0][COEF_BITS-1:0] column_out [8];
-  logic [7:0][COEF_BITS-1:0] coef [8];
-
-  for (genvar j = 0; j < 8; j++) begin : g_fwd_column
-    for (genvar i = 0; i < 8; i++) begin : g_gather
-      assign column_in[j][i] = row_coef[i][j];
-    end
-
-    xform_fwd8 #(.IN_BITS(COLUMN_BUTTERFLY_BITS), .OUT_BITS(COEF_BITS)) u_column (
-      .butterfly (column_in[j]),
-      .y         (column_out[j])
-    );
-  end
-
-  always_ff @(posedge clk) begin
-    if (phase[5]) begin
-      for (int i = 0; i < 8; i++)
+    if (|phase[5:2])
+      for (int r = 0; r < 2; r++)
         for (int j = 0; j < 8; j++)
-          coef[i][j] <= column_out[j][i];
-    end else if (|phase[8:6]) begin
-      for (int i = 0; i < 6; i++)
-        coef[i] <= coef[i+2];
-    end
+          row_coef[2 * row_pair + r][j] <= signed'(row_out[r][j]);
   end
 
-  // Cycles 6 to 9: quantization, two rows a cycle, levels out in cycles 9 to 12. Every odd row
-  // has the same factor classes, so only the even-row lanes switch factors between groups, and
-  // they take them from a register loaded in the cycle before.
-  logic [1:0] scale_group;
+  // Forward columns, a pair a cycle while the parking register is free or being read
+  logic column_pending;
+  logic [1:0] column_pair;
+  logic column_fire;
+  logic [7:0][COEF_BITS-1:0] column_out [2];
+  logic [15:0][COEF_BITS-1:0] coef_park;
 
-  assign scale_group = group_of(phase[12:9]);
+  assign column_fire = column_pending && (!park_full || block8_grant);
 
-  logic signed [PRODUCT_BITS-1:0] scale_rounding;
-  logic signed [PRODUCT_BITS-1:0] product [16];
-  logic [15:0][D_BITS-1:0] scaled;
-  logic [3:0] scale_shift;
+  for (genvar c = 0; c < 2; c++) begin : g_fwd_column
+    logic signed [ROW_BITS-1:0] x [8];
+    logic [7:0][ROW_BITS:0] butterfly;
 
-  assign scale_rounding = PRODUCT_BITS'(2) >> div6;
-
-  // The scaling shifters take div6 from a register of their own, loaded as the block reaches
-  // them, so that they share no driver with the quantizer lanes. Per-lane copies would not
-  // help, because synthesis merges identical registers.
-  always_ff @(posedge clk) begin
-    if (phase[8])
-      scale_shift <= div6;
-  end
-
-  for (genvar k = 0; k < 16; k++) begin : g_lane
-    localparam int R = k / 8;
-    localparam int J = k % 8;
-    logic [14:0] mf;
-    logic [5:0] scale;
-    logic signed [WIDE_BITS-1:0] widened;
-
-    if (R == 0) begin : g_even_row
-      logic [14:0] mf_next;
-      logic [5:0] scale_next;
-
-      always_ff @(posedge clk) begin
-        if (phase[5] || phase[7])
-          mf_next <= mf_table[class8(0, J)];
-        else if (phase[6] || phase[8])
-          mf_next <= mf_table[class8(2, J)];
-        if (phase[8] || phase[10])
-          scale_next <= scale_table[class8(0, J)];
-        else if (phase[9] || phase[11])
-          scale_next <= scale_table[class8(2, J)];
-      end
-
-      assign mf = mf_next;
-      assign scale = scale_next;
-    end else begin : g_odd_row
-      assign mf = mf_table[class8(1, J)];
-      assign scale = scale_table[class8(1, J)];
+    for (genvar i = 0; i < 8; i++) begin : g_sample
+      assign x[i] = row_coef[i][{column_pair, 1'(c)}];
     end
 
-    quant_fwd #(
-      .COEF_BITS (COEF_BITS),
-      .MF_BITS (15),
-      .QBITS_BASE (16)
-    ) u_quant (
-      .clk (clk),
-      .coef (coef[R][J]),
-      .mf (mf),
-      .div6 (div6),
-      .level (levels[k])
+    for (genvar k = 0; k < 4; k++) begin : g_butterfly
+      assign butterfly[k] = x[k] + x[7-k];
+      assign butterfly[4+k] = x[k] - x[7-k];
+    end
+
+    xform_fwd8 #(.IN_BITS(ROW_BITS + 1), .OUT_BITS(COEF_BITS)) u_column (
+      .butterfly (butterfly),
+      .y         (column_out[c])
     );
+  end
 
-    // Cycles 9 to 12: scaling multiply, ((c * v) << div6 + 2) >> 2 with flat weights and the
-    // rounding of div6 < 2 folded in here.
-    always_ff @(posedge clk) begin
-      product[k] <= signed'(levels[k]) * signed'({1'b0, scale}) + scale_rounding;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_pending <= 1'b0;
+      column_pair <= '0;
+      park_full <= 1'b0;
+      park_pair <= '0;
+    end else begin
+      if (phase[5])
+        column_pending <= 1'b1;
+      else if (column_fire && column_pair == 2'd3)
+        column_pending <= 1'b0;
+      if (column_fire) begin
+        column_pair <= column_pair + 2'd1;
+        park_full <= 1'b1;
+        park_pair <= column_pair;
+      end else if (block8_grant) begin
+        park_full <= 1'b0;
+      end
     end
-
-    // Cycles 10 to 13: scaling shift
-    assign widened = (WIDE_BITS'(product[k]) <<< scale_shift) >>> 2;
-    assign scaled[k] = widened[D_BITS-1:0];
   end
 
   always_ff @(posedge clk) begin
-    if (phase[8])
-      lvl_tag <= block_tag;
+    if (column_fire)
+      for (int c = 0; c < 2; c++)
+        for (int i = 0; i < 8; i++)
+          coef_park[8 * c + i] <= column_out[c][i];
   end
 
-  assign lvl_valid = |phase[12:9];
-  assign lvl_valid_next = |phase[11:8];
-  assign lvl_tag_next = block_tag;
-  assign lvl_group = scale_group;
+  assign block8_coef = coef_park;
 
-  // Cycles 10 to 14: inverse rows, two a cycle. The e values of each row are formed right after
-  // the scaling shift and registered, and the f and g steps follow one cycle later.
-  logic [1:0] inv_row_group;
-  logic [7:0][INV_BITS-1:0] inv_row_out [2];
-  logic [7:0][INV_BITS-1:0] inv_rows [8];
+  // Quantizer requests. A request is for the pair that the parking register holds in the next
+  // cycle. Pair 0 also waits until both readers of the level register are done with the block
+  // before, because its levels come back three cycles after the grant and cannot wait. A read in
+  // this cycle counts as done, so pair 0 may follow the last read without a gap.
+  logic park_full_next;
+  logic [1:0] park_pair_next;
+  logic level_free;
 
-  assign inv_row_group = group_of(phase[14:11]);
+  assign park_full_next = column_fire || (park_full && !block8_grant);
+  assign park_pair_next = column_fire ? column_pair : park_pair;
+  assign block8_req = park_full_next && (park_pair_next != 2'd0 || level_free);
+  assign block8_odd = park_pair_next[0];
+
+  // Level register, column pairs in from quant, row pairs out to stage E and to the scaling issues
+  logic [LEVEL_BITS-1:0] level_store [8][8];
+  logic [2:0] level_arrived;
+  logic [2:0] level_read;
+  logic [2:0] level_read_next;
+  logic [2:0] scale_read;
+  logic [2:0] scale_next;
+  logic level_claim;
+  logic level_complete;
+  logic level_complete_next;
+  logic [7:0] level_tag;
+  logic [3:0] level_div6;
+  logic [2:0] level_mod6;
+  logic level_bank;
+
+  assign level_claim = block8_grant && park_pair == 2'd0;
+  assign level_complete = level_arrived == 3'd4;
+  assign level_complete_next = !level_claim
+                            && (level_complete || (level_arrived == 3'd3 && quant_levels_block8));
+  assign level_free = (level_read == 3'd4 || (level_read == 3'd3 && lvl_valid))
+                   && (scale_read == 3'd4 || (scale_read == 3'd3 && block8_scale_grant));
+
+  always_ff @(posedge clk) begin
+    if (quant_levels_block8)
+      for (int i = 0; i < 8; i++) begin
+        level_store[i][{level_arrived[1:0], 1'b0}] <= quant_levels[i];
+        level_store[i][{level_arrived[1:0], 1'b1}] <= quant_levels[8 + i];
+      end
+    if (level_claim) begin
+      level_tag <= front_tag;
+      level_div6 <= front_div6;
+      level_mod6 <= front_mod6;
+      level_bank <= front_bank;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      level_arrived <= '0;
+      level_read <= 3'd4;
+      scale_read <= 3'd4;
+    end else begin
+      if (level_claim)
+        level_arrived <= '0;
+      else if (quant_levels_block8)
+        level_arrived <= level_arrived + 3'd1;
+      level_read <= level_read_next;
+      if (level_claim)
+        scale_read <= '0;
+      else if (block8_scale_grant)
+        scale_read <= scale_read + 3'd1;
+    end
+  end
+
+  // Level groups to stage E
+  assign lvl_valid = level_complete && !level_read[2] && lvl_ready;
+  assign lvl_group = level_read[1:0];
+  assign lvl_tag = level_tag;
+  assign level_read_next = level_claim ? 3'd0 : level_read + 3'(lvl_valid);
+  assign lvl_valid_next = level_complete_next && !level_read_next[2];
+  assign lvl_tag_next = level_tag;
+
+  // Scaling requests, for the row pair that the operand shows in the next cycle
+  assign scale_next = scale_read + 3'(block8_scale_grant);
+  assign block8_scale_req = level_complete_next && !scale_next[2];
+  assign block8_scale_odd = scale_next[0];
+
+  for (genvar k = 0; k < 16; k++) begin : g_level_out
+    assign levels[k] = level_store[{level_read[1:0], 1'(k / 8)}][k % 8];
+    assign block8_scale_levels[k] = level_store[{scale_read[1:0], 1'(k / 8)}][k % 8];
+  end
+
+  // Quantizer and scaling requests never meet, so the QP port follows whichever is up
+  assign block8_div6 = block8_scale_req ? level_div6 : front_div6;
+  assign block8_mod6 = block8_scale_req ? level_mod6 : front_mod6;
+
+  // Inverse rows, straight from the scaled row pairs. During the column pass the register shifts
+  // two columns a cycle, so the column units read columns 0 and 1 with no select in front of the
+  // deepest stage of the path.
+  logic [1:0] inverse_row_pair;
+  logic [7:0][INV_BITS-1:0] inverse_row_out [2];
+  logic signed [INV_BITS-1:0] inverse_rows [8][8];
+  logic [7:0] inverse_tag;
+  logic inverse_bank;
+  logic drain_active;
+  logic [1:0] drain_pair;
 
   for (genvar r = 0; r < 2; r++) begin : g_inv_row
-    xform_inv8 #(.IN_BITS(D_BITS), .OUT_BITS(INV_BITS), .SPLIT(1)) u_row (
-      .clk    (clk),
-      .enable (|phase[13:10]),
-      .d      (scaled[8*r +: 8]),
-      .g      (inv_row_out[r])
+    xform_inv8 #(.IN_BITS(D_BITS), .OUT_BITS(INV_BITS)) u_row (
+      .d (quant_scaled[8*r +: 8]),
+      .g (inverse_row_out[r])
     );
   end
 
   always_ff @(posedge clk) begin
-    if (|phase[14:11])
+    if (quant_scaled_block8)
       for (int r = 0; r < 2; r++)
-        inv_rows[{inv_row_group, 1'(r)}] <= inv_row_out[r];
+        for (int j = 0; j < 8; j++)
+          inverse_rows[{inverse_row_pair, 1'(r)}][j] <= signed'(inverse_row_out[r][j]);
+    else if (drain_active)
+      for (int i = 0; i < 8; i++)
+        for (int j = 0; j < 6; j++)
+          inverse_rows[i][j] <= inverse_rows[i][j + 2];
+    if (block8_scale_grant && scale_read == 3'd0) begin
+      inverse_tag <= level_tag;
+      inverse_bank <= level_bank;
+    end
   end
 
-  // Cycle 15: inverse columns up to the f values, whose register feeds the g step of cycles 16 to 19
-  logic [7:0][INV_BITS-1:0] inv_column_in [8];
-  logic [7:0][INV_BITS-1:0] inv_column_out [8];
+  // Inverse columns, once all rows are in
 
-  for (genvar j = 0; j < 8; j++) begin : g_inv_column
-    for (genvar i = 0; i < 8; i++) begin : g_gather
-      assign inv_column_in[j][i] = inv_rows[i][j];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inverse_row_pair <= '0;
+      drain_active <= 1'b0;
+      drain_pair <= '0;
+      rec_valid <= 1'b0;
+    end else begin
+      if (quant_scaled_block8)
+        inverse_row_pair <= inverse_row_pair + 2'd1;
+      if (quant_scaled_block8 && inverse_row_pair == 2'd3)
+        drain_active <= 1'b1;
+      else if (drain_pair == 2'd3)
+        drain_active <= 1'b0;
+      if (drain_active)
+        drain_pair <= drain_pair + 2'd1;
+      rec_valid <= drain_active;
+    end
+  end
+
+  logic [7:0][INV_BITS-1:0] inverse_column_out [2];
+
+  for (genvar c = 0; c < 2; c++) begin : g_inv_column
+    logic [7:0][INV_BITS-1:0] column_in;
+
+    for (genvar i = 0; i < 8; i++) begin : g_sample
+      assign column_in[i] = inverse_rows[i][c];
     end
 
-    xform_inv8 #(.IN_BITS(INV_BITS), .OUT_BITS(INV_BITS), .SPLIT(2)) u_column (
-      .clk    (clk),
-      .enable (phase[15]),
-      .d      (inv_column_in[j]),
-      .g      (inv_column_out[j])
+    xform_inv8 #(.IN_BITS(INV_BITS), .OUT_BITS(INV_BITS)) u_column (
+      .d (column_in),
+      .g (inverse_column_out[c])
     );
   end
 
-  // Cycles 16 to 19: inverse column g step, add prediction, round, clip, two rows a cycle
-  logic [1:0] recon_group;
-
-  assign recon_group = group_of(phase[19:16]);
-
+  // Add prediction, round, clip. The rounding constant fills the low bits of the shifted
+  // prediction, (h + 64 p + 32) >> 6, so a single adder follows the column pass.
   for (genvar k = 0; k < 16; k++) begin : g_recon
-    localparam int R = k / 8;
-    localparam int J = k % 8;
-    logic signed [INV_BITS-1:0] h;
+    localparam int C = k / 8;
+    localparam int I = k % 8;
     logic [SAMPLE_BITS-1:0] p;
-    logic signed [INV_BITS-1:0] sum;
+    logic signed [INV_BITS:0] sum;
 
-    // pred_store holds raster quarters. Row 2g+R, column J sits in quarter 2*(g/2) + J/4.
-    assign h = inv_column_out[J][{recon_group, 1'(R)}];
-    assign p = pred_store[{recon_group[1], 1'(J / 4)}][4 * (2 * recon_group[0] + R) + J % 4];
-    assign sum = ((h + 32) >>> 6) + signed'({1'b0, p});
+    // Row I, column 2 * drain_pair + C lies in quarter 2 * (I / 4) + drain_pair[1]
+    assign p = pred_store[inverse_bank][{1'(I / 4), drain_pair[1]}][{2'(I % 4), drain_pair[0], 1'(C)}];
+    assign sum = signed'(inverse_column_out[C][I]) + signed'({1'b0, p, 1'b1, 5'b00000});
 
     always_ff @(posedge clk) begin
-      if (|phase[19:16]) begin
+      if (drain_active) begin
         if (sum < 0)
           recon[k] <= '0;
-        else if (sum > 1023)
-          recon[k] <= 10'd1023;
+        else if (|sum[INV_BITS-1:SAMPLE_BITS+ROUND_BITS])
+          recon[k] <= '1;
         else
-          recon[k] <= sum[SAMPLE_BITS-1:0];
+          recon[k] <= sum[SAMPLE_BITS+ROUND_BITS-1:ROUND_BITS];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (phase[16])
-      rec_tag <= block_tag;
-    rec_group <= recon_group;
+    if (drain_active) begin
+      rec_group <= drain_pair;
+      rec_tag <= inverse_tag;
+    end
   end
 
-  assign rec_valid = |phase[20:17];
-
-  // Quarters in order and fixed latency
+  // Quarters in order
   quarter_order : assert property (@(posedge clk) disable iff (!rst_n)
     !valid || quarter == 2'd0 || phase[quarter]);
-  // A reset clears the pipeline, so a start before it must not count. A reset lasts at least 12
-  // cycles, so one inside the window always covers one of the sampled points.
-  lvl_latency : assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(rst_n, 12) || (lvl_valid == ($past(start, 9) || $past(start, 10) || $past(start, 11) || $past(start, 12))));
-  rec_latency : assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(rst_n, 20) || !$past(rst_n, 10) || (rec_valid == ($past(start, 17) || $past(start, 18) || $past(start, 19) || $past(start, 20))));
+  quarters_follow : assert property (@(posedge clk) disable iff (!rst_n)
+    !(|phase[3:1]) || (valid && quarter == {phase[2] || phase[3], phase[1] || phase[3]}));
 
-  function automatic logic [1:0] group_of(input logic [3:0] steps);
-    return {steps[3] || steps[2], steps[3] || steps[1]};
-  endfunction
+  // No transpose register is written over data that is still to be read
+  rows_unread : assert property (@(posedge clk) disable iff (!rst_n)
+    !(|phase[5:2]) || !column_pending || (column_fire && column_pair == 2'd3));
+  levels_unread : assert property (@(posedge clk) disable iff (!rst_n)
+    (!level_claim || (level_read == 3'd4 && scale_read == 3'd4))
+    && (!quant_levels_block8 || !level_complete));
+  inverse_rows_unread : assert property (@(posedge clk) disable iff (!rst_n)
+    !quant_scaled_block8 || !drain_active || drain_pair == 2'd3);
+  inverse_record_unread : assert property (@(posedge clk) disable iff (!rst_n)
+    !(block8_scale_grant && scale_read == 3'd0) || !drain_active);
+  // A left quarter is last read by column pair 1, a right one by pair 3
+  prediction_unread : assert property (@(posedge clk) disable iff (!rst_n)
+    !(take && drain_active && take_bank == inverse_bank) || drain_pair >= (quarter[0] ? 2'd3 : 2'd1));
 
-  // Coefficient class of position (i, j) in the 8x8 quantizer and scaling tables
-  function automatic int class8(input int i, input int j);
-    if (i % 4 == 0 && j % 4 == 0)
-      return 0;
-    if (i % 2 == 1 && j % 2 == 1)
-      return 1;
-    if (i % 4 == 2 && j % 4 == 2)
-      return 2;
-    if ((i % 4 == 0 && j % 2 == 1) || (i % 2 == 1 && j % 4 == 0))
-      return 3;
-    if ((i % 4 == 0 && j % 4 == 2) || (i % 4 == 2 && j % 4 == 0))
-      return 4;
-    return 5;
-  endfunction
-
-  function automatic logic [14:0] quant_factor8(input logic [2:0] mod6, input int c);
-    logic [5:0][14:0] row;
-    case (mod6)
-      3'd0: row = {15'd15481, 15'd16777, 15'd12222, 15'd20972, 15'd11428, 15'd13107};
-      3'd1: row = {15'd14290, 15'd14980, 15'd11058, 15'd19174, 15'd10826, 15'd11916};
-      3'd2: row = {15'd11985, 15'd12710, 15'd9675, 15'd15978, 15'd8943, 15'd10082};
-      3'd3: row = {15'd11259, 15'd11984, 15'd8931, 15'd14913, 15'd8228, 15'd9362};
-      3'd4: row = {15'd9777, 15'd10486, 15'd7740, 15'd13159, 15'd7346, 15'd8192};
-      default: row = {15'd8640, 15'd9118, 15'd6830, 15'd11570, 15'd6428, 15'd7282};
-    endcase
-    return row[c];
-  endfunction
-
-  // normAdjust8x8 (ITU-T H.264, clause 8.5.9)
-  function automatic logic [5:0] scale_factor8(input logic [2:0] mod6, input int c);
-    logic [5:0][5:0] row;
-    case (mod6)
-      3'd0: row = {6'd24, 6'd25, 6'd19, 6'd32, 6'd18, 6'd20};
-      3'd1: row = {6'd26, 6'd28, 6'd21, 6'd35, 6'd19, 6'd22};
-      3'd2: row = {6'd31, 6'd33, 6'd24, 6'd42, 6'd23, 6'd26};
-      3'd3: row = {6'd33, 6'd35, 6'd26, 6'd45, 6'd25, 6'd28};
-      3'd4: row = {6'd38, 6'd40, 6'd30, 6'd51, 6'd28, 6'd32};
-      default: row = {6'd43, 6'd46, 6'd34, 6'd58, 6'd32, 6'd36};
-    endcase
-    return row[c];
-  endfunction
+  // Requests of the two quant channels, which share the QP port
+  requests_apart : assert property (@(posedge clk) disable iff (!rst_n)
+    !(block8_req && block8_scale_req));
 
 endmodule

@@ -2,7 +2,7 @@
 package venc_pkg;
 
   // Sample lanes of the mode decision (8 to 16)
-  parameter int LANES = 16;
+  parameter int LANES = 8;
 
   parameter int SAMPLE_BITS = 10;
   parameter int LEVEL_BITS = 16;

@@ -81,12 +81,60 @@ module loop_tb;
     .fwd_valid (fwd_valid),
     .fwd_dc (fwd_dc),
     .fwd_tag (fwd_tag),
+    .quant_next (quant_next),
+    .quant_div6 (quant_div6),
+    .quant_mod6 (quant_mod6),
+    .quant_coef (quant_coef),
+    .quant_levels (quant_levels),
+    .quant_scaled (quant_scaled),
     .lvl_valid (lvl_valid),
     .levels (levels),
     .lvl_tag (lvl_tag),
     .rec_valid (rec_valid),
     .recon (recon),
     .rec_tag (rec_tag)
+  );
+
+  logic quant_next;
+  logic [3:0] quant_div6;
+  logic [2:0] quant_mod6;
+  logic [15:0][16:0] quant_coef;
+  logic [15:0][LEVEL_BITS-1:0] quant_levels;
+  logic [15:0][18:0] quant_scaled;
+
+  quant u_quant (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .loop_next           (quant_next),
+    .loop_div6           (quant_div6),
+    .loop_mod6           (quant_mod6),
+    .loop_coef           (quant_coef),
+    .block8_req          (1'b0),
+    .block8_odd          (1'b0),
+    .block8_coef         ('0),
+    .block8_grant        (),
+    .block8_scale_req    (1'b0),
+    .block8_scale_odd    (1'b0),
+    .block8_scale_levels ('0),
+    .block8_scale_grant  (),
+    .block8_div6         ('0),
+    .block8_mod6         ('0),
+    .dc_req              (1'b0),
+    .dc_coef             ('0),
+    .dc_grant            (),
+    .dc_scale_req        (1'b0),
+    .dc_scale_in         ('0),
+    .dc_scale_grant      (),
+    .dc_div6             ('0),
+    .dc_mod6             ('0),
+    .levels              (quant_levels),
+    .levels_loop         (),
+    .levels_block8       (),
+    .levels_dc           (),
+    .scaled              (quant_scaled),
+    .scaled_loop         (),
+    .scaled_block8       (),
+    .scaled_dc           ()
   );
 
   // Neighbor register: the right column becomes the next block's left refs

@@ -21,7 +21,55 @@ module dc_xform_tb;
   logic [15:0][LEVEL_BITS-1:0] levels;
   logic [15:0][18:0] dc_out;
 
+  logic dc_req;
+  logic [15:0][19:0] dc_coef;
+  logic dc_grant;
+  logic dc_scale_req;
+  logic [15:0][19:0] dc_scale_in;
+  logic dc_scale_grant;
+  logic [3:0] dc_div6;
+  logic [2:0] dc_mod6;
+  logic [15:0][LEVEL_BITS-1:0] quant_levels;
+  logic quant_levels_dc;
+  logic [15:0][18:0] quant_scaled;
+  logic quant_scaled_dc;
+
   dc_xform dut (.*);
+
+  quant u_quant (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .loop_next           (1'b0),
+    .loop_div6           ('0),
+    .loop_mod6           ('0),
+    .loop_coef           ('0),
+    .block8_req          (1'b0),
+    .block8_odd          (1'b0),
+    .block8_coef         ('0),
+    .block8_grant        (),
+    .block8_scale_req    (1'b0),
+    .block8_scale_odd    (1'b0),
+    .block8_scale_levels ('0),
+    .block8_scale_grant  (),
+    .block8_div6         ('0),
+    .block8_mod6         ('0),
+    .dc_req              (dc_req),
+    .dc_coef             (dc_coef),
+    .dc_grant            (dc_grant),
+    .dc_scale_req        (dc_scale_req),
+    .dc_scale_in         (dc_scale_in),
+    .dc_scale_grant      (dc_scale_grant),
+    .dc_div6             (dc_div6),
+    .dc_mod6             (dc_mod6),
+    .levels              (quant_levels),
+    .levels_loop         (),
+    .levels_block8       (),
+    .levels_dc           (quant_levels_dc),
+    .scaled              (quant_scaled),
+    .scaled_loop         (),
+    .scaled_block8       (),
+    .scaled_dc           (quant_scaled_dc)
+  );
 
   logic [263:0] stimulus [MAX_CASES];
   logic [559:0] expected [MAX_CASES];
@@ -62,7 +110,8 @@ module dc_xform_tb;
       start = 1'b0;
       while (!done)
         @(negedge clk);
-      if (cycle - start_cycle != 18) begin
+      // With no other quantizer traffic the run takes exactly 12 cycles
+      if (cycle - start_cycle != 12) begin
         errors++;
         $display("case %0d: done %0d cycles after start", n, cycle - start_cycle);
       end

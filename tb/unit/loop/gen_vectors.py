@@ -131,10 +131,12 @@ def recon8x8_vectors(rng, directory):
             pred_q = [pred[a][b] for a in rows for b in columns]
             stimulus.append(pack([(tag, 8), (qp // 6, 4), (qp % 6, 3),
                                   (lanes(src_q, 10), 160), (lanes(pred_q, 10), 160)]))
+        # levels as row pairs, reconstruction as column pairs
         for group in range(4):
             rows = (2 * group, 2 * group + 1)
+            columns = (2 * group, 2 * group + 1)
             expected.append(pack([(tag, 8), (lanes([levels[a][b] for a in rows for b in range(8)], 16), 256),
-                                  (lanes([recon[a][b] for a in rows for b in range(8)], 10), 160)]))
+                                  (lanes([recon[a][b] for b in columns for a in range(8)], 10), 160)]))
     write_hex(os.path.join(directory, 'recon8x8_stim.hex'), stimulus, 335)
     write_hex(os.path.join(directory, 'recon8x8_out.hex'), expected, 424)
     return len(cases)
@@ -254,6 +256,83 @@ def quant_fwd_vectors(rng, directory):
     return len(stimulus)
 
 
+def lane_values(rng, bits, count):
+    """Signed values of a lane width, with both ends and zeros well represented."""
+    top = (1 << (bits - 1)) - 1
+    bottom = -(1 << (bits - 1))
+    style = rng.random()
+    if style < 0.08:
+        return [top] * count
+    if style < 0.16:
+        return [bottom] * count
+    if style < 0.3:
+        return [rng.choice([top, bottom, top - 1, bottom + 1, 0]) for _ in range(count)]
+    if style < 0.6:
+        return [rng.randint(bottom, top) for _ in range(count)]
+    if style < 0.85:
+        return [rng.randint(-300, 300) if rng.random() < 0.6 else 0 for _ in range(count)]
+    return [rng.choice([0, 1, -1, 2, -2]) for _ in range(count)]
+
+
+def qp_fields(qp):
+    return [(qp // 6, 4), (qp % 6, 3)]
+
+
+def quant_vectors(rng, directory, directed):
+    """One stream for each user of the shared quantizer. The first entries of each stream serve
+    the directed cases, in which an 8x8 or DC issue and its scaling issue share one QP."""
+    loop_qps = [qp for qp in range(64) for _ in range(40)]
+    rng.shuffle(loop_qps)
+    loop_qps = [rng.randint(0, 63) for _ in range(directed)] + loop_qps
+    loop_stim, loop_out = [], []
+    for qp in loop_qps:
+        coef = lane_values(rng, 17, 16)
+        levels, scaled = g.quant_loop_lanes(coef, qp)
+        loop_stim.append(pack(qp_fields(qp) + [(lanes(coef, 17), 272)]))
+        loop_out.append(pack([(lanes(levels, 16), 256), (lanes(scaled, 19), 304)]))
+
+    # 8x8: four column pairs and four row pairs of each block, one QP a block
+    block8_qps = [rng.randint(0, 63) for _ in range(directed)]
+    block8_items = [(qp, [rng.randint(0, 3)], [rng.randint(0, 3)]) for qp in block8_qps]
+    block8_random = [qp for qp in range(64) for _ in range(6)]
+    rng.shuffle(block8_random)
+    block8_items += [(qp, rng.sample(range(4), 4), list(range(4))) for qp in block8_random]
+    quant8_stim, quant8_out, scale8_stim, scale8_out = [], [], [], []
+    for qp, pairs, groups in block8_items:
+        for pair in pairs:
+            coef = lane_values(rng, 17, 16)
+            quant8_stim.append(pack(qp_fields(qp) + [(pair, 2), (lanes(coef, 17), 272)]))
+            quant8_out.append(lanes(g.quant_block8_lanes(coef, qp, pair), 16))
+        for group in groups:
+            levels = lane_values(rng, 16, 16)
+            scale8_stim.append(pack(qp_fields(qp) + [(group, 2), (lanes(levels, 16), 256)]))
+            scale8_out.append(lanes(g.scale_block8_lanes(levels, qp, group), 19))
+
+    # DC: luma QP' up to 63, 4:2:2 chroma QP'c + 3 from 3 to 54
+    dc_qps = [rng.randint(0, 63) for _ in range(directed)]
+    dc_random = [qp for qp in range(64) for _ in range(8)] + [qp for qp in range(3, 55) for _ in range(4)]
+    rng.shuffle(dc_random)
+    dc_stim, dc_out, dc_scale_stim, dc_scale_out = [], [], [], []
+    for qp in dc_qps + dc_random:
+        coef = lane_values(rng, 20, 16)
+        dc_stim.append(pack(qp_fields(qp) + [(lanes(coef, 20), 320)]))
+        dc_out.append(lanes(g.quant_dc_lanes(coef, qp), 16))
+        values = lane_values(rng, 20, 16)
+        dc_scale_stim.append(pack(qp_fields(qp) + [(lanes(values, 20), 320)]))
+        dc_scale_out.append(lanes(g.scale_dc_lanes(values, qp), 19))
+
+    files = [('quant_loop_stim', loop_stim, 279), ('quant_loop_out', loop_out, 560),
+             ('quant_block8_stim', quant8_stim, 281), ('quant_block8_out', quant8_out, 256),
+             ('quant_block8_scale_stim', scale8_stim, 265), ('quant_block8_scale_out', scale8_out, 304),
+             ('quant_dc_stim', dc_stim, 327), ('quant_dc_out', dc_out, 256),
+             ('quant_dc_scale_stim', dc_scale_stim, 327), ('quant_dc_scale_out', dc_scale_out, 304)]
+    for name, words, width in files:
+        write_hex(os.path.join(directory, name + '.hex'), words, width)
+    return (f'+directed={directed} +loop_issues={len(loop_stim)} +block8_issues={len(quant8_stim)} '
+            f'+block8_scale_issues={len(scale8_stim)} +dc_issues={len(dc_stim)} '
+            f'+dc_scale_issues={len(dc_scale_stim)}')
+
+
 def main():
     directory = sys.argv[1]
     os.makedirs(directory, exist_ok=True)
@@ -263,12 +342,14 @@ def main():
     cases = dc_xform_vectors(rng, directory)
     inputs, bounds = bits_bound_vectors(rng, directory)
     lanes_checked = quant_fwd_vectors(rng, directory)
+    quant_streams = quant_vectors(rng, directory, 12)
     arguments = {
         'recon4x4': f'+blocks={blocks} +loop_blocks={loop_blocks}',
         'recon8x8': f'+blocks={groups}',
         'dc_xform': f'+cases={cases}',
         'bits_bound': f'+inputs={inputs} +bounds={bounds}',
         'quant_fwd': f'+cases={lanes_checked}',
+        'quant': quant_streams,
     }
     for name, line in arguments.items():
         with open(os.path.join(directory, name + '.args'), 'w') as out:

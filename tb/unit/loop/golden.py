@@ -1,6 +1,13 @@
 """Bit-exact golden of the reconstruction loop units, and their test vectors."""
 
+import os
 import random
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', '..', 'model'))
+import quant as model_quant  # noqa: E402
 
 MF4 = [[13107, 5243, 8066], [11916, 4660, 7490], [10082, 4194, 6554],
        [9362, 3647, 5825], [8192, 3355, 5243], [7282, 2893, 4559]]
@@ -268,3 +275,40 @@ def group_bound(levels):
         s = smax(max(nonzero))
         bound += sum(lb(v, s) for v in nonzero)
     return bound
+
+
+# Shared quantizer: the lanes of one issue, through the reference model
+SCALED_MASK = (1 << 19) - 1
+
+
+def quant_loop_lanes(coef, qp):
+    """Lane k is position (k // 4, k % 4). Returns the levels and their own scaled values."""
+    levels = model_quant.quant4(np.array(coef, dtype=np.int64).reshape(4, 4), qp)
+    scaled = model_quant.scale4(levels, qp)
+    return [int(v) for v in levels.flat], [int(v) & SCALED_MASK for v in scaled.flat]
+
+
+def quant_block8_lanes(coef, qp, pair):
+    """Lane k is position (k % 8, 2 * pair + k // 8)."""
+    w = np.zeros((8, 8), dtype=np.int64)
+    for k in range(16):
+        w[k % 8][2 * pair + k // 8] = coef[k]
+    levels = model_quant.quant8(w, qp)
+    return [int(levels[k % 8][2 * pair + k // 8]) for k in range(16)]
+
+
+def scale_block8_lanes(levels, qp, group):
+    """Lane k is position (2 * group + k // 8, k % 8)."""
+    c = np.zeros((8, 8), dtype=np.int64)
+    for k in range(16):
+        c[2 * group + k // 8][k % 8] = levels[k]
+    scaled = model_quant.scale8(c, qp)
+    return [int(scaled[2 * group + k // 8][k % 8]) & SCALED_MASK for k in range(16)]
+
+
+def quant_dc_lanes(coef, qp):
+    return [int(v) for v in model_quant.quant_dc(np.array(coef, dtype=np.int64), qp)]
+
+
+def scale_dc_lanes(values, qp):
+    return [int(v) & SCALED_MASK for v in model_quant.scale_dc(np.array(values, dtype=np.int64), qp)]

@@ -28,7 +28,49 @@ module recon4x4_tb;
   logic [15:0][SAMPLE_BITS-1:0] recon;
   logic [7:0] rec_tag;
 
+  logic quant_next;
+  logic [3:0] quant_div6;
+  logic [2:0] quant_mod6;
+  logic [15:0][16:0] quant_coef;
+  logic [15:0][LEVEL_BITS-1:0] quant_levels;
+  logic [15:0][18:0] quant_scaled;
+
   recon4x4 dut (.*);
+
+  quant u_quant (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .loop_next           (quant_next),
+    .loop_div6           (quant_div6),
+    .loop_mod6           (quant_mod6),
+    .loop_coef           (quant_coef),
+    .block8_req          (1'b0),
+    .block8_odd          (1'b0),
+    .block8_coef         ('0),
+    .block8_grant        (),
+    .block8_scale_req    (1'b0),
+    .block8_scale_odd    (1'b0),
+    .block8_scale_levels ('0),
+    .block8_scale_grant  (),
+    .block8_div6         ('0),
+    .block8_mod6         ('0),
+    .dc_req              (1'b0),
+    .dc_coef             ('0),
+    .dc_grant            (),
+    .dc_scale_req        (1'b0),
+    .dc_scale_in         ('0),
+    .dc_scale_grant      (),
+    .dc_div6             ('0),
+    .dc_mod6             ('0),
+    .levels              (quant_levels),
+    .levels_loop         (),
+    .levels_block8       (),
+    .levels_dc           (),
+    .scaled              (quant_scaled),
+    .scaled_loop         (),
+    .scaled_block8       (),
+    .scaled_dc           ()
+  );
 
   logic [355:0] stimulus [MAX_BLOCKS];
   logic [23:0] expected_fwd [MAX_BLOCKS];
