@@ -85,10 +85,12 @@ set_input_delay {*}$transport -min [expr {0.04 * $transport_period}] -add_delay 
 
 # Asynchronous resets
 # Each reset asserts asynchronously and is released through a two-flop synchronizer in its own domain.
-set_input_delay {*}$core -max [expr {0.50 * $core_period}] [get_ports core_rst_n]
-set_input_delay {*}$core -min [expr {0.04 * $core_period}] [get_ports core_rst_n]
-set_input_delay {*}$transport -max [expr {0.50 * $transport_period}] [get_ports transport_rst_n]
-set_input_delay {*}$transport -min [expr {0.04 * $transport_period}] [get_ports transport_rst_n]
+# The inputs are asynchronous, so their delays count from the clock edge itself and not from the
+# mean arrival at the registers: with the arrival added, the budget below was spent before the pin.
+set_input_delay -clock core_clk -max [expr {0.50 * $core_period}] [get_ports core_rst_n]
+set_input_delay -clock core_clk -min [expr {0.04 * $core_period}] [get_ports core_rst_n]
+set_input_delay -clock transport_clk -max [expr {0.50 * $transport_period}] [get_ports transport_rst_n]
+set_input_delay -clock transport_clk -min [expr {0.04 * $transport_period}] [get_ports transport_rst_n]
 
 # The assertion has only to reach the flops it clears within one cycle of their clock.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
@@ -99,10 +101,14 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports transport_rst_n]
 
 # Clock-domain crossings
-# The bitstream FIFO is the only crossing: its Gray pointers and reset copies enter two-flop synchronizers,
-# and its words are read only after their pointer has passed one. One core_clk period keeps the bits of a
-# pointer within one cycle of each other at the far side. A hold check between unrelated clocks means nothing.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks transport_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks transport_clk]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks transport_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks transport_clk] -to [get_clocks core_clk]
+# The bitstream FIFO is the only crossing: its Gray pointers and the reset copies enter synchronizers,
+# and its words are read only after their pointer has passed one. One core_clk period keeps the bits of
+# a pointer within one cycle of each other at the far side. A hold check between unrelated clocks means
+# nothing. The bounds name the FIFO's own registers, so that any other path between the clocks is
+# timed as a synchronous path and fails.
+set core_to_transport [get_cells {u_bs_out.write_gray* u_bs_out.g_entry*.stored* u_core_reset_sync.stage*}]
+set transport_to_core [get_cells {u_bs_out.read_gray* u_transport_reset_sync.stage*}]
+set_max_delay $core_period -ignore_clock_latency -from $core_to_transport -to [get_clocks transport_clk]
+set_false_path -hold -from $core_to_transport -to [get_clocks transport_clk]
+set_max_delay $core_period -ignore_clock_latency -from $transport_to_core -to [get_clocks core_clk]
+set_false_path -hold -from $transport_to_core -to [get_clocks core_clk]
