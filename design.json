@@ -33,10 +33,12 @@
     "rtl/intra_pred_8x8.sv",
     "rtl/intra_pred_chroma.sv",
     "rtl/intra_pred_plane.sv",
+    "rtl/intra_pred_taps.sv",
     "rtl/level_buf.sv",
     "rtl/mb_ctrl.sv",
     "rtl/mode_decide.sv",
     "rtl/nbr_store.sv",
+    "rtl/quant.sv",
     "rtl/quant_fwd.sv",
     "rtl/quant_inv.sv",
     "rtl/recon4x4.sv",
