@@ -20,6 +20,8 @@ export VENC_SDC = $(SDC_FILE)
 
 # scan_en stays free in the flow SDC, so that hold repair covers the shift paths too.
 export VENC_SCAN_FREE = 1
+# The crossing bounds name clocks in the flow and registers at sign-off (constraints/func.sdc).
+export VENC_FLOW = 1
 
 # Libraries
 # Synthesis maps at the slow corner. The SRAM has a typical view only, which serves both corners.
@@ -73,11 +75,10 @@ export IO_PLACER_V = met2
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(VENC_ROOT)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(VENC_ROOT)/flow/io_placement.tcl
-# The outline is larger than the cells need (mk/flow.mk, FLOW_UTILIZATION), and the placer spreads the
-# cells over all of it: at 0.60 it packs them into the part of the core nearest the macros' pins and
-# leaves the routing demand where it was.
-# At 25% of the free core the cells spread at 0.20 to 0.39 in 150 um squares (run R13).
-export PLACE_DENSITY = 0.34
+# The density target sits a little above the outline's 46% utilization, so that the placer spreads the
+# cells over the whole free core: at 0.60 it packs them into the part of the core nearest the macros'
+# pins and leaves the routing demand where it was (run R13, on a larger outline).
+export PLACE_DENSITY = 0.50
 # Timing-driven global placement. Its repair passes stall on scan_en and the clocks at 300,000 cells, so
 # flow/place_gp.tcl buffers the widest nets by location first (R06: -3.67 ns on wirelength alone,
 # -1.71 ns timing-driven, for 16% more cells).
