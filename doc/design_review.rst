@@ -349,3 +349,60 @@ README's results table and in signoff/pending.
        1,665 (open: chains ordered so that the clock arrival falls along them). On R19's routed
        layout the sign-off command's clock-pin slew check passes: worst 79.9 ps at tt, 0 of 30,911
        pins over (R17: 14,096).
+   * - R32
+     - At 8 lanes the 8x8 pass cannot hide in the 4x4 pass (288 idle predictor cycles, 256 of them
+       taken by Intra_16x16 and chroma), so each added cycle of an 8x8 block counts four times in the
+       candidate chain and again in the rerun. With one row a cycle a block takes 34 to 40 cycles
+       and a macroblock 1,443 to 1,515 cycles against 1,300.
+     - serious
+     - recon8x8 runs two rows or columns a cycle through two eight-point units in each direction,
+       24 cycles a block with the quantizer free, and the rerun runs each block once. LANES is 8
+       only because stage E then meets 1,300.
+     - Run R22: recon8x8 unit bench (FIGURE recon8x8_block_cycles 24); stage E unit bench at both
+       lane counts, worst 1,255 at 8 lanes and 816 at 16; top-level bench run workload, mb_cycles
+       1,257 at 8 lanes.
+   * - R33
+     - Arbitration at the quantizer's issue cycle alone breaks the 4x4 loop: a chroma DC block
+       issued in a free cycle reaches the dequantizer in the cycle of a 4x4 block issued a cycle
+       later, and the loop stretches past 13 cycles. Blocks of different QP are in flight together.
+     - serious
+     - The loop announces each issue a cycle ahead and owns both the quantizer slot and the scaling
+       slot three cycles later. The 8x8 path and the DC transforms take the free slots of each,
+       parking their operands outside the loop, and every issue carries its own QP and kind.
+     - Assertions loop_issue and loop_scale in quant; quant unit bench with the directed case of
+       every user requesting in one cycle and a check that each loop issue returns exactly three and
+       five cycles later (run R22); loop-latency bench (12 cycles); bench run back_to_back, whose
+       pictures use unequal chroma offsets.
+   * - R34
+     - If the Intra_16x16 candidate's levels first appeared in the final pass, the I_PCM bound would
+       pass 5,248 after up to 128 words and the 512 samples would follow, about 396 cycles more.
+     - serious (held in the design)
+     - The Intra_16x16 bound is taken during the decision in free quantizer slots (17 issues), so the
+       I_PCM choice precedes the final pass, which copies 171 packed words.
+     - Bench runs qp_low (I_PCM and Intra_16x16 winners) and workload (mb_cycles with I_PCM
+       macroblocks, 1,257 at 8 lanes); stage E unit bench, I_PCM winner 1,255 (run R22).
+   * - R35
+     - Halving the cells at the 46% outline does not lower the track demand, because the free core
+       shrinks with them. For the revised netlist to route at about 50% of the tracks, its wire must
+       fall to roughly 35 to 43% of the first pass's.
+     - serious
+     - The revision is judged by global-route usage and overflow of a trial placement at the 46%
+       outline, from a breakdown of the tracks by unit and net class, and not by the cell count.
+     - Run R21 (breakdown of the frozen netlist at 46%); run R23 (trial of the revised netlist at
+       46%).
+   * - R36
+     - LANES 8 saves about 3.5% of the block but adds a fifth engine to the chip, and leaves 61
+       cycles of margin against 194 at 16 lanes. The cell ceiling of twice the estimate admits
+       nearly all of the first pass's netlist.
+     - minor
+     - The size rule stands, with the cycle budget as its condition. Routing at 46% decides, not the
+       ceiling.
+     - Run R22: cells by unit and mb_cycles at both lane counts (45 cycles of margin at 8 lanes, 184
+       at 16).
+   * - R37
+     - An insertion delay of about 3.5 ns at ss is not supported by the first pass: scaling its
+       tree by the die span gives 3.6 to 5.8 ns.
+     - minor
+     - The specification derives the tree's insertion delay from the die span and the buffer
+       delays, and the tree is balanced so that each port's registers meet the skew bar.
+     - Open: no tree of the revised netlist has been built yet.
