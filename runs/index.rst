@@ -277,3 +277,12 @@ standard cells only.
      - -0.135 before; -0.026 after, 136 hold buffers
      - 0 (the stage's global route of the 11,549 nets)
      - 0 (router, eight passes, 24.77 m, 2,975,264 vias); 547 nets with antenna violations (router's check; 1,167 before)
+   * - R21
+     - breakdown of the frozen netlist (4ba6e25) at the 46% outline: place stage at density 0.50, global routing with R13h's settings and congestion allowed, no tree; wire and overflow by unit and net class (scripts/route_breakdown.py)
+     - 337,711 synthesized; 385,825 placed (taps aside)
+     - 2,746,879 um2 of cells placed (47.5% of the free core)
+     - -0.518 placed (estimate)
+     - -79.25 placed (estimate)
+     - +0.166 at ff placed
+     - 30,329 gcell-layers at 78.07% of the tracks, 46% of it over the SRAMs (30,368,100 um)
+     - not run
