@@ -1,8 +1,7 @@
-# SRAM placement: two rows along the north and south core edges, the source buffers in the band between them
+# SRAM placement: two rows of five along the north and south core edges, the band between them left to the logic
 
 set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
 set halo 5.0
-set band_inset 25.0
 set min_channel 30.0
 set site_width 0.46
 
@@ -38,8 +37,11 @@ set width [ord::dbu_to_microns [$master getWidth]]
 set height [ord::dbu_to_microns [$master getHeight]]
 
 # Channels
-# The four macros of a row fill the core width, so the three channels share what is left over.
-set channel [expr {floor(($core_urx - $core_llx - 4.0 * $width) / 3.0 / $site_width) * $site_width}]
+# The five macros of a row fill the core width, so the four channels share what is left over. The
+# source buffers sat in the band until run R21, where 46% of the global-routing overflow lay over the
+# SRAMs and source buffer 0 alone took a tenth of it: the band's wires had to cross them.
+set columns 5
+set channel [expr {floor(($core_urx - $core_llx - $columns * $width) / ($columns - 1) / $site_width) * $site_width}]
 if {$channel < $min_channel} {
     utl::error FLW 903 "channels of $channel um are narrower than $min_channel um: the core is too small"
 }
@@ -51,15 +53,19 @@ set south_y $core_lly
 # In R0 port 0's data pins lie on the south edge and its address pins on the west edge.
 # North-row macros keep data to the south, south-row macros are flipped to face north,
 # and each macro turns its address edge toward a channel rather than the die edge.
+# The source buffers stand at the west end, next to src_in and the source pins, and the
+# level buffers at the east end, next to CAVLC and the bitstream pins.
 set arrangement {
-    u_nbr_store/u_cs    0 north MY
-    u_nbr_store/u_rb0   1 north MY
-    u_nbr_store/u_rb1   2 north R0
-    u_level_buf/u_ls0   3 north R0
-    u_nbr_store/u_rb4   0 south R180
-    u_nbr_store/u_rb2   1 south R180
-    u_nbr_store/u_rb3   2 south MX
-    u_level_buf/u_ls1   3 south MX
+    u_src_buf/u_sb0     0 north MY
+    u_nbr_store/u_cs    1 north MY
+    u_nbr_store/u_rb0   2 north MY
+    u_nbr_store/u_rb1   3 north R0
+    u_level_buf/u_ls0   4 north R0
+    u_src_buf/u_sb1     0 south R180
+    u_nbr_store/u_rb4   1 south R180
+    u_nbr_store/u_rb2   2 south R180
+    u_nbr_store/u_rb3   3 south MX
+    u_level_buf/u_ls1   4 south MX
 }
 
 foreach {path column row orient} $arrangement {
@@ -69,21 +75,12 @@ foreach {path column row orient} $arrangement {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
 
-# Source buffers
-# Both long edges open onto the band, and port 0's address edge faces inward.
-set band_y [expr {$band_lly + floor(($band_ury - $band_lly - $height) / 2.0 / 0.005) * 0.005}]
-set west_x [expr {$core_llx + ceil($band_inset / $site_width) * $site_width}]
-set east_x [expr {$core_urx - ceil($band_inset / $site_width) * $site_width - $width}]
-set east_x [expr {$core_llx + floor(($east_x - $core_llx) / $site_width) * $site_width}]
-place_macro -macro_name [[find_sram $srams u_src_buf/u_sb0] getName] -location [list $west_x $band_y] -orientation MY -exact
-place_macro -macro_name [[find_sram $srams u_src_buf/u_sb1] getName] -location [list $east_x $band_y] -orientation R0 -exact
-
 # Channel mouths
 # The placer fills the channels up to the band, and global routing then overflows where they open
 # onto it. A soft blockage keeps the last 30 um of each channel free for the wires, while the address
 # pins further in keep their registers next to them.
 set mouth 30.0
-for {set column 0} {$column < 3} {incr column} {
+for {set column 0} {$column < $columns - 1} {incr column} {
     set left [expr {$core_llx + $column * ($width + $channel) + $width}]
     set right [expr {$left + $channel}]
     create_blockage -region [list $left $north_y $right [expr {$north_y + $mouth}]] -soft

@@ -51,15 +51,12 @@ synth: platform sources
 	$(STAGE_INPUTS) synth '1_*' flow/config.mk flow/synth_canonicalize.tcl constraints/func.sdc
 	$(ORFS) synth
 
-# From the RTL freeze the outline follows the frozen design's placed standard-cell area (run R07, scan
-# flops in, taps out) at 46%, as the floorplan targets ask, and no longer the synthesized area.
-FROZEN_CELL_AREA ?= 2657092
-# The 46% outline does not route: global routing overflowed 152,761 gcell-layers at 80% of the tracks
-# (run R10). At 25% the overflow fell to 6,319, around one SRAM, at 47% of the tracks (run R13), and
-# placed timing was -0.59 ns against -1.26 ns at 30% (R12). The flow sizes the outline at 25% until the
-# datapath is smaller, and the floorplan check reports that as a waived miss of the 46% target.
-FLOW_UTILIZATION ?= 0.25
-FLOW_UTILIZATION_WAIVER ?= the 46% outline overflows global routing (run R10); the flow uses 25% (run R13) until the datapath is smaller
+# The outline follows a placed standard-cell area (scan flops in, taps out) at 46% of the free core and
+# 1.4:1, as the floorplan targets ask. The area is that of the revised datapath's trial placement (run
+# R23), until the revised RTL is frozen.
+FROZEN_CELL_AREA ?= 2335679
+FLOW_UTILIZATION ?= 0.46
+FLOW_UTILIZATION_WAIVER ?= the outline must be sized at 46% of the free core
 
 outline: synth
 	SYNTH_ODB=$(if $(FROZEN_CELL_AREA),,$(FLOW_RESULTS)/1_synth.odb) CELL_AREA_UM2=$(FROZEN_CELL_AREA) UTILIZATION=$(FLOW_UTILIZATION) \

@@ -286,3 +286,21 @@ standard cells only.
      - +0.166 at ff placed
      - 30,329 gcell-layers at 78.07% of the tracks, 46% of it over the SRAMs (30,368,100 um)
      - not run
+   * - R22
+     - shared quantizer, two-row 8x8 path, LANES 8 (b17a7d2): unit benches, stage E at both lane counts, top-level bench, sign-off command on the sources; hierarchical synthesis by unit before and after
+     - 248,774 synthesized (flat, 28,879 flops); 301,386 hierarchical (381,013 before)
+     - 1,680,454 um2 of cells synthesized (flat)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+   * - R23
+     - first trial of R22's netlist on a 46% outline from an estimated placed area: place stage at density 0.50, global routing with R13h's settings stopped in its eleventh extra pass (not converging)
+     - 307,828 placed (taps aside)
+     - 2,335,679 um2 of cells placed (51.1% of the free core)
+     - -1.853 placed (estimate)
+     - -2,527.4 placed (estimate)
+     - +0.165 at ff placed
+     - more than 20,000 gcells (the report's limit), 32,279 gcells of two-dimensional overflow after 10 passes, mostly over the SRAMs
+     - not run

@@ -1,0 +1,115 @@
+R23: the revised netlist on a 46% outline, a first trial
+========================================================
+
+R22's netlist (RTL b17a7d2, flow d10e5c1, flat synthesis 248,774 cells and 1,680,454 um2 of standard
+cells) was placed with the flow's place stage on an outline sized from an estimate of its placed area
+(FROZEN_CELL_AREA 2,100,000 um2, 1.25 times the synthesized area, at 46% and 1.4:1), with a
+placement density of 0.50 and four threads, and then globally routed with R13h's settings in a
+session of its own (the script of R21 with this variant's database). No clock tree was built, so the
+clocks run through the placement's location buffers, as in R21. Build variant base of the trial
+build folder.
+
+Placement
+---------
+
+::
+
+    outline: die 3023.12 x 2159.68 um (1.400:1), core 3013.00 x 2148.80 um, free core 4567209 um2
+    [INFO GPL-1005] Routability final weighted congestion: 1.5181
+    repair_timing:  final | -1.780 ns | TNS -793.5 | 2423 endpoints left | u_enc_seq.u_r8.block8_coef[203]
+    worst slack max -1.853    worst slack min 0.165    tns max -2527.351
+
+Synthesis, floorplan and placement took 10, 1 and 36 minutes. The placed standard cells, taps left
+out, measure 2,335,679 um2 (307,828 cells, 28,879 flops, all scan flops): 39% over the synthesized
+area, as in R19, so the estimate was low and the placement stands at 51.1% of the free core, not
+46%. That area gives the 46% outline used from now on (mk/flow.mk): die 3,139.96 x 2,244.00 um,
+7.046 mm2, inside the limit of 7.75 mm2.
+
+Placed timing at ss (placement parasitics, ideal clocks, estimates since the SRAMs have a typical
+view only) misses the 5% bar of -0.67 ns by 1.2 ns, and the misses are not one path. The worst
+endpoint of each unit after the repair (own probe on 3_place.odb, every register D pin of the unit):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Worst slack (ns)
+     - Path
+   * - recon8x8
+     - -1.853
+     - inverse_rows to recon: inverse column pass, rounding, prediction add and clip in one cycle
+       (about 80 cells, mostly ripple-carry nand2 chains)
+   * - quant
+     - -1.844
+     - recon8x8's scaling read pointer through the level register's row-pair select and quant's
+       operand select into the scaling multiplier
+   * - dc_xform
+     - -1.826
+     - chroma_pairs through the Hadamard row select into the work array
+   * - mode_decide
+     - -1.817
+     - the 8-lane half select (ready) into the column Hadamard
+   * - enc_seq_lvl
+     - -1.794
+     - recon8x8's level read pointer through the level register's select into the 8x8 list counts
+   * - intra_pred
+     - -1.787
+     - the block's top references into the prediction register (before the repair: the plane base
+       select by the request's block index, -9.475 ns)
+   * - recon4x4
+     - -1.762
+     - quant's scaled values into the 4x4 inverse rows
+   * - enc_seq (request register)
+     - -1.046
+     - blk4 into req_pred_sel
+   * - cavlc
+     - -0.148
+     -
+   * - refs, source block register, row stores
+     - +1.72 to +1.98
+     -
+
+The repair worked the worst 20% of the 3,231 failing endpoints and stopped at -1.780 ns on
+recon8x8's column pass (RSZ-0062), so the even spread at about -1.8 ns shows where the repair ended,
+not the depth of every group. The structural ones are recon8x8's column pass and level register
+reads and the predictor's plane select, which no sizing can bring under a cycle. Their fixes are in
+hand as RTL changes (a park register for the scaling operand and for the level groups, the
+rounding and prediction folded into the last butterfly, the plane base registered with the request).
+
+Global routing
+--------------
+
+Pin access took 9 min 16 s. After the first pass the router ran its extra passes against overflow,
+and its two-dimensional congestion report held more than 20,000 gcells (the report's limit) with
+33,110 gcells of overflow after 5 passes and 32,279 after 10. With no sign of convergence the session
+was stopped in its eleventh pass, so no layer table or wirelength was reported. R21's frozen netlist
+on its larger outline had 24,717 and 20,168 at the same points.
+
+.. image:: r23_congestion.png
+   :alt: R23 two-dimensional overflow after 10 passes: over the SRAMs of both rows and over the two source buffers in the band
+
+.. image:: r23_density.png
+   :alt: R23 cell density after placement: dense in the west third and around the source buffers
+
+The overflow lies over the SRAMs (the report is cut at 10,000 gcells a direction, so the map is not
+complete): over the source buffers in the band, and over the macros of both rows where the wires of
+the channels and the band cross them. That repeats R21, where 46% of the overflow lay over the
+SRAMs and source buffer 0 alone took a tenth. The revised netlist places 80% of R21's cells
+(307,828 against 385,825) on 79% of its tracks (3.25 against 4.13 million after the layer
+adjustments), at 51% rather than 46% of its free core, and routes worse.
+
+Decision
+--------
+
+- The SRAMs go into two rows of five along the north and south core edges, with the source buffers
+  at the west end and the level buffers at the east end, so that the band holds only logic
+  (flow/floorplan.tcl, flow/io_placement.tcl); the outline follows the measured placed area at 46%.
+  Run R23b places and routes that floorplan.
+- The timing fixes above go into the RTL before the next trial.
+
+Not run
+-------
+
+No clock tree, no timing at global-routing parasitics, no antenna or detailed routing. The trial
+tree's insertion delay and port-register spread that the floorplan targets ask for were not
+measured.
