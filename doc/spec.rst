@@ -500,13 +500,12 @@ Floorplan
 ---------
 
 Utilization is standard-cell area over the core less the macro footprints. Ten macros of 479.78 by
-397.5 um take 1,907,126 um2. At the planned 0.55 mm2 of cells and 46% utilization the core needs
-1.907 + 0.55 / 0.46 = 3.10 mm2, a 1.4:1 rectangle of about 2,085 by 1,490 um. The outline is fixed
-at RTL freeze from the measured cell area: 2,657,092 um2 placed (run R07) gives 3,292.68 by
-2,352.80 um at 46%. That outline overflows global routing (run R10), so until the datapath is smaller
-the flow sizes the outline at 25% of the free core, 4,202.10 by 3,002.88 um, with a placement density
-of 0.34 that spreads the cells over all of it (run R13). The macros keep the arrangement below at
-either size.
+397.5 um take 1,907,126 um2. The outline is 46% of the free core at 1.4:1, sized from the placed
+standard-cell area (scan flops in, taps out). The revised datapath places 2,335,679 um2 (run R23, 39%
+over its synthesized area), so the core needs 1.907 + 2.336 / 0.46 = 6.989 mm2: a core of 3,129.84
+by 2,233.12 um and a die of 3,139.96 by 2,244.00 um, 7.046 mm2 (flow/outline.tcl). The first
+freeze's netlist (2,657,092 um2 placed, run R07) gave 3,292.68 by 2,352.80 um, and no outline may be
+larger than that one. The figures are fixed again when the revised RTL is frozen.
 
 .. list-table::
    :header-rows: 1
@@ -515,22 +514,20 @@ either size.
      - Macros, west to east
      - Port 0 data faces
    * - North row
-     - CS, RB0, RB1, LS0
+     - SB0, CS, RB0, RB1, LS0
      - South, into the band
    * - South row
-     - RB4, RB2, RB3, LS1
+     - SB1, RB4, RB2, RB3, LS1
      - North, into the band
-   * - Band, west end, 25 um from the edge
-     - SB0
-     - Both long edges face the band
-   * - Band, east end, 25 um from the edge
-     - SB1
-     - Both long edges face the band
+
+The source buffers stand at the west end of each row, next to src_in and the source pins, and the
+level buffers at the east end, next to CAVLC and the bitstream pins. Until run R23 the source
+buffers sat in the band, where the band's wires had to cross them: in R21 and R23 most of the
+global-routing overflow lay over the SRAMs. With five macros a row the four channels are 182.6 um
+wide on the revised outline, and the band between the rows is 1,438 um high.
 
 Macros stay in R0, MX, MY or R180, so that their vertical met4 supply straps cross the block's met5
-straps. The band between the rows is about 650 um high. The 16-lane datapath fills its middle,
-about 1,015 by 650 um; src_in sits beside SB0 at the west end, and CAVLC and bs_out beside SB1 at
-the east end. Channels between macros are at least 30 um. Pins: src_*, core_clk and core_rst_n on
+straps. Channels between macros are at least 30 um. Pins: src_*, core_clk and core_rst_n on
 the west edge; bs_*, transport_clk and transport_rst_n on the east edge; scan_* and test_mode on the
 south edge.
 
