@@ -3,8 +3,8 @@
 venc is one intra encoder engine of the Guadix-VENC H.264 High 4:2:2 Intra contribution encoder. It takes
 4:2:2 10-bit macroblocks and in-band configuration packets on a 32-bit valid/ready source stream at 75 MHz,
 chooses an intra mode for each macroblock (4x4, 8x8, 16x16, 4:2:2 chroma, or I_PCM), reconstructs it, codes
-it with CAVLC and writes one Annex B slice NAL unit per picture on a 32-bit bitstream port at 50 MHz. Four
-engines carry 1080i60 or 1080p30. The block is hardened as one level on sky130hd with ten
+it with CAVLC and writes one Annex B slice NAL unit per picture on a 32-bit bitstream port at 50 MHz. Five
+engines at 8 sample lanes carry 1080i60 or 1080p30. The block is hardened as one level on sky130hd with ten
 sky130_sram_1kbyte_1rw1r_32x256_8 macros.
 
 ![Placement of the venc level: ten SRAMs in two rows and the band, logic between them](doc/images/placement.png)
@@ -13,35 +13,29 @@ The design is described in doc/spec.rst (function, pipeline, budgets, floorplan)
 formats and behaviour at the ports) and doc/design_review.rst (faults found in the plan and their tests).
 Run records are in runs/.
 
-**Status: not signed off.** The RTL is functionally complete, matches the
-reference model word for word on all twelve bench runs, and is frozen (commit 4ba6e25). The design is
-about ten times the planned size, and its wiring outgrows met1 to met5 on the 46% outline that the
-freeze asks for (R10: 152,761 gcell-layers of global-routing overflow). The flow therefore sizes the
-outline at 25% of the free core, a waived miss of the floorplan target (mk/flow.mk, runs R12 and R13).
+**Status: not signed off; the datapath is being revised.** The first full pass (R19, R20) ran the
+flow and the whole sign-off command to a verdict (SIGNOFF FAIL) on the RTL frozen at 4ba6e25, on a
+25% outline that waived the floorplan target. That netlist does not route at the 46% outline the
+target asks for (R21: 30,329 gcell-layers of overflow at 78% of the tracks, 46% of it over the SRAMs,
+the predictor and enc_seq's block buses the largest users), so the waiver is withdrawn and the
+datapath changes until it routes there.
 
-`make signoff` ran to its verdict for the first time on R19's layout (commit cf90bc7): the flow
-from an empty build folder to the GDS in one working session (about five and a half hours), and, in
-the same build folder kept into the next session, the project's steps and the whole sign-off command
-(3 h 23 min at four checks at a time). Its verdict is **SIGNOFF FAIL**: 19 checks passed, LVS, the
-drop, power, gate simulation, equivalence with the synthesized netlist and the proof against the RTL
-among them, and all of the project's steps passed (hand-off, withdrawn macro, four-state, both latency
-benches, floorplan, scan shift of the routed netlist, clock report). Open, with their rows in
-signoff/pending: size, antennas (1,167 nets), setup (-3.929 ns at ss on 2,480 endpoints) with one
-hold miss of 7.7 ps at ss and a recovery miss on the core reset port, port-register clock skew at ss
-(0.824 ns against 0.5), slew and capacitance on the routed wires, and the record. Failed outside the
-pending list: one met5 notch inside a net that the kit's deck and the routing check find (now listed),
-and the rows for the RTL proof and the goals, which no longer cover a miss and are removed
-(runs/r19_release_build.rst).
+The revision so far (runs R22 and R23, commits b17a7d2 to 7bb9757): one shared quantizer unit
+(quant, 16 quantizer and 16 scaling lanes) serves the 4x4 loop, the 8x8 path and the DC transforms;
+the 8x8 path runs two rows or columns a cycle through two eight-point units in each direction (24
+cycles a block); the DC transforms keep only their Hadamards; LANES is 8, since stage E then meets
+its budget of 1,300 cycles (1,257 on the workload), so the chip carries a fifth engine. Every bench
+run still matches the model word for word, coverage is 97.9% of lines and 95.5% of branches, and
+the mutants check passes. The engine is 21% smaller (301,386 against 381,013 cells in hierarchical
+synthesis, 248,774 flat), not half. Its first trial on a 46% outline (R23) places at -1.853 ns at ss
+with every datapath unit near that figure, and its global routing does not converge, again mostly
+over the SRAMs. The SRAMs now stand in two rows of five along the north and south edges, so that the
+band holds only logic, and the outline follows the measured placed area (die 3,139.96 x 2,244.00 um,
+7.046 mm2). The RTL is not frozen again yet.
 
-The timing and antenna repair on the routed layout is a stage of its own (`make eco`, flow/eco.tcl):
-it reads the routed wires as extracted with the rules that sign-off uses (11 ps from sign-off's worst
-slack on R19's layout), repairs slew, capacitance, setup and hold there, puts a diode beside each gate
-pin over an antenna ratio, legalizes only the changed cells and routes again only the nets whose pins
-changed. In its trial on R19's routed database (run R20, runs/r20_eco_trial.rst) the total negative
-slack, hold, slew, capacitance and antenna figures all improved (antenna nets 1,167 to 547), but one
-clone that the repair placed 940 um from its driver, judged by the wire-load model, left the worst
-path at -9.425 ns. The finish stage therefore still reads the routed database as before; placement as
-the repair's source for the changed nets is the next setting to try.
+The figures of the first full pass below stay as the record of that layout (runs/r19_release_build.rst,
+runs/r20_eco_trial.rst); the repair stage on the routed layout (`make eco`, flow/eco.tcl) was tried on
+it and is not yet in the finish chain.
 
 ![R19 routed layout](runs/r19_layout.png)
 
@@ -52,18 +46,18 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Bitstream equal to the reference model | every bench run | 12 of 12 runs pass | `make ci-bench` (signoff --only lock,design,bench,coverage,mutants), 4ba6e25 |
+| Bitstream equal to the reference model | every bench run | 12 of 12 runs pass | `signoff run --only lock,design,bench,coverage,mutants`, d10e5c1 sources (R22) |
 | Decoder cross-check of the model | decoded pictures equal the model's reconstruction | 39 pictures and field pairs equal, every macroblock type and chroma mode used | `make model`, 76daec2 |
-| Cycles a macroblock | at most 1,000 at 16 lanes | 806 (`FIGURE mb_cycles`, workload) | bench run workload, 4ba6e25 |
-| Sample lanes | 8 to 16 | 16 | bench, 4ba6e25 |
+| Cycles a macroblock | at most 1,000 at 16 lanes, 1,300 at 8 | 1,257 at 8 lanes (`FIGURE mb_cycles`, workload); stage E unit bench worst 1,255 at 8 lanes and 816 at 16 (R22); 806 at 16 lanes on the frozen RTL | bench run workload and make eseq-units, b17a7d2 (R22); 4ba6e25 |
+| Sample lanes | 8 to 16, nearest the planned size while stage E meets its budget | 8 (the chip carries a fifth engine) | R22, b17a7d2 |
 | Row store fetch | at most 3 cycles | 3 | `make fetch-latency`, a2df48e |
 | 4x4 loop | at most 13 cycles | 12 | `make loop-latency`, a2df48e |
-| Coverage | 90% of lines and branches | 97.9% of lines, 95.5% of branches | `make ci-bench`, 4ba6e25 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20; the six survivors (22, 24, 91, 103, 105, 106) read as equivalent from the RTL and by hand-mutated bench runs, not proved, and are listed in signoff/pending | `signoff run --only lock,design,bench,coverage,mutants`, 2ffa6c7 |
+| Coverage | 90% of lines and branches | 97.9% of lines, 95.5% of branches | `signoff run --only ...,coverage`, d10e5c1 sources (R22) |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%); survivors 25, 28, 103 and 105 read as equivalent from the RTL and by hand-mutated bench runs, not proved; 5 (an 8x8 MF bit) and 13 (a DC value of a block that is never a neighbor) are not caught by the top-level bench and are killed by the quant and dc_xform unit benches; all six are listed in signoff/pending | `signoff run --only lock,design,bench,coverage,mutants`, d10e5c1 sources (R22) |
 | Four-state reset check | no unknown control output | pass | `make four-state`, a2df48e |
-| Cells | about 38,000 (1.5 x 76,000 allowed in synthesis) | 334,972 (2.14 mm2 of cells, 30,957 flops); 337,711 with 30,911 flops after the naming hook | R07, 4ba6e25; R17, 9aa2e9c |
-| Utilization | 46% of the free core at RTL freeze | missed, waived with its reason: the flow sizes the outline at 25% of the frozen design's placed area (26.9% placed and repaired, R13), because 46% overflows global routing (R10: 46.0% sized, 47.6% placed) | R13, R10, check-floorplan, 31cc898 |
-| Outline | 1.4:1 rectangle | 4,202.10 x 3,002.88 um (1.399:1) at 25% (R13); the 46% outline of the freeze would be 3,292.68 x 2,352.80 um | R13, R10 |
+| Cells | at most 330,000 (twice the corrected plan of 165,000) | 248,774 synthesized flat (1.68 mm2, 28,879 flops), 307,828 placed (2.34 mm2); frozen RTL: 337,711 synthesized, 385,825 placed | R22, R23, b17a7d2; R19, R21 |
+| Utilization | 46% of the free core at RTL freeze, no other value at any stage | the flow sizes the outline at 46% of the revised netlist's placed area (mk/flow.mk, no waiver); R23's first trial was sized from an estimate and placed at 51.1%; the frozen netlist at 46% overflows global routing (R21: 30,329 gcell-layers), and the revised one has not yet routed there | R23, R21, 7bb9757 |
+| Outline | 1.4:1 rectangle, die at most 7,750,000 um2 | 3,139.96 x 2,244.00 um (1.399:1), 7,046,070 um2, from R23's placed area; R19's layout used 4,202.10 x 3,002.88 um at 25% | R23, 7bb9757; R13 |
 | Macro arrangement, pins, grid layers, scan chains | the plan's first arrangement, met1 to met5, grid on met4 and met5, eight chains | pass | R07, check-floorplan and check-place, 4ba6e25 |
 | Constraints | both modes constrained, every exception with a reason | early check pass | R03, `signoff run --early` |
 | Scan chains shift | every chain, by the project's own simulation | 8 chains (4,407 or 4,408 flops each and 59) on the routed netlist, no mismatch | R19 (`make signoff`, scan-final), cf90bc7 at 959ecad; R17, c86aea2 |
@@ -98,16 +92,14 @@ on every layer and all met3 tracks, nothing is over (R13h). runs/ gives the brea
 
 ## RTL freeze
 
-The RTL is frozen at commit 4ba6e25: rtl/ and design.json have not changed since. A later RTL change
-needs a reason from a report, a review or a failing test, and is listed here with it.
-
-The frozen design measures 2,657,092 um2 of standard cells placed (373,077 cells, every flop a scan flop,
-well taps left out, no fill or decap at that stage; run R07). At 46% of the free core and a 1.4:1
-aspect, with the ten SRAMs (1,907,125 um2) inside the core and the flow's margins, that gives a core of
-3,282.56 x 2,341.92 um and a die of 3,292.68 x 2,352.80 um, 7.747 mm2 (flow/outline.tcl with that cell
-area). That outline does not route (R10), so the flow uses 25% of the free core instead, a die of
-4,202.10 x 3,002.88 um, 12.62 mm2 (R13; R07 to R09 used the synthesized-area outline, 3,043.82 x
-2,176.00 um).
+The RTL was frozen at commit 4ba6e25, and its netlist (2,657,092 um2 of standard cells placed, run
+R07) gave the largest outline allowed: a die of 3,292.68 x 2,352.80 um, 7.747 mm2, at 46% and 1.4:1.
+It changed since then for reasons from the reports: that netlist does not route at 46% (R10, R21),
+its transform paths held 54 quantizer and scaling lanes that are each busy in fewer than one cycle
+in twenty (R01, R19), and its 8x8 path needed 22 eight-point units (review row R32). The changes are
+listed with their tests in runs/r22_shared_quantizer.rst. The RTL is not frozen again until a trial
+of the revised netlist routes at the 46% outline; the freeze will be declared here with its commit
+and its placed area.
 
 ## Tools
 
