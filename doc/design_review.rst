@@ -406,3 +406,25 @@ README's results table and in signoff/pending.
      - The specification derives the tree's insertion delay from the die span and the buffer
        delays, and the tree is balanced so that each port's registers meet the skew bar.
      - Open: no tree of the revised netlist has been built yet.
+   * - R38
+     - The reset ports' input delays counted from the mean clock arrival at the registers, so the
+       one-period bound on the assertion was spent before the pin: R19 missed recovery by 0.462 ns
+       at ss from core_rst_n to the first reset synchronizer stage.
+     - moderate
+     - The reset ports are asynchronous inputs, and their delays now count from the clock edge
+       itself (commit f92ff51). The bound of one period and the false hold path stay.
+     - R19's routed layout timed again with the revised constraints (own session, ss, R19's
+       extracted parasitics): +6.98 ns on core_rst_n to u_core_reset_sync.stage[0], +7.01 ns to
+       stage[1]. No layout has been built with them yet.
+   * - R39
+     - The two set_max_delay lines between core_clk and transport_clk covered every path between
+       the clocks, so a new crossing would have been bounded by one period and hidden.
+     - moderate
+     - At sign-off the bounds start only at the FIFO's pointer, word and reset-copy registers (the
+       binary pointers too, since synthesis merges their top bits with the Gray ones); any other path
+       between the clocks is timed as synchronous. The flow keeps clock-wide bounds, because its
+       scan swap after the constraints are read would empty the register lists (commit d10e5c1).
+     - R19's routed layout timed with the revised constraints: every core_clk to transport_clk
+       and transport_clk to core_clk path ends in the bounded group (the read pointer's top bit
+       fell outside it until the binary pointers were named). Sign-off's crossings check on a
+       revised layout is not run yet.
