@@ -304,3 +304,12 @@ standard cells only.
      - +0.165 at ff placed
      - more than 20,000 gcells (the report's limit), 32,279 gcells of two-dimensional overflow after 10 passes, mostly over the SRAMs
      - not run
+   * - R23b
+     - R22's netlist on the 46% outline from R23's placed area, SRAMs in two rows of five: place stage at density 0.50, global routing with R13h's settings (congestion allowed)
+     - 313,468 placed (taps aside)
+     - 2,397,597 um2 of cells placed (47.2% of the free core)
+     - -3.314 placed (estimate)
+     - -6,299.5 placed (estimate)
+     - +0.166 at ff placed
+     - 27,761 gcells of two-dimensional overflow after 10 passes (19,640 gcells), over the band's logic and the rows' inner edges
+     - not run

@@ -104,12 +104,82 @@ Decision
 - The SRAMs go into two rows of five along the north and south core edges, with the source buffers
   at the west end and the level buffers at the east end, so that the band holds only logic
   (flow/floorplan.tcl, flow/io_placement.tcl); the outline follows the measured placed area at 46%.
-  Run R23b places and routes that floorplan.
+  R23b below places and routes that floorplan.
 - The timing fixes above go into the RTL before the next trial.
+
+R23b: five SRAMs a row
+----------------------
+
+R23b places the same synthesized netlist (build variant f5, the synthesis of R23 copied in) on the
+outline that R23's placed area gives at 46%, with the SRAMs in two rows of five (commit 7bb9757), ten
+threads, and routes it globally as before::
+
+    outline: die 3139.96 x 2244.00 um (1.399:1), core 3129.84 x 2233.12 um, free core 5082183 um2
+    [INFO FLW-0904] SRAM rows placed: channels 182.62 um, band 402.94 to 1841.06 um
+    [INFO GPL-1005] Routability final weighted congestion: 1.6694
+    repair_timing:  final | -3.252 ns | TNS -3831.9 | 3637 endpoints left
+    worst slack max -3.314    worst slack min 0.166    tns max -6299.510
+
+The place stage took 49 minutes. It holds 2,397,597 um2 of cells (313,468 cells, taps aside), 47.2% of
+the free core; the floorplan check passes at the 46% target without a waiver (the sizing area is
+46.0%, orientations, halos, pins, supply pins and the eight chains as specified).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R21 (frozen netlist, 46%)
+     - R23 (revised, 51%)
+     - R23b (revised, 46%, five a row)
+   * - Die (mm2)
+     - 7.747
+     - 6.529
+     - 7.046
+   * - Placer's final weighted congestion
+     - 1.456
+     - 1.518
+     - 1.669
+   * - Worst setup placed at ss (ns)
+     - -0.518
+     - -1.853
+     - -3.314
+   * - Two-dimensional overflow after 5 passes
+     - 24,717
+     - 33,110 (report cut at 20,000 gcells)
+     - 30,800 (report cut at 20,000 gcells)
+   * - Two-dimensional overflow after 10 passes
+     - 20,168
+     - 32,279 (cut)
+     - 27,761 (19,640 gcells)
+
+.. image:: r23b_congestion.png
+   :alt: R23b two-dimensional overflow after 10 passes: over the band's logic in diagonal streaks and along the inner edges of both SRAM rows
+
+.. image:: r23b_density.png
+   :alt: R23b cell density after placement: cells spread over the band and the five-macro channels
+
+With the SRAMs out of the band the overflow no longer sits over them. It lies over the logic in the
+band and along the inner edges of both rows, where the nets of the macro pins meet the band's own
+wires, and it is less than R23's but more than R21's. Placed timing is worse by 1.5 ns. The placer
+spread the cells further for routability (its routability mode raised the target density to 1.05
+before it went back to its least congested iteration), and every unit's worst path lies near -3.2 ns (own probe: recon8x8 -3.314, quant -3.256, intra_pred -3.248, enc_seq_lvl -3.243,
+dc_xform -3.220, recon4x4 -3.217, mode_decide -3.100 ns). The revised netlist therefore does not
+route at 46% with either floorplan, and its wire, not the SRAMs' place alone, is what has to come
+down.
+
+What next
+---------
+
+The wire has to fall where it is used now. R22 added wide buses between the users and the shared
+quantizer (four operand buses of 272 to 320 bits into quant and 560 bits of results out to three
+units), and the predictor, enc_seq's block buses (pred and blk_data to three consumers each) and the
+source block register's selects were the largest users in R21. The next trial is judged the same
+way, at the 46% outline and no other.
 
 Not run
 -------
 
 No clock tree, no timing at global-routing parasitics, no antenna or detailed routing. The trial
 tree's insertion delay and port-register spread that the floorplan targets ask for were not
-measured.
+measured. R23's routing session was stopped in its eleventh extra pass; R23b's is reported up to its
+tenth.
