@@ -271,13 +271,21 @@ a cycle, with a transpose register between each pair of passes.
    * - 6 to 9
      - Forward columns, two a cycle, each pair parked for quant
    * - 7 to 10
-     - Quantizer issues of the column pairs, levels into the level transpose register
+     - Quantizer issues of the column pairs; levels return in cycles 10 to 13 into the level
+       transpose register
+   * - 13
+     - Row pair 0 loaded into the scaling park register and the level group register, columns 6
+       and 7 taken straight from quant
    * - 14 to 17
-     - Scaling issues of the row pairs, and the level groups to stage E (row pairs)
+     - Scaling issues of the row pairs in the order 0, 1, 3, 2, and the level groups to stage E in
+       the order 0 to 3
    * - 16 to 19
      - Inverse rows, two a cycle, into the last transpose register
+   * - 19 to 22
+     - First half of the inverse columns: every term but rows 4 and 5, with the rounding and the
+       prediction (64p + 32) already added
    * - 20 to 23
-     - Inverse columns, two a cycle, prediction added, clipped, column pairs out
+     - Second half: rows 4 and 5 added, clipped, column pairs out
 
 A block therefore takes 24 cycles from quarter 0 to its last reconstructed column pair when the
 quantizer is free, and one more cycle for each cycle that it waits for a slot. The level groups go

@@ -1,8 +1,10 @@
 // Intra_8x8 reconstruction path. A block comes in as four raster quarters and goes through two
 // eight-point units in each direction, two rows or two columns a cycle, with a transpose register
 // after the forward rows, after quantization and after the inverse rows. The shared quant unit
-// quantizes column pairs and scales row pairs. Stage E and the scaling issues read the level
-// register on pointers of their own, so a slow level consumer never holds up the reconstruction.
+// quantizes column pairs and scales row pairs, the pair of rows 4 and 5 last, and the inverse column
+// pass runs in two steps, the first of which needs no row of that pair. Stage E and the scaling
+// issues read the level register on pointers of their own, so a slow level consumer never holds up
+// the reconstruction.
 module recon8x8
   import venc_pkg::*;
 (
@@ -57,6 +59,8 @@ module recon8x8
   localparam int COEF_BITS = ROW_BITS + 3;
   localparam int D_BITS = 19;
   localparam int INV_BITS = 20;
+  localparam int ODD_BITS = INV_BITS + 2;
+  localparam int SUM_BITS = INV_BITS + 1;
   localparam int ROUND_BITS = 6;
 
   // Block intake. The front (quarters, forward rows, forward columns) holds one block, and the
@@ -229,6 +233,8 @@ module recon8x8
   logic [2:0] scale_read;
   logic [2:0] scale_next;
   logic level_claim;
+  logic level_last;
+  logic [2:0] last_pair_granted;
   logic level_complete;
   logic level_complete_next;
   logic [7:0] level_tag;
@@ -237,9 +243,9 @@ module recon8x8
   logic level_bank;
 
   assign level_claim = block8_grant && park_pair == 2'd0;
+  assign level_last = last_pair_granted[2];
   assign level_complete = level_arrived == 3'd4;
-  assign level_complete_next = !level_claim
-                            && (level_complete || (level_arrived == 3'd3 && quant_levels_block8));
+  assign level_complete_next = !level_claim && (level_complete || level_last);
   assign level_free = (level_read == 3'd4 || (level_read == 3'd3 && lvl_valid))
                    && (scale_read == 3'd4 || (scale_read == 3'd3 && block8_scale_grant));
 
@@ -257,12 +263,16 @@ module recon8x8
     end
   end
 
+  // The last column pair's levels arrive three cycles after its grant. We count the cycles in
+  // registers, because the signal that marks them selects 512 register inputs.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      last_pair_granted <= '0;
       level_arrived <= '0;
       level_read <= 3'd4;
       scale_read <= 3'd4;
     end else begin
+      last_pair_granted <= {last_pair_granted[1:0], last_column_grant};
       if (level_claim)
         level_arrived <= '0;
       else if (quant_levels_block8)
@@ -275,38 +285,90 @@ module recon8x8
     end
   end
 
-  // Level groups to stage E
+  // Both readers take their row pair from a register loaded a cycle ahead, so that no read select
+  // sits in front of stage E or of quant's scaling lanes. Row pair 0 is loaded in the cycle in which
+  // the last column pair arrives, with columns 6 and 7 taken from quant's levels, and each later
+  // pair when the one before leaves.
+  logic [15:0][LEVEL_BITS-1:0] first_group;
+  logic [15:0][LEVEL_BITS-1:0] following_group;
+  logic [15:0][LEVEL_BITS-1:0] scale_group;
+  logic [15:0][LEVEL_BITS-1:0] level_group;
+  logic [15:0][LEVEL_BITS-1:0] scale_park;
+  logic [1:0] following_pair;
+  logic [1:0] scale_following;
+  logic [1:0] scale_following_pair;
+
+  assign following_pair = level_read[1:0] + 2'd1;
+  assign scale_following = scale_read[1:0] + 2'd1;
+  assign scale_following_pair = {scale_following[1], scale_following[1] ^ scale_following[0]};
+
+  for (genvar k = 0; k < 16; k++) begin : g_level_read
+    localparam int R = k / 8;
+    localparam int J = k % 8;
+
+    if (J >= 6) begin : g_arriving
+      assign first_group[k] = quant_levels[8 * (J - 6) + R];
+    end else begin : g_stored
+      assign first_group[k] = level_store[R][J];
+    end
+    assign following_group[k] = level_store[{following_pair, 1'(R)}][J];
+    assign scale_group[k] = level_store[{scale_following_pair, 1'(R)}][J];
+  end
+
+  // The group register steps on lvl_ready and not on lvl_valid, so that its enables hang off a net
+  // of their own and not off the port. A step after the last group is harmless, because the next
+  // block's row pair 0 is loaded before any of its groups can leave.
+  always_ff @(posedge clk) begin
+    if (level_last)
+      level_group <= first_group;
+    else if (level_complete && lvl_ready)
+      level_group <= following_group;
+    if (level_last)
+      scale_park <= first_group;
+    else if (block8_scale_grant)
+      scale_park <= scale_group;
+  end
+
+  // Level groups to stage E, row pairs in order
   assign lvl_valid = level_complete && !level_read[2] && lvl_ready;
   assign lvl_group = level_read[1:0];
+  assign levels = level_group;
   assign lvl_tag = level_tag;
   assign level_read_next = level_claim ? 3'd0 : level_read + 3'(lvl_valid);
   assign lvl_valid_next = level_complete_next && !level_read_next[2];
   assign lvl_tag_next = level_tag;
 
-  // Scaling requests, for the row pair that the operand shows in the next cycle
+  // Scaling requests, for the row pair that the park register shows in the next cycle. The pairs go
+  // in the order 0, 1, 3, 2, so that the last pair holds rows 4 and 5, which the column pass needs
+  // only in its late step.
   assign scale_next = scale_read + 3'(block8_scale_grant);
   assign block8_scale_req = level_complete_next && !scale_next[2];
-  assign block8_scale_odd = scale_next[0];
-
-  for (genvar k = 0; k < 16; k++) begin : g_level_out
-    assign levels[k] = level_store[{level_read[1:0], 1'(k / 8)}][k % 8];
-    assign block8_scale_levels[k] = level_store[{scale_read[1:0], 1'(k / 8)}][k % 8];
-  end
+  assign block8_scale_odd = scale_next[1] ^ scale_next[0];
+  assign block8_scale_levels = scale_park;
 
   // Quantizer and scaling requests never meet, so the QP port follows whichever is up
   assign block8_div6 = block8_scale_req ? level_div6 : front_div6;
   assign block8_mod6 = block8_scale_req ? level_mod6 : front_mod6;
 
-  // Inverse rows, straight from the scaled row pairs. During the column pass the register shifts
-  // two columns a cycle, so the column units read columns 0 and 1 with no select in front of the
-  // deepest stage of the path.
+  // Inverse rows, straight from the scaled row pairs. During the column pass each row shifts two
+  // columns a step, so that the column logic reads columns 0 and 1 with no select in front of it.
+  // Rows 4 and 5 arrive a cycle after the others are complete and are read one step later.
   logic [1:0] inverse_row_pair;
+  logic [1:0] inverse_pair;
   logic [7:0][INV_BITS-1:0] inverse_row_out [2];
   logic signed [INV_BITS-1:0] inverse_rows [8][8];
   logic [7:0] inverse_tag;
   logic inverse_bank;
-  logic drain_active;
-  logic [1:0] drain_pair;
+  logic columns_next;
+  logic columns_first;
+  logic early_active;
+  logic early_step;
+  logic [1:0] early_pair;
+  logic late_step;
+  logic [1:0] late_pair;
+
+  assign inverse_pair = {inverse_row_pair[1], inverse_row_pair[1] ^ inverse_row_pair[0]};
+  assign early_step = columns_first || early_active;
 
   for (genvar r = 0; r < 2; r++) begin : g_inv_row
     xform_inv8 #(.IN_BITS(D_BITS), .OUT_BITS(INV_BITS)) u_row (
@@ -316,83 +378,176 @@ module recon8x8
   end
 
   always_ff @(posedge clk) begin
-    if (quant_scaled_block8)
-      for (int r = 0; r < 2; r++)
+    for (int i = 0; i < 8; i++) begin
+      if (quant_scaled_block8 && inverse_pair == 2'(i / 2)) begin
         for (int j = 0; j < 8; j++)
-          inverse_rows[{inverse_row_pair, 1'(r)}][j] <= signed'(inverse_row_out[r][j]);
-    else if (drain_active)
-      for (int i = 0; i < 8; i++)
+          inverse_rows[i][j] <= signed'(inverse_row_out[i % 2][j]);
+      end else if ((i / 2 == 2) ? late_step : early_step) begin
         for (int j = 0; j < 6; j++)
           inverse_rows[i][j] <= inverse_rows[i][j + 2];
+      end
+    end
     if (block8_scale_grant && scale_read == 3'd0) begin
       inverse_tag <= level_tag;
       inverse_bank <= level_bank;
     end
   end
 
-  // Inverse columns, once all rows are in
-
+  // Rows 4 and 5 arrive two cycles after the last scaling grant, and the column pass starts with
+  // them. The start is taken from the grant through two registers, because it enables about a
+  // thousand registers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inverse_row_pair <= '0;
-      drain_active <= 1'b0;
-      drain_pair <= '0;
+      columns_next <= 1'b0;
+      columns_first <= 1'b0;
+      early_active <= 1'b0;
+      early_pair <= '0;
+      late_step <= 1'b0;
+      late_pair <= '0;
       rec_valid <= 1'b0;
     end else begin
       if (quant_scaled_block8)
         inverse_row_pair <= inverse_row_pair + 2'd1;
-      if (quant_scaled_block8 && inverse_row_pair == 2'd3)
-        drain_active <= 1'b1;
-      else if (drain_pair == 2'd3)
-        drain_active <= 1'b0;
-      if (drain_active)
-        drain_pair <= drain_pair + 2'd1;
-      rec_valid <= drain_active;
+      columns_next <= block8_scale_grant && scale_read == 3'd3;
+      columns_first <= columns_next;
+      if (early_step) begin
+        early_active <= early_pair != 2'd3;
+        early_pair <= early_pair + 2'd1;
+      end
+      late_step <= early_step;
+      if (early_step)
+        late_pair <= early_pair;
+      rec_valid <= late_step;
     end
   end
 
-  logic [7:0][INV_BITS-1:0] inverse_column_out [2];
+  // Prediction of the next step's column pair, so that the early step reads it from a register.
+  // Between blocks this keeps loading pair 0 of the bank of the block in the back.
+  logic [1:0] pred_pair;
+  logic [15:0][SAMPLE_BITS-1:0] pred_column;
 
-  for (genvar c = 0; c < 2; c++) begin : g_inv_column
-    logic [7:0][INV_BITS-1:0] column_in;
-
-    for (genvar i = 0; i < 8; i++) begin : g_sample
-      assign column_in[i] = inverse_rows[i][c];
-    end
-
-    xform_inv8 #(.IN_BITS(INV_BITS), .OUT_BITS(INV_BITS)) u_column (
-      .d (column_in),
-      .g (inverse_column_out[c])
-    );
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      pred_pair <= '0;
+    else if (columns_next || pred_pair != 2'd0)
+      pred_pair <= pred_pair + 2'd1;
   end
 
-  // Add prediction, round, clip. The rounding constant fills the low bits of the shifted
-  // prediction, (h + 64 p + 32) >> 6, so a single adder follows the column pass.
-  for (genvar k = 0; k < 16; k++) begin : g_recon
-    localparam int C = k / 8;
-    localparam int I = k % 8;
-    logic [SAMPLE_BITS-1:0] p;
-    logic signed [INV_BITS:0] sum;
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 16; k++)
+      pred_column[k] <= pred_store[inverse_bank][{1'(k % 8 / 4), pred_pair[1]}][{2'(k % 4), pred_pair[0], 1'(k / 8)}];
+  end
 
-    // Row I, column 2 * drain_pair + C lies in quarter 2 * (I / 4) + drain_pair[1]
-    assign p = pred_store[inverse_bank][{1'(I / 4), drain_pair[1]}][{2'(I % 4), drain_pair[0], 1'(C)}];
-    assign sum = signed'(inverse_column_out[C][I]) + signed'({1'b0, p, 1'b1, 5'b00000});
+  // Column pass in two steps. With rows 4 and 5 left out, the early step forms every output but
+  // the terms of x4 and x5 and adds the prediction and the rounding, 64 p + 32. It keeps e1, e5 and
+  // e7 without x5, because x5 joins them before their shift by two. The late step then adds the
+  // terms of x4 and x5. Both steps wrap at SUM_BITS, which the result fits, and the odd e-values
+  // are kept exact.
+  logic [15:0][SUM_BITS-1:0] partial;
+  logic [1:0][ODD_BITS-1:0] odd_one;
+  logic [1:0][ODD_BITS-1:0] odd_five;
+  logic [1:0][ODD_BITS-1:0] odd_seven;
+
+  for (genvar c = 0; c < 2; c++) begin : g_early
+    logic signed [ODD_BITS-1:0] x [8];
+    logic signed [SUM_BITS-1:0] p [8];
+    logic signed [SUM_BITS-1:0] e4;
+    logic signed [SUM_BITS-1:0] e6;
+    logic signed [SUM_BITS-1:0] f0;
+    logic signed [SUM_BITS-1:0] f2;
+    logic signed [SUM_BITS-1:0] f4;
+    logic signed [SUM_BITS-1:0] f6;
+    logic signed [ODD_BITS-1:0] e1;
+    logic signed [ODD_BITS-1:0] e3;
+    logic signed [ODD_BITS-1:0] e5;
+    logic signed [ODD_BITS-1:0] e7;
+
+    for (genvar i = 0; i < 8; i++) begin : g_input
+      assign x[i] = ODD_BITS'(inverse_rows[i][c]);
+      assign p[i] = signed'(SUM_BITS'({pred_column[8 * c + i], 6'b100000}));
+    end
+
+    assign e4 = SUM_BITS'((x[2] >>> 1) - x[6]);
+    assign e6 = SUM_BITS'(x[2] + (x[6] >>> 1));
+    assign e1 = -x[3] - x[7] - (x[7] >>> 1);
+    assign e3 = x[1] + x[7] - x[3] - (x[3] >>> 1);
+    assign e5 = x[7] - x[1];
+    assign e7 = x[3] + x[1] + (x[1] >>> 1);
+
+    assign f0 = SUM_BITS'(x[0]) + e6;
+    assign f2 = SUM_BITS'(x[0]) + e4;
+    assign f4 = SUM_BITS'(x[0]) - e4;
+    assign f6 = SUM_BITS'(x[0]) - e6;
 
     always_ff @(posedge clk) begin
-      if (drain_active) begin
-        if (sum < 0)
-          recon[k] <= '0;
-        else if (|sum[INV_BITS-1:SAMPLE_BITS+ROUND_BITS])
-          recon[k] <= '1;
-        else
-          recon[k] <= sum[SAMPLE_BITS+ROUND_BITS-1:ROUND_BITS];
+      if (early_step) begin
+        partial[8 * c + 0] <= SUM_BITS'(f0 + e7 + p[0]);
+        partial[8 * c + 7] <= SUM_BITS'(f0 - e7 + p[7]);
+        partial[8 * c + 1] <= SUM_BITS'(f2 + (e3 >>> 2) - e5 + p[1]);
+        partial[8 * c + 6] <= SUM_BITS'(f2 - (e3 >>> 2) + e5 + p[6]);
+        partial[8 * c + 2] <= SUM_BITS'(f4 + e3 + p[2]);
+        partial[8 * c + 5] <= SUM_BITS'(f4 - e3 + p[5]);
+        partial[8 * c + 3] <= SUM_BITS'(f6 + e1 + p[3]);
+        partial[8 * c + 4] <= SUM_BITS'(f6 - e1 + p[4]);
+        odd_one[c] <= e1;
+        odd_five[c] <= e5;
+        odd_seven[c] <= e7;
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_late
+    logic signed [ODD_BITS-1:0] x4;
+    logic signed [ODD_BITS-1:0] x5;
+    logic signed [SUM_BITS-1:0] a [8];
+    logic signed [SUM_BITS-1:0] s [8];
+    logic signed [SUM_BITS-1:0] sum45;
+    logic signed [SUM_BITS-1:0] difference45;
+    logic signed [ODD_BITS-1:0] e1;
+    logic signed [ODD_BITS-1:0] e5;
+    logic signed [ODD_BITS-1:0] e7;
+
+    assign x4 = ODD_BITS'(inverse_rows[4][c]);
+    assign x5 = ODD_BITS'(inverse_rows[5][c]);
+
+    for (genvar i = 0; i < 8; i++) begin : g_partial
+      assign a[i] = signed'(partial[8 * c + i]);
+    end
+
+    assign e1 = signed'(odd_one[c]) + x5;
+    assign e5 = signed'(odd_five[c]) + x5 + (x5 >>> 1);
+    assign e7 = signed'(odd_seven[c]) + x5;
+    assign sum45 = SUM_BITS'(x4 + x5);
+    assign difference45 = SUM_BITS'(x4 - x5);
+
+    assign s[0] = SUM_BITS'(a[0] + sum45 - (e1 >>> 2));
+    assign s[7] = SUM_BITS'(a[7] + difference45 + (e1 >>> 2));
+    assign s[1] = SUM_BITS'(a[1] - sum45 - (x5 >>> 1));
+    assign s[6] = SUM_BITS'(a[6] - difference45 + (x5 >>> 1));
+    assign s[2] = SUM_BITS'(a[2] - x4 + (e5 >>> 2));
+    assign s[5] = SUM_BITS'(a[5] - x4 - (e5 >>> 2));
+    assign s[3] = SUM_BITS'(a[3] + sum45 + (e7 >>> 2));
+    assign s[4] = SUM_BITS'(a[4] + difference45 - (e7 >>> 2));
+
+    // Round, clip
+    for (genvar i = 0; i < 8; i++) begin : g_recon
+      always_ff @(posedge clk) begin
+        if (late_step) begin
+          if (s[i] < 0)
+            recon[8 * c + i] <= '0;
+          else if (|s[i][SUM_BITS-2:SAMPLE_BITS+ROUND_BITS])
+            recon[8 * c + i] <= '1;
+          else
+            recon[8 * c + i] <= s[i][SAMPLE_BITS+ROUND_BITS-1:ROUND_BITS];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (drain_active) begin
-      rec_group <= drain_pair;
+    if (late_step) begin
+      rec_group <= late_pair;
       rec_tag <= inverse_tag;
     end
   end
@@ -409,13 +564,35 @@ module recon8x8
   levels_unread : assert property (@(posedge clk) disable iff (!rst_n)
     (!level_claim || (level_read == 3'd4 && scale_read == 3'd4))
     && (!quant_levels_block8 || !level_complete));
+  first_pair_bypassed : assert property (@(posedge clk) disable iff (!rst_n)
+    !(level_last && block8_scale_req) || scale_next == 3'd0);
   inverse_rows_unread : assert property (@(posedge clk) disable iff (!rst_n)
-    !quant_scaled_block8 || !drain_active || drain_pair == 2'd3);
+    !quant_scaled_block8 || columns_first || (!early_active && !late_step));
+
+  // The counted arrivals match quant's flags
+  last_levels_counted : assert property (@(posedge clk) disable iff (!rst_n)
+    level_last == (quant_levels_block8 && level_arrived == 3'd3));
+  last_rows_counted : assert property (@(posedge clk) disable iff (!rst_n)
+    columns_first == (quant_scaled_block8 && inverse_row_pair == 2'd3));
+  prediction_ahead : assert property (@(posedge clk) disable iff (!rst_n)
+    pred_pair == early_pair + 2'(early_step));
   inverse_record_unread : assert property (@(posedge clk) disable iff (!rst_n)
-    !(block8_scale_grant && scale_read == 3'd0) || !drain_active);
-  // A left quarter is last read by column pair 1, a right one by pair 3
+    !(block8_scale_grant && scale_read == 3'd0) || (!early_step && !late_step));
+  // The prediction of the block in the back is read from its first scaling grant to the early step
+  // of column pair 2, which loads pair 3
+  logic prediction_in_use;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      prediction_in_use <= 1'b0;
+    else if (block8_scale_grant && scale_read == 3'd0)
+      prediction_in_use <= 1'b1;
+    else if (early_step && early_pair == 2'd2)
+      prediction_in_use <= 1'b0;
+  end
+
   prediction_unread : assert property (@(posedge clk) disable iff (!rst_n)
-    !(take && drain_active && take_bank == inverse_bank) || drain_pair >= (quarter[0] ? 2'd3 : 2'd1));
+    !(take && take_bank == inverse_bank && prediction_in_use));
 
   // Requests of the two quant channels, which share the QP port
   requests_apart : assert property (@(posedge clk) disable iff (!rst_n)

@@ -137,6 +137,9 @@ module recon8x8_tb;
   int block_count;
   int lvl_seen = 0;
   int rec_seen = 0;
+  int scale_seen = 0;
+  int scale_pair = 0;
+  int scale_group = 0;
   int errors = 0;
   int cycle = 0;
   int run = 0;
@@ -186,6 +189,20 @@ module recon8x8_tb;
                        expected[lvl_seen][423:160]));
       end
       lvl_seen++;
+    end
+  end
+
+  // Scaling operands in the grant cycle, row pairs 0, 1, 3, 2 of each block
+  always @(posedge clk) begin
+    if (rst_n && block8_scale_grant) begin
+      scale_pair = (scale_seen % 4) ^ ((scale_seen % 4) >> 1);
+      scale_group = 4 * (scale_seen / 4) + scale_pair;
+      if (scale_seen >= 4 * block_count)
+        fail("scaling grant after the last block");
+      else if (block8_scale_levels !== expected[scale_group][415:160])
+        fail($sformatf("scaling operand %0d: %h, expected row pair %0d %h", scale_seen, block8_scale_levels,
+                       scale_pair, expected[scale_group][415:160]));
+      scale_seen++;
     end
   end
 
@@ -240,6 +257,7 @@ module recon8x8_tb;
   task automatic send_blocks();
     lvl_seen = 0;
     rec_seen = 0;
+    scale_seen = 0;
     last_start = -1;
     for (int n = 0; n < block_count; n++) begin
       if ($urandom_range(3) == 0)
