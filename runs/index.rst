@@ -313,3 +313,12 @@ standard cells only.
      - +0.166 at ff placed
      - 27,761 gcells of two-dimensional overflow after 10 passes (19,640 gcells), over the band's logic and the rows' inner edges
      - not run
+   * - R24
+     - timing of the synthesized netlists without wires, by unit, with the flow's ABC area script and with its speed script (build variant abcs, R22's RTL)
+     - 248,774 (area script); 209,446 (speed script)
+     - 1,680,454 and 1,780,187 um2 of cells synthesized
+     - every unit +1.27 to +1.90 with the area script, -2.77 to -5.67 with the speed script (no wires; reset and scan enable nets unbuffered)
+     - not measured
+     - not measured
+     - not run
+     - not run
