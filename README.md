@@ -31,7 +31,10 @@ synthesis, 248,774 flat), not half. Its first trial on a 46% outline (R23) place
 with every datapath unit near that figure, and its global routing does not converge, again mostly
 over the SRAMs. The SRAMs now stand in two rows of five along the north and south edges, so that the
 band holds only logic, and the outline follows the measured placed area (die 3,139.96 x 2,244.00 um,
-7.046 mm2). The RTL is not frozen again yet.
+7.046 mm2); on that outline (R23b, 47.2% placed) the overflow leaves the SRAMs but 27,761 gcells
+remain over the band's logic after 10 passes, and placement reads -3.314 ns. The synthesized netlist
+itself meets the clock in every unit by 1.3 to 1.9 ns before any wire (R24), so the misses come from
+the wires between the units. The RTL is not frozen again yet.
 
 The figures of the first full pass below stay as the record of that layout (runs/r19_release_build.rst,
 runs/r20_eco_trial.rst); the repair stage on the routed layout (`make eco`, flow/eco.tcl) was tried on
