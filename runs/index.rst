@@ -311,7 +311,7 @@ standard cells only.
      - -3.314 placed (estimate)
      - -6,299.5 placed (estimate)
      - +0.166 at ff placed
-     - 27,761 gcells of two-dimensional overflow after 10 passes (19,640 gcells), over the band's logic and the rows' inner edges
+     - 75,349 gcell-layers at 84.52% of the tracks after 30 passes (28,951,192 um); 27,761 gcells of two-dimensional overflow after 10 passes, over the band's logic and the rows' inner edges
      - not run
    * - R24
      - timing of the synthesized netlists without wires, by unit, with the flow's ABC area script and with its speed script (build variant abcs, R22's RTL)

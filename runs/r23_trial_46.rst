@@ -158,6 +158,19 @@ the free core; the floorplan check passes at the 46% target without a waiver (th
 .. image:: r23b_density.png
    :alt: R23b cell density after placement: cells spread over the band and the five-macro channels
 
+The router ran its 30 extra passes (pin access 9 min, routing 80 min) and ended with congestion::
+
+    met1            842811        754325           89.50%             7 /  2 / 29808
+    met2            983693        900585           91.55%             2 /  9 / 20017
+    met3           1048186        864072           82.43%             9 /  1 / 17487
+    met4            632963        463043           73.15%             1 /  4 / 6447
+    met5            108348         74239           68.52%             3 /  1 / 1590
+    Total          3616001       3056264           84.52%            22 / 17 / 75349
+    [INFO GRT-0018] Total wirelength: 28951192 um
+
+Against R21 (30,329 gcell-layers at 78.07% of 4,131,707, 30.37 m) the revised netlist uses 95% of
+the frozen one's wire on 88% of its tracks, so the demand per track rose.
+
 With the SRAMs out of the band the overflow no longer sits over them. It lies over the logic in the
 band and along the inner edges of both rows, where the nets of the macro pins meet the band's own
 wires, and it is less than R23's but more than R21's. Placed timing is worse by 1.5 ns. The placer
@@ -181,5 +194,4 @@ Not run
 
 No clock tree, no timing at global-routing parasitics, no antenna or detailed routing. The trial
 tree's insertion delay and port-register spread that the floorplan targets ask for were not
-measured. R23's routing session was stopped in its eleventh extra pass; R23b's is reported up to its
-tenth.
+measured. R23's routing session was stopped in its eleventh extra pass.

@@ -31,8 +31,9 @@ synthesis, 248,774 flat), not half. Its first trial on a 46% outline (R23) place
 with every datapath unit near that figure, and its global routing does not converge, again mostly
 over the SRAMs. The SRAMs now stand in two rows of five along the north and south edges, so that the
 band holds only logic, and the outline follows the measured placed area (die 3,139.96 x 2,244.00 um,
-7.046 mm2); on that outline (R23b, 47.2% placed) the overflow leaves the SRAMs but 27,761 gcells
-remain over the band's logic after 10 passes, and placement reads -3.314 ns. The synthesized netlist
+7.046 mm2); on that outline (R23b, 47.2% placed) the overflow leaves the SRAMs, but global routing
+ends with 75,349 gcell-layers over at 84.5% of the tracks (R21: 30,329 at 78%), with 95% of the
+frozen netlist's wire on 88% of its tracks, and placement reads -3.314 ns. The synthesized netlist
 itself meets the clock in every unit by 1.3 to 1.9 ns before any wire (R24), so the misses come from
 the wires between the units. The RTL is not frozen again yet.
 
