@@ -764,7 +764,10 @@ module enc_seq
   // loop requests take their mode straight from the compare registers, which is
   // why they can be granted in the cycle of the last compare. The output and line
   // selects of the predictor are decoded here, because kind and mode would
-  // otherwise be decoded at hundreds of its muxes.
+  // otherwise be decoded at hundreds of its muxes. The predictor also takes every
+  // candidate request with the grant and registers its Intra_16x16 and chroma
+  // selects at this edge, which keeps the block decode out of the request cycle
+  // without putting it behind the grant.
   logic [3:0] req_pred_sel;
   logic       req_nxn_8x8;
 
@@ -934,6 +937,11 @@ module enc_seq
     .pred_sel             (req_pred_sel),
     .nxn_8x8              (req_nxn_8x8),
     .quarter              (req_q.quarter),
+    .next_grant           ({grant4, grant8, chroma_grant, pre16_grant, fill_grant}),
+    .next_kind            ({req4.kind, req8.kind, chroma_req.kind, pre16_req.kind, fill_req.kind}),
+    .next_comp            ({req4.comp, req8.comp, chroma_req.comp, pre16_req.comp, fill_req.comp}),
+    .next_mode            ({req4.mode[1:0], req8.mode[1:0], chroma_req.mode[1:0], pre16_req.mode[1:0], fill_req.mode[1:0]}),
+    .next_sub_idx         ({req4.sub_idx, req8.sub_idx, chroma_req.sub_idx, pre16_req.sub_idx, fill_req.sub_idx}),
     .block_left           (block_left),
     .block_top            (block_top),
     .block_topleft        (block_topleft),

@@ -1,11 +1,13 @@
 // Intra predictor, 16 samples a cycle
 //
 // A request returns one 4x4 of prediction from the output register at the
-// next edge. Intra_4x4 works straight from the block refs of the request.
-// Intra_8x8, Intra_16x16 and the two chroma components each have their own
-// setup registers, loaded from the setup refs by a setup cycle of that kind, so
-// requests of all kinds can follow each other in any order once their setup is
-// done.
+// next edge. Intra_4x4 works straight from the block refs of the request, while
+// Intra_8x8, Intra_16x16 and the two chroma components each have setup
+// registers, loaded by a setup cycle of that kind, so that requests of all kinds
+// can follow each other in any order once their setup is done. The block,
+// component and mode selects of Intra_16x16 and chroma are decoded from the
+// arbiter's candidate requests and load one-hot with the request register, so
+// that no index decode sits in the request cycle.
 module intra_pred (
   input  logic              clk,
   input  logic              rst_n,
@@ -29,6 +31,14 @@ module intra_pred (
   input  logic              block_avail_left,
   input  logic              block_avail_top,
   input  logic              block_avail_topright,
+
+  // candidate requests of the arbiter and its one-hot grant, which give the
+  // next request
+  input  logic [4:0]        next_grant,
+  input  logic [4:0][1:0]   next_kind,
+  input  logic [4:0]        next_comp,
+  input  logic [4:0][1:0]   next_mode,
+  input  logic [4:0][3:0]   next_sub_idx,
 
   // refs of a setup
   input  logic [15:0][9:0]  setup_left,
@@ -65,25 +75,55 @@ module intra_pred (
   logic [24:0][9:0]  three_tap4;
   logic [23:0][9:0]  two_tap8;
   logic [24:0][9:0]  three_tap8;
-  logic [9:0]        dc4;
   logic [9:0]        dc8;
-  logic [11:0]       sum_left4;
-  logic [11:0]       sum_top4;
+  logic [9:0]        dc4_both;
+  logic [9:0]        dc4_left;
+  logic [9:0]        dc4_top;
   logic [15:0][9:0]  pred_nxn;
-  logic [15:0][9:0]  pred_16x16;
-  logic [15:0][9:0]  pred_chroma;
+  logic [15:0][9:0]  pred_flat;
   logic [15:0][9:0]  pred_plane;
-  logic              plane_chroma;
-  logic signed [17:0] i16_base;
-  logic signed [13:0] i16_b;
-  logic signed [13:0] i16_c;
-  logic signed [14:0] i16_b3;
-  logic signed [14:0] i16_c3;
-  logic signed [17:0] chroma_base;
-  logic signed [13:0] chroma_b;
-  logic signed [13:0] chroma_c;
-  logic signed [14:0] chroma_b3;
-  logic signed [14:0] chroma_c3;
+  logic [15:0][9:0]  pred_next;
+  logic              dc_mode;
+  logic              take_direction;
+  logic              take_dc8;
+  logic              take_dc4_both;
+  logic              take_dc4_left;
+  logic              take_dc4_top;
+  logic              take_dc4_none;
+  logic              take_flat;
+  logic              take_plane;
+  logic [15:0]       i16_block_next;
+  logic [3:0]        i16_column_next;
+  logic [3:0]        i16_row_next;
+  logic              i16_dc_next;
+  logic [15:0]       chroma_block_next;
+  logic [3:0]        chroma_column_next;
+  logic [7:0]        chroma_row_next;
+  logic              chroma_dc_next;
+  logic [2:0]        slope_next;
+  logic [15:0]       i16_block_select;
+  logic [3:0]        i16_column_select;
+  logic [3:0]        i16_row_select;
+  logic              i16_dc_select;
+  logic [15:0]       chroma_block_select;
+  logic [3:0]        chroma_column_select;
+  logic [7:0]        chroma_row_select;
+  logic              chroma_dc_select;
+  logic [2:0]        slope_select;
+  logic [3:0][9:0]   i16_column;
+  logic [3:0][9:0]   i16_row;
+  logic [17:0]       i16_base;
+  logic [13:0]       i16_b;
+  logic [13:0]       i16_c;
+  logic [14:0]       i16_b3;
+  logic [14:0]       i16_c3;
+  logic [3:0][9:0]   chroma_column;
+  logic [3:0][9:0]   chroma_row;
+  logic [17:0]       chroma_base;
+  logic [13:0]       chroma_b;
+  logic [13:0]       chroma_c;
+  logic [14:0]       chroma_b3;
+  logic [14:0]       chroma_c3;
 
   // Every kind's setup takes the same four edges, so one delay line gives
   // setup_done for all of them.
@@ -111,20 +151,14 @@ module intra_pred (
     end
   end
 
-  // Intra_4x4 DC
-  always_comb begin
-    sum_left4 = 12'(block_left[0]) + 12'(block_left[1]) + 12'(block_left[2]) + 12'(block_left[3]);
-    sum_top4 = 12'(block_top[0]) + 12'(block_top[1]) + 12'(block_top[2]) + 12'(block_top[3]);
-    if (block_avail_left && block_avail_top) begin
-      dc4 = 10'((13'(sum_left4) + 13'(sum_top4) + 13'd4) >> 3);
-    end else if (block_avail_left) begin
-      dc4 = 10'((sum_left4 + 12'd2) >> 2);
-    end else if (block_avail_top) begin
-      dc4 = 10'((sum_top4 + 12'd2) >> 2);
-    end else begin
-      dc4 = 10'd512;
-    end
-  end
+  // Intra_4x4 DC. Each case is a sum of its own, in an order that shares no
+  // partial sum with the others, so that synthesis gives each one carry chain,
+  // and the output select picks the case.
+  assign dc4_both = 10'((13'(block_left[0]) + 13'(block_top[0]) + 13'(block_left[1]) + 13'(block_top[1])
+                       + 13'(block_left[2]) + 13'(block_top[2]) + 13'(block_left[3]) + 13'(block_top[3])
+                       + 13'd4) >> 3);
+  assign dc4_left = 10'((12'(block_left[0]) + 12'(block_left[1]) + 12'(block_left[2]) + 12'(block_left[3]) + 12'd2) >> 2);
+  assign dc4_top = 10'((12'(block_top[0]) + 12'(block_top[1]) + 12'(block_top[2]) + 12'(block_top[3]) + 12'd2) >> 2);
 
   intra_pred_8x8 u_setup_8x8 (
     .clk            (clk),
@@ -155,60 +189,149 @@ module intra_pred (
     .line      (line),
     .two_tap   (nxn_8x8 ? two_tap8 : two_tap4),
     .three_tap (nxn_8x8 ? three_tap8 : three_tap4),
-    .dc        (nxn_8x8 ? dc8 : dc4),
     .mode      (mode),
     .quarter   (quarter),
     .pred      (pred_nxn)
   );
 
+  // Selects of the next Intra_16x16 or chroma request. Each candidate is
+  // decoded from its own fields, which come from state registers, and the
+  // one-hot grant, the late signal of that cycle, then passes one AND-OR, as in
+  // the arbiter's request mux. A select is set only for the kind and mode that
+  // uses it, so that the 16x16 and chroma values below can simply be ORed.
+  // Intra_16x16 modes are V, H, DC, plane and chroma modes DC, H, V, plane.
+  always_comb begin
+    logic       granted;
+    logic       chroma_comp;
+    logic [1:0] request_mode;
+    logic [3:0] index;
+    i16_block_next = '0;
+    i16_column_next = '0;
+    i16_row_next = '0;
+    i16_dc_next = 1'b0;
+    chroma_block_next = '0;
+    chroma_column_next = '0;
+    chroma_row_next = '0;
+    chroma_dc_next = 1'b0;
+    slope_next = '0;
+    for (int r = 0; r < 5; r++) begin
+      granted = next_grant[r];
+      chroma_comp = next_comp[r];
+      request_mode = next_mode[r];
+      index = next_sub_idx[r];
+      if (next_kind[r] == KIND_I16) begin
+        i16_block_next |= {16{granted}} & (16'd1 << index);
+        i16_column_next |= {4{granted && request_mode == 2'd0}} & (4'd1 << index[1:0]);
+        i16_row_next |= {4{granted && request_mode == 2'd1}} & (4'd1 << index[3:2]);
+        i16_dc_next |= granted && request_mode == 2'd2;
+        slope_next[0] |= granted;
+      end
+      if (next_kind[r] == KIND_CHROMA) begin
+        chroma_block_next |= {16{granted}} & (16'd1 << {chroma_comp, index[2:0]});
+        chroma_column_next |= {4{granted && request_mode == 2'd2}} & (4'd1 << {chroma_comp, index[0]});
+        chroma_row_next |= {8{granted && request_mode == 2'd1}} & (8'd1 << {chroma_comp, index[2:1]});
+        chroma_dc_next |= granted && request_mode == 2'd0;
+        slope_next[1] |= granted && !chroma_comp;
+        slope_next[2] |= granted && chroma_comp;
+      end
+    end
+  end
+
+  // No enable, because a request always follows the cycle of its grant
+  always_ff @(posedge clk) begin
+    i16_block_select <= i16_block_next;
+    i16_column_select <= i16_column_next;
+    i16_row_select <= i16_row_next;
+    i16_dc_select <= i16_dc_next;
+    chroma_block_select <= chroma_block_next;
+    chroma_column_select <= chroma_column_next;
+    chroma_row_select <= chroma_row_next;
+    chroma_dc_select <= chroma_dc_next;
+    slope_select <= slope_next;
+  end
+
   intra_pred_16x16 u_16x16 (
-    .clk         (clk),
-    .setup       (setup && kind == KIND_I16),
-    .ref_left    (setup_left),
-    .ref_top     (setup_top),
-    .ref_topleft (setup_topleft),
-    .avail_left  (setup_avail_left),
-    .avail_top   (setup_avail_top),
-    .mode        (mode[1:0]),
-    .block       (sub_idx),
-    .pred        (pred_16x16),
-    .plane_base  (i16_base),
-    .plane_b     (i16_b),
-    .plane_c     (i16_c),
-    .plane_b3    (i16_b3),
-    .plane_c3    (i16_c3)
+    .clk           (clk),
+    .setup         (setup && kind == KIND_I16),
+    .ref_left      (setup_left),
+    .ref_top       (setup_top),
+    .ref_topleft   (setup_topleft),
+    .avail_left    (setup_avail_left),
+    .avail_top     (setup_avail_top),
+    .block_select  (i16_block_select),
+    .column_select (i16_column_select),
+    .row_select    (i16_row_select),
+    .dc_select     (i16_dc_select),
+    .column        (i16_column),
+    .row           (i16_row),
+    .plane_base    (i16_base),
+    .plane_b       (i16_b),
+    .plane_c       (i16_c),
+    .plane_b3      (i16_b3),
+    .plane_c3      (i16_c3)
   );
 
   intra_pred_chroma u_chroma (
-    .clk         (clk),
-    .setup       (setup && kind == KIND_CHROMA),
-    .setup_comp  (comp),
-    .ref_left    (setup_left),
-    .ref_top     (setup_top[7:0]),
-    .ref_topleft (setup_topleft),
-    .avail_left  (setup_avail_left),
-    .avail_top   (setup_avail_top),
-    .comp        (comp),
-    .mode        (mode[1:0]),
-    .block        (sub_idx[2:0]),
-    .pred         (pred_chroma),
-    .plane_base   (chroma_base),
-    .plane_b_now  (chroma_b),
-    .plane_c_now  (chroma_c),
-    .plane_b3_now (chroma_b3),
-    .plane_c3_now (chroma_c3)
+    .clk           (clk),
+    .setup         (setup && kind == KIND_CHROMA),
+    .setup_comp    (comp),
+    .ref_left      (setup_left),
+    .ref_top       (setup_top[7:0]),
+    .ref_topleft   (setup_topleft),
+    .avail_left    (setup_avail_left),
+    .avail_top     (setup_avail_top),
+    .block_select  (chroma_block_select),
+    .column_select (chroma_column_select),
+    .row_select    (chroma_row_select),
+    .dc_select     (chroma_dc_select),
+    .slope_select  (slope_select[2:1]),
+    .column        (chroma_column),
+    .row           (chroma_row),
+    .plane_base    (chroma_base),
+    .plane_b_now   (chroma_b),
+    .plane_c_now   (chroma_c),
+    .plane_b3_now  (chroma_b3),
+    .plane_c3_now  (chroma_c3)
   );
 
-  assign plane_chroma = kind[0];
+  // V, H and DC of Intra_16x16 and chroma. Only the selected values are
+  // nonzero, and a column value never meets a row value.
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      pred_flat[s] = i16_column[s % 4] | i16_row[s / 4] | chroma_column[s % 4] | chroma_row[s / 4];
+    end
+  end
 
   intra_pred_plane u_plane (
-    .base     (plane_chroma ? chroma_base : i16_base),
-    .plane_b  (plane_chroma ? chroma_b : i16_b),
-    .plane_c  (plane_chroma ? chroma_c : i16_c),
-    .plane_b3 (plane_chroma ? chroma_b3 : i16_b3),
-    .plane_c3 (plane_chroma ? chroma_c3 : i16_c3),
+    .base     (i16_base | chroma_base),
+    .plane_b  (({14{slope_select[0]}} & i16_b) | chroma_b),
+    .plane_c  (({14{slope_select[0]}} & i16_c) | chroma_c),
+    .plane_b3 (({15{slope_select[0]}} & i16_b3) | chroma_b3),
+    .plane_c3 (({15{slope_select[0]}} & i16_c3) | chroma_c3),
     .pred     (pred_plane)
   );
+
+  // Output select. The DC values join here rather than in the 4x4 engine, so
+  // that the Intra_4x4 DC passes one AND-OR after its carry chain. The select
+  // terms come from registers and the request's mode.
+  assign dc_mode = (mode == 4'd2);
+  assign take_direction = pred_sel[0] && !dc_mode;
+  assign take_dc8 = pred_sel[0] && dc_mode && nxn_8x8;
+  assign take_dc4_both = pred_sel[0] && dc_mode && !nxn_8x8 && block_avail_left && block_avail_top;
+  assign take_dc4_left = pred_sel[0] && dc_mode && !nxn_8x8 && block_avail_left && !block_avail_top;
+  assign take_dc4_top = pred_sel[0] && dc_mode && !nxn_8x8 && !block_avail_left && block_avail_top;
+  assign take_dc4_none = pred_sel[0] && dc_mode && !nxn_8x8 && !block_avail_left && !block_avail_top;
+  assign take_flat = pred_sel[1] || pred_sel[2];
+  assign take_plane = pred_sel[3];
+
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      pred_next[s] = ({10{take_direction}} & pred_nxn[s]) | ({10{take_flat}} & pred_flat[s])
+                   | ({10{take_plane}} & pred_plane[s]) | ({10{take_dc8}} & dc8)
+                   | ({10{take_dc4_both}} & dc4_both) | ({10{take_dc4_left}} & dc4_left)
+                   | ({10{take_dc4_top}} & dc4_top) | ({10{take_dc4_none}} & 10'd512);
+    end
+  end
 
   // output register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -222,8 +345,7 @@ module intra_pred (
   always_ff @(posedge clk) begin
     if (pred_valid_in) begin
       pred_tag <= pred_tag_in;
-      pred <= ({160{pred_sel[0]}} & pred_nxn) | ({160{pred_sel[1]}} & pred_16x16)
-            | ({160{pred_sel[2]}} & pred_chroma) | ({160{pred_sel[3]}} & pred_plane);
+      pred <= pred_next;
     end
   end
 
@@ -239,8 +361,22 @@ module intra_pred (
     return 4'b0001;
   endfunction
 
+  // The registered selects must belong to the granted candidate
+  logic [8:0] next_seen;
+
+  always_ff @(posedge clk) begin
+    next_seen <= '0;
+    for (int r = 0; r < 5; r++) begin
+      if (next_grant[r]) begin
+        next_seen <= {next_kind[r], next_comp[r], next_mode[r], next_sub_idx[r]};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert ((next_grant & (next_grant - 5'd1)) == 5'd0);
+      assert (!pred_valid_in || !kind[1] || next_seen == {kind, comp, mode[1:0], sub_idx});
       assert (!(setup && pred_valid_in));
       assert (!pred_valid_in || pred_sel == select_of(kind, mode[1:0]));
       assert (!pred_valid_in || nxn_8x8 == (kind == KIND_I8));

@@ -2,9 +2,10 @@
 //
 // Setup runs four edges: the refs and the plane differences are taken, then
 // the weighted sums H and V with the DC sums, then a, b, c and the DC, and
-// last the plane value at the top-left sample of every 4x4. A plane sample is
-// then that value plus the in-block offsets b*dx and c*dy, formed by the plane
-// adders that chroma shares.
+// last the plane value at the top-left sample of every 4x4. A request picks
+// its samples and plane value through one-hot selects that intra_pred
+// registered with it. A plane sample is then that value plus the in-block
+// offsets b*dx and c*dy, formed by the plane adders that chroma shares.
 module intra_pred_16x16 (
   input  logic              clk,
   input  logic              setup,
@@ -13,10 +14,13 @@ module intra_pred_16x16 (
   input  logic [9:0]        ref_topleft,
   input  logic              avail_left,
   input  logic              avail_top,
-  input  logic [1:0]        mode,
-  input  logic [3:0]        block,
-  output logic [15:0][9:0]  pred,
-  output logic signed [17:0] plane_base,
+  input  logic [15:0]       block_select,
+  input  logic [3:0]        column_select,
+  input  logic [3:0]        row_select,
+  input  logic              dc_select,
+  output logic [3:0][9:0]   column,
+  output logic [3:0][9:0]   row,
+  output logic [17:0]       plane_base,
   output logic signed [13:0] plane_b,
   output logic signed [13:0] plane_c,
   output logic signed [14:0] plane_b3,
@@ -32,8 +36,8 @@ module intra_pred_16x16 (
   logic signed [7:0][10:0]  diff_v;
   logic signed [16:0]       weight_h;
   logic signed [16:0]       weight_v;
-  logic [13:0]              sum_left;
-  logic [13:0]              sum_top;
+  logic [1:0][12:0]         sum_left;
+  logic [1:0][12:0]         sum_top;
   logic signed [20:0]       plane_a;
   logic [9:0]               dc;
   logic signed [17:0]       column_term [4];
@@ -58,13 +62,16 @@ module intra_pred_16x16 (
     stage <= {stage[1:0], setup};
   end
 
-  // H, V and the DC sums
+  // H, V and the DC sums. Each side is summed in two halves of eight, and
+  // the next edge adds the halves with the rounding, which has time to spare.
   always_ff @(posedge clk) begin
     if (stage[0]) begin
       weight_h <= weighted(diff_h);
       weight_v <= weighted(diff_v);
-      sum_left <= sum16(left);
-      sum_top <= sum16(top);
+      sum_left[0] <= sum8(left[7:0]);
+      sum_left[1] <= sum8(left[15:8]);
+      sum_top[0] <= sum8(top[7:0]);
+      sum_top[1] <= sum8(top[15:8]);
     end
   end
 
@@ -75,11 +82,11 @@ module intra_pred_16x16 (
       plane_c <= 14'((19'(weight_v) * 19'sd5 + 19'sd32) >>> 6);
       plane_a <= 21'(signed'({1'b0, left[15], 4'b0000}) + signed'({1'b0, top[15], 4'b0000}) + 21'sd16);
       if (has_left && has_top) begin
-        dc <= 10'((15'(sum_left) + 15'(sum_top) + 15'd16) >> 5);
+        dc <= 10'((15'(sum_left[0]) + 15'(sum_left[1]) + 15'(sum_top[0]) + 15'(sum_top[1]) + 15'd16) >> 5);
       end else if (has_left) begin
-        dc <= 10'((sum_left + 14'd8) >> 4);
+        dc <= 10'((14'(sum_left[0]) + 14'(sum_left[1]) + 14'd8) >> 4);
       end else if (has_top) begin
-        dc <= 10'((sum_top + 14'd8) >> 4);
+        dc <= 10'((14'(sum_top[0]) + 14'(sum_top[1]) + 14'd8) >> 4);
       end else begin
         dc <= 10'd512;
       end
@@ -105,18 +112,22 @@ module intra_pred_16x16 (
     end
   end
 
-  // V, H and DC of one 4x4; plane goes through the shared plane adders
+  // Values of the request's 4x4, zero where no select is set. V repeats its
+  // column values down the block, H and DC their row values across it.
   always_comb begin
-    for (int s = 0; s < 16; s++) begin
-      case (mode)
-        2'd0: pred[s] = top[4 * block[1:0] + 2'(s % 4)];
-        2'd1: pred[s] = left[4 * block[3:2] + 2'(s / 4)];
-        default: pred[s] = dc;
-      endcase
+    plane_base = '0;
+    for (int k = 0; k < 16; k++) begin
+      plane_base |= {18{block_select[k]}} & block_base[k];
+    end
+    for (int k = 0; k < 4; k++) begin
+      column[k] = '0;
+      row[k] = {10{dc_select}} & dc;
+      for (int j = 0; j < 4; j++) begin
+        column[k] |= {10{column_select[j]}} & top[4 * j + k];
+        row[k] |= {10{row_select[j]}} & left[4 * j + k];
+      end
     end
   end
-
-  assign plane_base = block_base[block];
 
   function automatic logic signed [16:0] weighted(input logic signed [7:0][10:0] diff);
     logic signed [16:0] total;
@@ -137,11 +148,11 @@ module intra_pred_16x16 (
     endcase
   endfunction
 
-  function automatic logic [13:0] sum16(input logic [15:0][9:0] samples);
-    logic [13:0] total;
+  function automatic logic [12:0] sum8(input logic [7:0][9:0] samples);
+    logic [12:0] total;
     total = '0;
-    for (int k = 0; k < 16; k++) begin
-      total = total + 14'(samples[k]);
+    for (int k = 0; k < 8; k++) begin
+      total = total + 13'(samples[k]);
     end
     return total;
   endfunction

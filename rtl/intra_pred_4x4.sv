@@ -1,16 +1,16 @@
-// Directional, V, H and DC samples of one 4x4 block for Intra_4x4 and Intra_8x8
+// Directional, V and H samples of one 4x4 block for Intra_4x4 and Intra_8x8
 //
 // Both sizes work on one reference line of 25 samples: left from the bottom
 // up in 0..7, top-left in 8, top in 9..24. An Intra_4x4 block sits in quarter
 // 0 with its line repeated outward at both ends, which makes the standard's
 // end cases of diagonal down left and horizontal up fall out of the 8x8
 // formulas. Every sample is a copy, a two-tap or a three-tap value of the line,
-// which come in already filtered (intra_pred_taps).
+// which come in already filtered (intra_pred_taps). DC is not formed here,
+// because intra_pred takes it straight into its output select.
 module intra_pred_4x4 (
   input  logic [24:0][9:0]  line,
   input  logic [23:0][9:0]  two_tap,
   input  logic [24:0][9:0]  three_tap,
-  input  logic [9:0]        dc,
   input  logic [3:0]        mode,
   input  logic [1:0]        quarter,
   output logic [15:0][9:0]  pred
@@ -19,13 +19,11 @@ module intra_pred_4x4 (
   localparam logic [1:0] SRC_LINE = 2'd0;
   localparam logic [1:0] SRC_TWO = 2'd1;
   localparam logic [1:0] SRC_THREE = 2'd2;
-  localparam logic [1:0] SRC_DC = 2'd3;
 
-  // source of sample (x, y) of the 8x8 in a mode: {kind, index}
+  // source of sample (x, y) of the 8x8 in a directional mode: {kind, index}
   function automatic logic [6:0] source(input int m, input int x, input int y);
     int z;
     case (m)
-      0: return {SRC_LINE, 5'(9 + x)};
       1: return {SRC_LINE, 5'(7 - y)};
       3: return {SRC_THREE, 5'(10 + x + y)};
       4: return {SRC_THREE, 5'(8 + x - y)};
@@ -66,7 +64,7 @@ module intra_pred_4x4 (
         end
         return {SRC_THREE, 5'(6 - y - (x >> 1))};
       end
-      default: return {SRC_DC, 5'(0)};
+      default: return {SRC_LINE, 5'(9 + x)};
     endcase
   endfunction
 
@@ -74,14 +72,12 @@ module intra_pred_4x4 (
     input logic [6:0]        code,
     input logic [24:0][9:0]  line_value,
     input logic [23:0][9:0]  two_value,
-    input logic [24:0][9:0]  three_value,
-    input logic [9:0]        dc_value
+    input logic [24:0][9:0]  three_value
   );
     case (code[6:5])
       SRC_LINE: return line_value[code[4:0]];
       SRC_TWO: return two_value[code[4:0]];
-      SRC_THREE: return three_value[code[4:0]];
-      default: return dc_value;
+      default: return three_value[code[4:0]];
     endcase
   endfunction
 
@@ -95,15 +91,15 @@ module intra_pred_4x4 (
 
       always_comb begin
         case (mode)
-          4'd0: by_quarter[q] = pick(source(0, X, Y), line, two_tap, three_tap, dc);
-          4'd1: by_quarter[q] = pick(source(1, X, Y), line, two_tap, three_tap, dc);
-          4'd3: by_quarter[q] = pick(source(3, X, Y), line, two_tap, three_tap, dc);
-          4'd4: by_quarter[q] = pick(source(4, X, Y), line, two_tap, three_tap, dc);
-          4'd5: by_quarter[q] = pick(source(5, X, Y), line, two_tap, three_tap, dc);
-          4'd6: by_quarter[q] = pick(source(6, X, Y), line, two_tap, three_tap, dc);
-          4'd7: by_quarter[q] = pick(source(7, X, Y), line, two_tap, three_tap, dc);
-          4'd8: by_quarter[q] = pick(source(8, X, Y), line, two_tap, three_tap, dc);
-          default: by_quarter[q] = dc;
+          4'd1: by_quarter[q] = pick(source(1, X, Y), line, two_tap, three_tap);
+          4'd3: by_quarter[q] = pick(source(3, X, Y), line, two_tap, three_tap);
+          4'd4: by_quarter[q] = pick(source(4, X, Y), line, two_tap, three_tap);
+          4'd5: by_quarter[q] = pick(source(5, X, Y), line, two_tap, three_tap);
+          4'd6: by_quarter[q] = pick(source(6, X, Y), line, two_tap, three_tap);
+          4'd7: by_quarter[q] = pick(source(7, X, Y), line, two_tap, three_tap);
+          4'd8: by_quarter[q] = pick(source(8, X, Y), line, two_tap, three_tap);
+          // V, and DC, which intra_pred selects in place of this value
+          default: by_quarter[q] = pick(source(0, X, Y), line, two_tap, three_tap);
         endcase
       end
     end

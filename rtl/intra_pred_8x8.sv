@@ -29,8 +29,9 @@ module intra_pred_8x8 (
   logic             has_left;
   logic             has_top;
   logic             setup_late;
-  logic [12:0]      sum_left;
-  logic [12:0]      sum_top;
+  logic [13:0]      dc_both;
+  logic [12:0]      dc_left;
+  logic [12:0]      dc_top;
 
   // raw line with the top-right substitution
   always_comb begin
@@ -96,24 +97,29 @@ module intra_pred_8x8 (
     end
   end
 
-  // DC from the filtered samples
+  // DC from the filtered samples. As for Intra_4x4, each case is a sum of its
+  // own, with no partial sum shared, so that each has one carry chain.
   always_comb begin
-    sum_left = '0;
-    sum_top = '0;
+    dc_both = 14'd8;
+    dc_left = 13'd4;
+    dc_top = 13'd4;
     for (int i = 0; i < 8; i++) begin
-      sum_left = sum_left + 13'(line[i]);
-      sum_top = sum_top + 13'(line[9+i]);
+      dc_both = dc_both + 14'(line[i]) + 14'(line[9+i]);
+    end
+    for (int i = 0; i < 8; i++) begin
+      dc_left = dc_left + 13'(line[i]);
+      dc_top = dc_top + 13'(line[9+i]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (setup_late) begin
       if (has_left && has_top) begin
-        dc <= 10'((14'(sum_left) + 14'(sum_top) + 14'd8) >> 4);
+        dc <= 10'(dc_both >> 4);
       end else if (has_left) begin
-        dc <= 10'((sum_left + 13'd4) >> 3);
+        dc <= 10'(dc_left >> 3);
       end else if (has_top) begin
-        dc <= 10'((sum_top + 13'd4) >> 3);
+        dc <= 10'(dc_top >> 3);
       end else begin
         dc <= 10'd512;
       end

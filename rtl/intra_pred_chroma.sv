@@ -4,7 +4,8 @@
 // so Cb and Cr can be set up on consecutive cycles. The edges are: refs, block
 // sums and plane differences; H, V and the eight block DCs; a, b, c; the
 // plane value at the top-left sample of every 4x4. Plane uses xCF = 0 and
-// yCF = 4.
+// yCF = 4. As in Intra_16x16, a request picks its values through one-hot
+// selects registered with it, which name the component too.
 module intra_pred_chroma (
   input  logic              clk,
   input  logic              setup,
@@ -14,15 +15,18 @@ module intra_pred_chroma (
   input  logic [9:0]        ref_topleft,
   input  logic              avail_left,
   input  logic              avail_top,
-  input  logic              comp,
-  input  logic [1:0]        mode,
-  input  logic [2:0]        block,
-  output logic [15:0][9:0]  pred,
-  output logic signed [17:0] plane_base,
-  output logic signed [13:0] plane_b_now,
-  output logic signed [13:0] plane_c_now,
-  output logic signed [14:0] plane_b3_now,
-  output logic signed [14:0] plane_c3_now
+  input  logic [15:0]       block_select,
+  input  logic [3:0]        column_select,
+  input  logic [7:0]        row_select,
+  input  logic              dc_select,
+  input  logic [1:0]        slope_select,
+  output logic [3:0][9:0]   column,
+  output logic [3:0][9:0]   row,
+  output logic [17:0]       plane_base,
+  output logic [13:0]       plane_b_now,
+  output logic [13:0]       plane_c_now,
+  output logic [14:0]       plane_b3_now,
+  output logic [14:0]       plane_c3_now
 );
 
   // per-component registers
@@ -40,12 +44,7 @@ module intra_pred_chroma (
   logic [7:0][17:0]         base_next;
   logic signed [13:0]       b_last;
   logic signed [13:0]       c_last;
-
-  // selected component
-  logic [15:0][9:0]         left_now;
-  logic [7:0][9:0]          top_now;
-  logic [7:0][9:0]          dc_now;
-  logic [7:0][17:0]         base_now;
+  logic [9:0]               dc_now;
 
   // setup pipeline
   logic [2:0]               stage;
@@ -149,27 +148,31 @@ module intra_pred_chroma (
     end
   end
 
-  assign left_now = left[comp];
-  assign top_now = top[comp];
-  assign dc_now = dc[comp];
-  assign base_now = block_base[comp];
-
-  // DC, H and V of one 4x4; plane goes through the shared plane adders
+  // Values of the request's 4x4, zero where no select is set. The block
+  // selects run over Cb blocks 0 to 7, then Cr blocks 0 to 7.
   always_comb begin
-    for (int s = 0; s < 16; s++) begin
-      case (mode)
-        2'd1: pred[s] = left_now[4 * block[2:1] + 2'(s / 4)];
-        2'd2: pred[s] = top_now[4 * block[0] + 2'(s % 4)];
-        default: pred[s] = dc_now[block];
-      endcase
+    plane_base = '0;
+    dc_now = '0;
+    for (int k = 0; k < 16; k++) begin
+      plane_base |= {18{block_select[k]}} & block_base[k / 8][k % 8];
+      dc_now |= {10{block_select[k]}} & dc[k / 8][k % 8];
+    end
+    for (int k = 0; k < 4; k++) begin
+      column[k] = '0;
+      row[k] = {10{dc_select}} & dc_now;
+      for (int j = 0; j < 4; j++) begin
+        column[k] |= {10{column_select[j]}} & top[j / 2][4 * (j % 2) + k];
+      end
+      for (int j = 0; j < 8; j++) begin
+        row[k] |= {10{row_select[j]}} & left[j / 4][4 * (j % 4) + k];
+      end
     end
   end
 
-  assign plane_base = base_now[block];
-  assign plane_b_now = plane_b[comp];
-  assign plane_c_now = plane_c[comp];
-  assign plane_b3_now = plane_b3[comp];
-  assign plane_c3_now = plane_c3[comp];
+  assign plane_b_now = ({14{slope_select[0]}} & plane_b[0]) | ({14{slope_select[1]}} & plane_b[1]);
+  assign plane_c_now = ({14{slope_select[0]}} & plane_c[0]) | ({14{slope_select[1]}} & plane_c[1]);
+  assign plane_b3_now = ({15{slope_select[0]}} & plane_b3[0]) | ({15{slope_select[1]}} & plane_b3[1]);
+  assign plane_c3_now = ({15{slope_select[0]}} & plane_c3[0]) | ({15{slope_select[1]}} & plane_c3[1]);
 
   // DC of chroma block (bx, by) by its position
   function automatic logic [9:0] block_dc(

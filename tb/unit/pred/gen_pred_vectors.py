@@ -4,7 +4,9 @@
 Each line is one cycle: op kind comp mode sub_idx avail topleft left[16]
 top[32] expected[16], all hex. op 0 is a setup, 1 a request whose 4x4 is
 checked at the next edge, 2 an idle cycle. avail holds left, top, topright and
-topleft in bits 3 to 0. Predictions follow ITU-T H.264, clauses 8.3.1.2,
+topleft in bits 3 to 0. The setups of a round come in a rotating order, and the
+last one set up is asked for in the cycle of its setup_done, the earliest that
+the predictor allows. Predictions follow ITU-T H.264, clauses 8.3.1.2,
 8.3.2.2, 8.3.3 and 8.3.4, and are checked against model/predict.py when it
 can be imported.
 """
@@ -340,11 +342,13 @@ def main():
             has_topleft = combo & 1
             avail = avail_bits(has_left, has_top, has_topright, has_topleft)
             style = styles[(round_index + combo) % len(styles)]
-            requests = []
+            groups = []
 
             # Intra_8x8 setup and its requests
+            setups = []
+            requests = []
             left8, top8, corner8 = split_refs(random_refs(rng, style))
-            lines.append(line(0, 1, 0, 0, 0, avail, corner8, left8, top8, [0] * 16))
+            setups.append(line(0, 1, 0, 0, 0, avail, corner8, left8, top8, [0] * 16))
             sub_top = substitute_top(top8, 8, has_topright)
             f_top, f_left, f_corner = filter_8x8(sub_top, left8[:8], corner8, has_left, has_top, has_topleft)
             for mode in allowed_nxn(has_left, has_top, has_topleft):
@@ -357,10 +361,13 @@ def main():
                         checker.compare(f'8x8 mode {mode} avail {avail}', plane, theirs)
                 for quarter in range(4):
                     requests.append(('i8', 1, 0, mode, quarter, block_of(plane, quarter % 2, quarter // 2)))
+            groups.append((setups, requests))
 
             # Intra_16x16
+            setups = []
+            requests = []
             left16, top16, corner16 = split_refs(random_refs(rng, style))
-            lines.append(line(0, 2, 0, 0, 0, avail, corner16, left16, top16, [0] * 16))
+            setups.append(line(0, 2, 0, 0, 0, avail, corner16, left16, top16, [0] * 16))
             for mode in allowed_16x16(has_left, has_top, has_topleft):
                 plane = predict_16x16(mode, top16, left16, corner16, has_left, has_top)
                 if checker.model is not None:
@@ -368,11 +375,14 @@ def main():
                     checker.compare(f'16x16 mode {mode}', plane, theirs)
                 for blk in range(16):
                     requests.append(('i16', 2, 0, mode, blk, block_of(plane, blk % 4, blk // 4)))
+            groups.append((setups, requests))
 
-            # chroma, Cb then Cr on consecutive cycles
+            # chroma, Cb then Cr on consecutive cycles; Cr is the one asked for first
+            setups = []
+            requests = []
             for comp in range(2):
                 left_c, top_c, corner_c = split_refs(random_refs(rng, style))
-                lines.append(line(0, 3, comp, 0, 0, avail, corner_c, left_c, top_c, [0] * 16))
+                setups.append(line(0, 3, comp, 0, 0, avail, corner_c, left_c, top_c, [0] * 16))
                 for mode in allowed_chroma(has_left, has_top, has_topleft):
                     plane = predict_chroma(mode, top_c, left_c, corner_c, has_left, has_top)
                     if checker.model is not None:
@@ -380,6 +390,8 @@ def main():
                         checker.compare(f'chroma mode {mode}', plane, theirs)
                     for blk in range(8):
                         requests.append(('chroma', 3, comp, mode, blk, block_of(plane, blk % 2, blk // 2)))
+            requests.reverse()
+            groups.append((setups, requests))
 
             # Intra_4x4 requests with refs and availability of their own
             i4_requests = []
@@ -398,16 +410,22 @@ def main():
                 i4_requests.append(line(1, 0, 0, mode, rng.randrange(16), avail_bits(*flags),
                                         corner4, left4, top4, expected))
 
-            # setups done after four edges; the I4 requests fill that time
-            for request in i4_requests[:4]:
-                lines.append(request)
-            mixed = [r for r in requests]
+            # Setups in the order of the round. Intra_4x4 requests fill the three
+            # cycles up to the earliest request of the last group.
+            turn = round_index % len(groups)
+            groups = groups[turn:] + groups[:turn]
+            for setups, _ in groups:
+                lines.extend(setups)
+            lines.extend(i4_requests[:3])
+            first = groups[-1][1][0]
+            mixed = [r for group in groups for r in group[1] if r is not first]
             rng.shuffle(mixed)
-            pending = i4_requests[4:]
-            for request in mixed:
-                if pending and rng.randrange(3) == 0:
+            mixed.insert(0, first)
+            pending = i4_requests[3:]
+            for index, request in enumerate(mixed):
+                if index > 0 and pending and rng.randrange(3) == 0:
                     lines.append(pending.pop())
-                if rng.randrange(12) == 0:
+                if index > 0 and rng.randrange(12) == 0:
                     left_n, top_n, corner_n = noise()
                     lines.append(line(2, 0, 0, 0, 0, 0, corner_n, left_n, top_n, [0] * 16))
                 tag, kind, comp, mode, sub, expected = request

@@ -9,6 +9,11 @@ module intra_pred_tb;
   logic              comp = 1'b0;
   logic [3:0]        mode = '0;
   logic [3:0]        sub_idx = '0;
+  logic [4:0]        next_grant = '0;
+  logic [4:0][1:0]   next_kind = '0;
+  logic [4:0]        next_comp = '0;
+  logic [4:0][1:0]   next_mode = '0;
+  logic [4:0][3:0]   next_sub_idx = '0;
   logic [15:0][9:0]  ref_left = '0;
   logic [31:0][9:0]  ref_top = '0;
   logic [9:0]        ref_topleft = '0;
@@ -80,11 +85,24 @@ module intra_pred_tb;
   int checked = 0;
   int cycle = 0;
   logic [3:0] setup_history = '0;
-  logic [15:0][9:0] expected_now;
   logic [15:0][9:0] expected_next;
   logic check_next = 1'b0;
   logic [7:0] tag_next;
   string vector_file;
+
+  // one vector line
+  typedef struct packed {
+    int               op;
+    logic [1:0]       kind;
+    logic             comp;
+    logic [3:0]       mode;
+    logic [3:0]       sub_idx;
+    logic [3:0]       avail;
+    logic [9:0]       topleft;
+    logic [15:0][9:0] left;
+    logic [31:0][9:0] top;
+    logic [15:0][9:0] expected;
+  } vector_t;
 
   function automatic int read_field(input int handle);
     int value;
@@ -96,11 +114,57 @@ module intra_pred_tb;
     return value;
   endfunction
 
+  function automatic vector_t read_vector(input int handle);
+    vector_t vector;
+    logic [15:0][9:0] left;
+    logic [31:0][9:0] top;
+    logic [15:0][9:0] expected;
+    vector.op = read_field(handle);
+    if (vector.op < 0) begin
+      return vector;
+    end
+    vector.kind = 2'(read_field(handle));
+    vector.comp = 1'(read_field(handle));
+    vector.mode = 4'(read_field(handle));
+    vector.sub_idx = 4'(read_field(handle));
+    vector.avail = 4'(read_field(handle));
+    vector.topleft = 10'(read_field(handle));
+    for (int i = 0; i < 16; i++) begin
+      left[i] = 10'(read_field(handle));
+    end
+    for (int i = 0; i < 32; i++) begin
+      top[i] = 10'(read_field(handle));
+    end
+    for (int i = 0; i < 16; i++) begin
+      expected[i] = 10'(read_field(handle));
+    end
+    vector.left = left;
+    vector.top = top;
+    vector.expected = expected;
+    return vector;
+  endfunction
+
+  // The next line is one of five candidates, with its grant, and the others
+  // carry random fields. An idle line gets no grant.
+  task automatic drive_next(input vector_t ahead);
+    int slot;
+    slot = $urandom_range(4);
+    for (int r = 0; r < 5; r++) begin
+      next_kind[r] = 2'($urandom);
+      next_comp[r] = 1'($urandom);
+      next_mode[r] = 2'($urandom);
+      next_sub_idx[r] = 4'($urandom);
+    end
+    next_kind[slot] = ahead.kind;
+    next_comp[slot] = ahead.comp;
+    next_mode[slot] = ahead.mode[1:0];
+    next_sub_idx[slot] = ahead.sub_idx;
+    next_grant = (ahead.op == 0 || ahead.op == 1) ? 5'(1 << slot) : 5'd0;
+  endtask
+
   initial begin
-    int op;
-    int avail;
-    int value;
-    int stop_cycle;
+    vector_t now;
+    vector_t ahead;
     if (!$value$plusargs("vectors=%s", vector_file)) begin
       vector_file = "build/pred/pred_vectors.hex";
     end
@@ -108,6 +172,11 @@ module intra_pred_tb;
     if (fd == 0) begin
       $fatal(1, "FAIL cannot open %s", vector_file);
     end
+
+    // The line after the current one is the next request, as the granted
+    // candidate is in enc_seq.
+    ahead = read_vector(fd);
+    drive_next(ahead);
 
     repeat (2) @(posedge clk);
     #1 rst_n = 1'b1;
@@ -140,32 +209,30 @@ module intra_pred_tb;
       end
 
       // next line
-      op = read_field(fd);
-      if (op < 0) begin
+      now = ahead;
+      if (now.op < 0) begin
         break;
       end
-      kind = 2'(read_field(fd));
-      comp = 1'(read_field(fd));
-      mode = 4'(read_field(fd));
-      sub_idx = 4'(read_field(fd));
-      avail = read_field(fd);
-      {avail_left, avail_top, avail_topright, avail_topleft} = 4'(avail);
-      ref_topleft = 10'(read_field(fd));
-      for (int i = 0; i < 16; i++) begin
-        ref_left[i] = 10'(read_field(fd));
-      end
-      for (int i = 0; i < 32; i++) begin
-        ref_top[i] = 10'(read_field(fd));
-      end
-      for (int i = 0; i < 16; i++) begin
-        expected_now[i] = 10'(read_field(fd));
-      end
-      setup = (op == 0);
-      pred_valid_in = (op == 1);
+      ahead = read_vector(fd);
+      kind = now.kind;
+      comp = now.comp;
+      mode = now.mode;
+      sub_idx = now.sub_idx;
+      {avail_left, avail_top, avail_topright, avail_topleft} = now.avail;
+      ref_topleft = now.topleft;
+      ref_left = now.left;
+      ref_top = now.top;
+      setup = (now.op == 0);
+      pred_valid_in = (now.op == 1);
       pred_tag_in = 8'(cycle);
-      check_next = (op == 1);
-      expected_next = expected_now;
+      check_next = (now.op == 1);
+      expected_next = now.expected;
       tag_next = 8'(cycle);
+      if (ahead.op >= 0) begin
+        drive_next(ahead);
+      end else begin
+        next_grant = '0;
+      end
     end
 
     $display("intra_pred: %0d requests checked", checked);
