@@ -504,6 +504,96 @@ benches measure the fetch latency of nbr_store and the 4x4 loop latency, and ass
 nbr_store, recon4x4 and enc_seq hold both in every run. A four-state simulation (Icarus) checks that
 no control output is unknown after reset.
 
+Size budget
+-----------
+
+The budget by unit is the hierarchical synthesis of the RTL at commit 09820fe (the flow's script with
+SYNTH_HIERARCHICAL=1, summed by scripts/unit_cells.py). The flow itself synthesizes flat, which
+gives 254,901 cells and 1,714,071 um2 of standard cells, 17% fewer cells and 16% less area than the
+sum below, because ABC then optimizes across the units. Placement adds about 39% to the synthesized area (scan flops,
+repair buffers and resizing, run R23), and the outline follows from the placed area (Floorplan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned cells (16 lanes)
+     - Cells
+     - Flops
+     - Area (um2)
+   * - src_in
+     - 3,000
+     - 1,903
+     - 564
+     - 19,477
+   * - Source buffers and block register (src_buf, enc_seq_src)
+     - 18,000
+     - 19,097
+     - 5,447
+     - 173,089
+   * - nbr_store
+     - 4,000
+     - 6,990
+     - 1,500
+     - 55,099
+   * - intra_pred
+     - 30,000
+     - 54,117
+     - 3,189
+     - 307,606
+   * - mode_decide (8 lanes)
+     - 7,000
+     - 6,158
+     - 584
+     - 40,967
+   * - recon4x4, recon8x8, dc_xform
+     - 40,000
+     - 105,159
+     - 10,694
+     - 690,294
+   * - quant
+     - 36,000
+     - 67,549
+     - 2,979
+     - 391,311
+   * - level_buf
+     - 2,000
+     - 521
+     - 69
+     - 3,660
+   * - cavlc
+     - 15,000
+     - 14,723
+     - 1,962
+     - 105,068
+   * - bs_out
+     - 1,500
+     - 935
+     - 342
+     - 10,304
+   * - Control (mb_ctrl, enc_seq and its sequencing units)
+     - 8,000
+     - 30,240
+     - 5,113
+     - 227,798
+   * - Top level
+     -
+     - 1,037
+     - 4
+     - 4,402
+   * - Total
+     - 164,500
+     - 308,429
+     - 32,447
+     - 2,029,073
+
+The design is 1.9 times the planned size. The reconstruction units are 2.6 times their plan, because
+recon8x8 keeps 6,835 flops of transpose, level, scaling-operand and prediction registers, and quant
+is 1.9 times its plan, because its 16 lanes are 20 bits wide for the DC values. The control row holds
+the neighbor registers (enc_seq_refs), the level staging and its length bound (enc_seq_lvl) and the
+cost tables, which the plan counted in other units. The cell ceiling of the sign-off limits (330,000)
+holds this size, and routing at 46% is the limit that decides.
+
 Floorplan
 ---------
 
