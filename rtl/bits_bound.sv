@@ -36,25 +36,29 @@ module bits_bound
   logic [15:0] three_1;
   logic [4:0] above_1;
 
-  logic [15:0][15:0] magnitude;
+  // The classes compare the signed level with both signs of each threshold, so no negation sits
+  // ahead of them. Only the length of the levels below 8 takes their 3-bit magnitude.
+  logic [15:0][5:0] length;
   logic [15:0][4:0] above;
 
   for (genvar k = 0; k < 16; k++) begin : g_level
     logic signed [LEVEL_BITS-1:0] level;
+    logic [2:0] low_magnitude;
 
     assign level = levels[k];
-    assign magnitude[k] = level < 0 ? 16'(-level) : 16'(level);
-    assign above[k] = {magnitude[k] > 16'd48, magnitude[k] > 16'd24, magnitude[k] > 16'd12,
-                       magnitude[k] > 16'd6, magnitude[k] > 16'd3};
+    assign low_magnitude = level[LEVEL_BITS-1] ? 3'(-level[2:0]) : level[2:0];
+    assign length[k] = level_length(level, low_magnitude);
+    assign above[k] = {above_limit(level, 48), above_limit(level, 24), above_limit(level, 12), above_limit(level, 6),
+                       above_limit(level, 3)};
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 16; k++) begin
-      length_1[k] <= level_length(magnitude[k]);
-      nonzero_1[k] <= magnitude[k] != 16'd0;
-      one_1[k] <= magnitude[k] == 16'd1;
-      two_1[k] <= magnitude[k] == 16'd2;
-      three_1[k] <= magnitude[k] == 16'd3;
+      length_1[k] <= length[k];
+      nonzero_1[k] <= levels[k] != '0;
+      one_1[k] <= levels[k] == LEVEL_BITS'(1) || levels[k] == LEVEL_BITS'(-1);
+      two_1[k] <= levels[k] == LEVEL_BITS'(2) || levels[k] == LEVEL_BITS'(-2);
+      three_1[k] <= levels[k] == LEVEL_BITS'(3) || levels[k] == LEVEL_BITS'(-3);
     end
     above_1 <= above[0] | above[1] | above[2] | above[3] | above[4] | above[5] | above[6] | above[7]
              | above[8] | above[9] | above[10] | above[11] | above[12] | above[13] | above[14] | above[15];
@@ -122,7 +126,9 @@ module bits_bound
   logic [6:0] ones_3;
   logic [6:0] twos_3;
   logic [6:0] threes_3;
-  logic [4:0] above_3;
+  logic [2:0] weight_one_3;
+  logic [1:0] weight_two_3;
+  logic weight_three_3;
 
   always_ff @(posedge clk) begin
     if (valid_2) begin
@@ -138,14 +144,17 @@ module bits_bound
     ones_3 <= sum_ones;
     twos_3 <= sum_twos;
     threes_3 <= sum_threes;
-    above_3 <= sum_above;
+    weight_one_3 <= suffix_weight(sum_above, 0);
+    weight_two_3 <= 2'(suffix_weight(sum_above, 2));
+    weight_three_3 <= suffix_weight(sum_above, 4) != 3'd0;
     group_3 <= group_2;
     len_3 <= len_2;
     tag_3 <= tag_2;
   end
 
-  // Stage 4: suffixLength bound, coeff_token and run terms
-  logic [2:0] suffix_max;
+  // Stage 4: suffixLength bound, coeff_token and run terms. With smax = 1 + the number of thresholds
+  // passed, levels of 1, 2 and 3 add smax - 1, smax - 3 and smax - 5 bits where these are positive,
+  // and stage 3 registers those weights.
   logic [6:0] run_count;
   logic [11:0] token_4;
   logic [11:0] run_4;
@@ -154,8 +163,6 @@ module bits_bound
   logic valid_4;
   logic [7:0] tag_4;
 
-  assign suffix_max = 3'd1 + 3'(above_3[0]) + 3'(above_3[1]) + 3'(above_3[2]) + 3'(above_3[3])
-                    + 3'(above_3[4]);
   assign run_count = (count_3 - 7'd1 < len_3 - count_3) ? count_3 - 7'd1 : len_3 - count_3;
 
   always_ff @(posedge clk) begin
@@ -164,9 +171,8 @@ module bits_bound
       run_4 <= '0;
     else
       run_4 <= (group_3 ? 12'd36 : 12'd9) + 12'd11 * 12'(run_count);
-    small_4 <= 12'(ones_3) * 12'(suffix_max - 3'd1)
-             + (suffix_max > 3'd3 ? 12'(twos_3) * 12'(suffix_max - 3'd3) : 12'd0)
-             + (suffix_max > 3'd5 ? 12'(threes_3) : 12'd0);
+    small_4 <= 12'(ones_3) * 12'(weight_one_3) + 12'(twos_3) * 12'(weight_two_3)
+             + (weight_three_3 ? 12'(threes_3) : 12'd0);
     length_4 <= length_3;
     tag_4 <= tag_3;
   end
@@ -196,22 +202,39 @@ module bits_bound
   // Length of level_prefix and level_suffix for levelCode = 2v - 1, the largest over suffixLength
   // 0 to 6 except for v of 1 to 3 (clause 9.2.2.1). Above 15 it is the suffixLength 0 escape,
   // 2 * floor(log2(2v + 4065)) + 4 bits, whose steps fall at v = 2064, 6160, 14352 and 30736.
-  function automatic logic [5:0] level_length(input logic [15:0] v);
-    if (v == 16'd0)
+  function automatic logic [5:0] level_length(input logic signed [LEVEL_BITS-1:0] level, input logic [2:0] low_magnitude);
+    if (level == 0)
       return 6'd0;
-    if (v < 16'd8)
-      return {v[4:0], 1'b0};
-    if (v < 16'd16)
+    if (below_limit(level, 8))
+      return {2'b00, low_magnitude, 1'b0};
+    if (below_limit(level, 16))
       return 6'd19;
-    if (v < 16'd2064)
+    if (below_limit(level, 2064))
       return 6'd28;
-    if (v < 16'd6160)
+    if (below_limit(level, 6160))
       return 6'd30;
-    if (v < 16'd14352)
+    if (below_limit(level, 14352))
       return 6'd32;
-    if (v < 16'd30736)
+    if (below_limit(level, 30736))
       return 6'd34;
     return 6'd36;
+  endfunction
+
+  // |level| < limit
+  function automatic logic below_limit(input logic signed [LEVEL_BITS-1:0] level, input int limit);
+    return level < LEVEL_BITS'(limit) && level > LEVEL_BITS'(-limit);
+  endfunction
+
+  // |level| > limit
+  function automatic logic above_limit(input logic signed [LEVEL_BITS-1:0] level, input int limit);
+    return level > LEVEL_BITS'(limit) || level < LEVEL_BITS'(-limit);
+  endfunction
+
+  // Thresholds passed above_limit the first skip ones, none below zero
+  function automatic logic [2:0] suffix_weight(input logic [4:0] thresholds, input int skip);
+    logic [2:0] passed;
+    passed = 3'(thresholds[0]) + 3'(thresholds[1]) + 3'(thresholds[2]) + 3'(thresholds[3]) + 3'(thresholds[4]);
+    return passed > 3'(skip) ? passed - 3'(skip) : 3'd0;
   endfunction
 
   function automatic logic [9:0] sum_lengths(input logic [15:0][5:0] lengths);

@@ -97,18 +97,14 @@ module dc_xform
   assign dc_scale_in = work;
 
   // Hadamard passes, rows then columns
-  logic [3:0][WORK_BITS-1:0] row_in [4];
   logic [3:0][WORK_BITS+1:0] row_out [4];
-  logic [1:0][WORK_BITS+1:0] row_pair [4];
+  logic [3:0][WORK_BITS+1:0] row_pair [4];
   logic [3:0][WORK_BITS-1:0] column_in [4];
   logic [3:0][WORK_BITS+1:0] column_out [4];
 
   for (genvar i = 0; i < 4; i++) begin : g_row
-    // Loaded chroma DCs sit at 2*i+j. After the first pass they sit at 4*i+j.
-    assign row_in[i] = chroma_pairs ? {{2{WORK_BITS'(0)}}, work[2*i + 1], work[2*i]} : work[4*i +: 4];
-
     xform_hadamard4 #(.IN_BITS(WORK_BITS)) u_row (
-      .x (row_in[i]),
+      .x (work[4*i +: 4]),
       .y (row_out[i]),
       .pair (row_pair[i])
     );
@@ -131,10 +127,14 @@ module dc_xform
   logic [15:0][WORK_BITS-1:0] column_result;
   logic [15:0][WORK_BITS-1:0] column_halved;
 
+  // Loaded chroma DCs sit at 2*i+j, so the first pass of chroma row i is the pair (2*i, 2*i+1), which
+  // the luma pass of row i/2 already forms. Taking it from there keeps chroma_pairs off the adder
+  // inputs. After the first pass the chroma rows sit at 4*i+j.
   for (genvar i = 0; i < 4; i++) begin : g_result
     for (genvar j = 0; j < 4; j++) begin : g_position
       if (j < 2) begin : g_pair
-        assign row_result[4*i + j] = is_chroma ? row_pair[i][j][WORK_BITS-1:0] : row_out[i][j][WORK_BITS-1:0];
+        assign row_result[4*i + j] = chroma_pairs ? row_pair[i / 2][2 * (i % 2) + j][WORK_BITS-1:0]
+                                   : is_chroma ? row_pair[i][j][WORK_BITS-1:0] : row_out[i][j][WORK_BITS-1:0];
       end else begin : g_wide
         assign row_result[4*i + j] = is_chroma ? '0 : row_out[i][j][WORK_BITS-1:0];
       end

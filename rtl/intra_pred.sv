@@ -69,6 +69,10 @@ module intra_pred (
 
   logic [2:0]        setup_pipe;
   logic [24:0][9:0]  line4;
+  logic [24:0][9:0]  line4_full;
+  logic [23:0][9:0]  two_tap4_full;
+  logic [24:0][9:0]  three_tap4_full;
+  logic [9:0]        three_tap4_edge;
   logic [24:0][9:0]  line8;
   logic [24:0][9:0]  line;
   logic [23:0][9:0]  two_tap4;
@@ -85,6 +89,7 @@ module intra_pred (
   logic [15:0][9:0]  pred_next;
   logic              dc_mode;
   logic              take_direction;
+  logic [8:0]        direction_select;
   logic              take_dc8;
   logic              take_dc4_both;
   logic              take_dc4_left;
@@ -137,17 +142,39 @@ module intra_pred (
     end
   end
 
-  // Intra_4x4 line, repeated outward at both ends
+  // Intra_4x4 line, repeated outward at both ends. The taps are formed on the
+  // line with the top-right samples as given, and the substitute for a missing
+  // top-right is chosen after them, so that block_avail_topright passes no
+  // adder. Without the top-right every value from two_tap[12] and
+  // three_tap[13] on is block_top[3], and three_tap[12] has its own sum.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      line4[i] = block_left[3];
-      line4[7-i] = block_left[i];
-      line4[9+i] = block_top[i];
-      line4[13+i] = block_avail_topright ? block_top[4+i] : block_top[3];
+      line4_full[i] = block_left[3];
+      line4_full[7-i] = block_left[i];
+      line4_full[9+i] = block_top[i];
+      line4_full[13+i] = block_top[4+i];
     end
-    line4[8] = block_topleft;
+    line4_full[8] = block_topleft;
     for (int i = 17; i < 25; i++) begin
-      line4[i] = line4[16];
+      line4_full[i] = block_top[7];
+    end
+  end
+
+  assign three_tap4_edge = 10'((12'(block_top[2]) + {1'b0, block_top[3], 1'b0} + 12'(block_top[3]) + 12'd2) >> 2);
+
+  always_comb begin
+    line4 = line4_full;
+    two_tap4 = two_tap4_full;
+    three_tap4 = three_tap4_full;
+    if (!block_avail_topright) begin
+      for (int i = 13; i < 25; i++) begin
+        line4[i] = block_top[3];
+        three_tap4[i] = block_top[3];
+      end
+      for (int i = 12; i < 24; i++) begin
+        two_tap4[i] = block_top[3];
+      end
+      three_tap4[12] = three_tap4_edge;
     end
   end
 
@@ -177,21 +204,21 @@ module intra_pred (
   );
 
   intra_pred_taps u_taps4 (
-    .line      (line4),
-    .two_tap   (two_tap4),
-    .three_tap (three_tap4)
+    .line      (line4_full),
+    .two_tap   (two_tap4_full),
+    .three_tap (three_tap4_full)
   );
 
   // The Intra_8x8 taps come from setup registers, so the line select sits after every filter.
   assign line = nxn_8x8 ? line8 : line4;
 
   intra_pred_4x4 u_nxn (
-    .line      (line),
-    .two_tap   (nxn_8x8 ? two_tap8 : two_tap4),
-    .three_tap (nxn_8x8 ? three_tap8 : three_tap4),
-    .mode      (mode),
-    .quarter   (quarter),
-    .pred      (pred_nxn)
+    .line        (line),
+    .two_tap     (nxn_8x8 ? two_tap8 : two_tap4),
+    .three_tap   (nxn_8x8 ? three_tap8 : three_tap4),
+    .mode_select (direction_select),
+    .quarter     (quarter),
+    .pred        (pred_nxn)
   );
 
   // Selects of the next Intra_16x16 or chroma request. Each candidate is
@@ -324,9 +351,27 @@ module intra_pred (
   assign take_flat = pred_sel[1] || pred_sel[2];
   assign take_plane = pred_sel[3];
 
+  // Directional modes one-hot. V takes bit 0 together with the unused codes,
+  // as the 4x4 engine's default, and DC sets no bit.
+  always_comb begin
+    direction_select = '0;
+    if (take_direction) begin
+      case (mode)
+        4'd1: direction_select[1] = 1'b1;
+        4'd3: direction_select[3] = 1'b1;
+        4'd4: direction_select[4] = 1'b1;
+        4'd5: direction_select[5] = 1'b1;
+        4'd6: direction_select[6] = 1'b1;
+        4'd7: direction_select[7] = 1'b1;
+        4'd8: direction_select[8] = 1'b1;
+        default: direction_select[0] = 1'b1;
+      endcase
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < 16; s++) begin
-      pred_next[s] = ({10{take_direction}} & pred_nxn[s]) | ({10{take_flat}} & pred_flat[s])
+      pred_next[s] = pred_nxn[s] | ({10{take_flat}} & pred_flat[s])
                    | ({10{take_plane}} & pred_plane[s]) | ({10{take_dc8}} & dc8)
                    | ({10{take_dc4_both}} & dc4_both) | ({10{take_dc4_left}} & dc4_left)
                    | ({10{take_dc4_top}} & dc4_top) | ({10{take_dc4_none}} & 10'd512);

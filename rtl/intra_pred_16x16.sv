@@ -1,8 +1,9 @@
 // Intra_16x16 prediction: setup of DC and plane terms, then one 4x4 a cycle
 //
 // Setup runs four edges: the refs and the plane differences are taken, then
-// the weighted sums H and V with the DC sums, then a, b, c and the DC, and
-// last the plane value at the top-left sample of every 4x4. A request picks
+// the weighted sums H and V with the sums of each four refs, then a, b, c with
+// the side sums, and last the plane value at the top-left sample of every 4x4
+// with the DC. A request picks
 // its samples and plane value through one-hot selects that intra_pred
 // registered with it. A plane sample is then that value plus the in-block
 // offsets b*dx and c*dy, formed by the plane adders that chroma shares.
@@ -36,8 +37,10 @@ module intra_pred_16x16 (
   logic signed [7:0][10:0]  diff_v;
   logic signed [16:0]       weight_h;
   logic signed [16:0]       weight_v;
-  logic [1:0][12:0]         sum_left;
-  logic [1:0][12:0]         sum_top;
+  logic [3:0][11:0]         quarter_left;
+  logic [3:0][11:0]         quarter_top;
+  logic [13:0]              sum_left;
+  logic [13:0]              sum_top;
   logic signed [20:0]       plane_a;
   logic [9:0]               dc;
   logic signed [17:0]       column_term [4];
@@ -62,31 +65,40 @@ module intra_pred_16x16 (
     stage <= {stage[1:0], setup};
   end
 
-  // H, V and the DC sums. Each side is summed in two halves of eight, and
-  // the next edge adds the halves with the rounding, which has time to spare.
+  // H, V and the sums of each four refs. The DC sums of sixteen take the
+  // next two edges, which have time to spare, so no edge adds more than four
+  // terms.
   always_ff @(posedge clk) begin
     if (stage[0]) begin
       weight_h <= weighted(diff_h);
       weight_v <= weighted(diff_v);
-      sum_left[0] <= sum8(left[7:0]);
-      sum_left[1] <= sum8(left[15:8]);
-      sum_top[0] <= sum8(top[7:0]);
-      sum_top[1] <= sum8(top[15:8]);
+      for (int q = 0; q < 4; q++) begin
+        quarter_left[q] <= 12'(left[4*q]) + 12'(left[4*q+1]) + 12'(left[4*q+2]) + 12'(left[4*q+3]);
+        quarter_top[q] <= 12'(top[4*q]) + 12'(top[4*q+1]) + 12'(top[4*q+2]) + 12'(top[4*q+3]);
+      end
     end
   end
 
-  // a, b, c and DC
+  // a, b, c and the side sums
   always_ff @(posedge clk) begin
     if (stage[1]) begin
-      plane_b <= 14'((19'(weight_h) * 19'sd5 + 19'sd32) >>> 6);
-      plane_c <= 14'((19'(weight_v) * 19'sd5 + 19'sd32) >>> 6);
+      plane_b <= slope(weight_h);
+      plane_c <= slope(weight_v);
       plane_a <= 21'(signed'({1'b0, left[15], 4'b0000}) + signed'({1'b0, top[15], 4'b0000}) + 21'sd16);
+      sum_left <= 14'(quarter_left[0]) + 14'(quarter_left[1]) + 14'(quarter_left[2]) + 14'(quarter_left[3]);
+      sum_top <= 14'(quarter_top[0]) + 14'(quarter_top[1]) + 14'(quarter_top[2]) + 14'(quarter_top[3]);
+    end
+  end
+
+  // DC
+  always_ff @(posedge clk) begin
+    if (stage[2]) begin
       if (has_left && has_top) begin
-        dc <= 10'((15'(sum_left[0]) + 15'(sum_left[1]) + 15'(sum_top[0]) + 15'(sum_top[1]) + 15'd16) >> 5);
+        dc <= 10'((15'(sum_left) + 15'(sum_top) + 15'd16) >> 5);
       end else if (has_left) begin
-        dc <= 10'((14'(sum_left[0]) + 14'(sum_left[1]) + 14'd8) >> 4);
+        dc <= 10'((sum_left + 14'd8) >> 4);
       end else if (has_top) begin
-        dc <= 10'((14'(sum_top[0]) + 14'(sum_top[1]) + 14'd8) >> 4);
+        dc <= 10'((sum_top + 14'd8) >> 4);
       end else begin
         dc <= 10'd512;
       end
@@ -107,8 +119,8 @@ module intra_pred_16x16 (
       for (int k = 0; k < 16; k++) begin
         block_base[k] <= column_term[k % 4] + row_term[k / 4];
       end
-      plane_b3 <= 15'(plane_b) * 15'sd3;
-      plane_c3 <= 15'(plane_c) * 15'sd3;
+      plane_b3 <= 15'(plane_b) + {plane_b, 1'b0};
+      plane_c3 <= 15'(plane_c) + {plane_c, 1'b0};
     end
   end
 
@@ -129,13 +141,24 @@ module intra_pred_16x16 (
     end
   end
 
+  // Sum of (k + 1) * diff[k], written as one sum of shifted terms. A multiply
+  // by a constant becomes a Booth multiplier with a carry chain of its own, and
+  // the eight chains then add up in series.
   function automatic logic signed [16:0] weighted(input logic signed [7:0][10:0] diff);
-    logic signed [16:0] total;
-    total = '0;
+    logic [7:0][16:0] d;
     for (int k = 0; k < 8; k++) begin
-      total = total + 17'(signed'(diff[k])) * 17'(k + 1);
+      d[k] = 17'(signed'(diff[k]));
     end
-    return total;
+    return d[0] + {d[1][15:0], 1'b0} + d[2] + {d[2][15:0], 1'b0} + {d[3][14:0], 2'b00}
+         + d[4] + {d[4][14:0], 2'b00} + {d[5][15:0], 1'b0} + {d[5][14:0], 2'b00}
+         + {d[6][13:0], 3'b000} - d[6] + {d[7][13:0], 3'b000};
+  endfunction
+
+  // (5 * weight + 32) >> 6, with the multiple formed from a shift
+  function automatic logic signed [13:0] slope(input logic signed [16:0] weight);
+    logic [18:0] value;
+    value = 19'(weight) + {weight, 2'b00} + 19'd32;
+    return 14'(signed'(value) >>> 6);
   endfunction
 
   // value * (4k - 7)
@@ -146,15 +169,6 @@ module intra_pred_16x16 (
       2: return value;
       default: return value + (value <<< 2);
     endcase
-  endfunction
-
-  function automatic logic [12:0] sum8(input logic [7:0][9:0] samples);
-    logic [12:0] total;
-    total = '0;
-    for (int k = 0; k < 8; k++) begin
-      total = total + 13'(samples[k]);
-    end
-    return total;
   endfunction
 
 endmodule

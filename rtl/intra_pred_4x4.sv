@@ -6,12 +6,14 @@
 // end cases of diagonal down left and horizontal up fall out of the 8x8
 // formulas. Every sample is a copy, a two-tap or a three-tap value of the line,
 // which come in already filtered (intra_pred_taps). DC is not formed here,
-// because intra_pred takes it straight into its output select.
+// because intra_pred takes it straight into its output select. The mode comes
+// one-hot and already qualified by the request kind, so it selects last, and
+// the result is zero when no bit is set.
 module intra_pred_4x4 (
   input  logic [24:0][9:0]  line,
   input  logic [23:0][9:0]  two_tap,
   input  logic [24:0][9:0]  three_tap,
-  input  logic [3:0]        mode,
+  input  logic [8:0]        mode_select,
   input  logic [1:0]        quarter,
   output logic [15:0][9:0]  pred
 );
@@ -81,30 +83,29 @@ module intra_pred_4x4 (
     endcase
   endfunction
 
-  // per sample: mode, then quarter
+  // Per sample: quarter, then mode. The quarter comes from the request
+  // register, while the mode of a loop request comes from the compare
+  // registers through a select and fans out to every sample, so the mode
+  // gets the last AND-OR.
   for (genvar s = 0; s < 16; s++) begin : g_sample
-    logic [3:0][9:0] by_quarter;
+    logic [8:0][9:0] by_mode;
 
-    for (genvar q = 0; q < 4; q++) begin : g_quarter
-      localparam int X = 4 * (q % 2) + s % 4;
-      localparam int Y = 4 * (q / 2) + s / 4;
+    for (genvar m = 0; m < 9; m++) begin : g_mode
+      logic [3:0][9:0] by_quarter;
 
-      always_comb begin
-        case (mode)
-          4'd1: by_quarter[q] = pick(source(1, X, Y), line, two_tap, three_tap);
-          4'd3: by_quarter[q] = pick(source(3, X, Y), line, two_tap, three_tap);
-          4'd4: by_quarter[q] = pick(source(4, X, Y), line, two_tap, three_tap);
-          4'd5: by_quarter[q] = pick(source(5, X, Y), line, two_tap, three_tap);
-          4'd6: by_quarter[q] = pick(source(6, X, Y), line, two_tap, three_tap);
-          4'd7: by_quarter[q] = pick(source(7, X, Y), line, two_tap, three_tap);
-          4'd8: by_quarter[q] = pick(source(8, X, Y), line, two_tap, three_tap);
-          // V, and DC, which intra_pred selects in place of this value
-          default: by_quarter[q] = pick(source(0, X, Y), line, two_tap, three_tap);
-        endcase
+      for (genvar q = 0; q < 4; q++) begin : g_quarter
+        assign by_quarter[q] = pick(source(m, 4 * (q % 2) + s % 4, 4 * (q / 2) + s / 4), line, two_tap, three_tap);
       end
+
+      assign by_mode[m] = by_quarter[quarter];
     end
 
-    assign pred[s] = by_quarter[quarter];
+    always_comb begin
+      pred[s] = '0;
+      for (int m = 0; m < 9; m++) begin
+        pred[s] |= {10{mode_select[m]}} & by_mode[m];
+      end
+    end
   end
 
 endmodule

@@ -3,9 +3,10 @@
 // The setup edge substitutes the top-right samples, filters the whole line
 // with the three-tap filter and keeps it in the 4x4 engine's order (left from
 // the bottom up, top-left, top). An unavailable neighbor of a filter tap is
-// replaced by the tap's own sample. The DC and the line's two-tap and three-tap
-// values for the directional modes follow one edge later, so that no filter
-// sits between the request and the prediction register.
+// replaced by the tap's own sample. The line's two-tap and three-tap values
+// for the directional modes follow one edge later, so that no filter sits
+// between the request and the prediction register. The DC takes one edge more,
+// from sums of four, and still loads before setup_done.
 module intra_pred_8x8 (
   input  logic              clk,
   input  logic              setup,
@@ -29,9 +30,9 @@ module intra_pred_8x8 (
   logic             has_left;
   logic             has_top;
   logic             setup_late;
-  logic [13:0]      dc_both;
-  logic [12:0]      dc_left;
-  logic [12:0]      dc_top;
+  logic             setup_last;
+  logic [1:0][11:0] quarter_left;
+  logic [1:0][11:0] quarter_top;
 
   // raw line with the top-right substitution
   always_comb begin
@@ -78,6 +79,7 @@ module intra_pred_8x8 (
 
   always_ff @(posedge clk) begin
     setup_late <= setup;
+    setup_last <= setup_late;
   end
 
   // Taps of the filtered line
@@ -97,29 +99,24 @@ module intra_pred_8x8 (
     end
   end
 
-  // DC from the filtered samples. As for Intra_4x4, each case is a sum of its
-  // own, with no partial sum shared, so that each has one carry chain.
-  always_comb begin
-    dc_both = 14'd8;
-    dc_left = 13'd4;
-    dc_top = 13'd4;
-    for (int i = 0; i < 8; i++) begin
-      dc_both = dc_both + 14'(line[i]) + 14'(line[9+i]);
-    end
-    for (int i = 0; i < 8; i++) begin
-      dc_left = dc_left + 13'(line[i]);
-      dc_top = dc_top + 13'(line[9+i]);
+  // DC from the filtered samples, as sums of four and then their total
+  always_ff @(posedge clk) begin
+    if (setup_late) begin
+      for (int q = 0; q < 2; q++) begin
+        quarter_left[q] <= 12'(line[4*q]) + 12'(line[4*q+1]) + 12'(line[4*q+2]) + 12'(line[4*q+3]);
+        quarter_top[q] <= 12'(line[9+4*q]) + 12'(line[10+4*q]) + 12'(line[11+4*q]) + 12'(line[12+4*q]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (setup_late) begin
+    if (setup_last) begin
       if (has_left && has_top) begin
-        dc <= 10'(dc_both >> 4);
+        dc <= 10'((14'(quarter_left[0]) + 14'(quarter_left[1]) + 14'(quarter_top[0]) + 14'(quarter_top[1]) + 14'd8) >> 4);
       end else if (has_left) begin
-        dc <= 10'(dc_left >> 3);
+        dc <= 10'((13'(quarter_left[0]) + 13'(quarter_left[1]) + 13'd4) >> 3);
       end else if (has_top) begin
-        dc <= 10'(dc_top >> 3);
+        dc <= 10'((13'(quarter_top[0]) + 13'(quarter_top[1]) + 13'd4) >> 3);
       end else begin
         dc <= 10'd512;
       end

@@ -45,6 +45,8 @@ module intra_pred_chroma (
   logic signed [13:0]       b_last;
   logic signed [13:0]       c_last;
   logic [9:0]               dc_now;
+  logic [17:0]              b_wide;
+  logic [17:0]              c_wide;
 
   // setup pipeline
   logic [2:0]               stage;
@@ -61,6 +63,8 @@ module intra_pred_chroma (
   logic signed [16:0]       weight_v;
   logic [10:0]              corner_sum_last;
   logic signed [20:0]       plane_a;
+  logic [20:0]              b_scaled;
+  logic [18:0]              c_scaled;
   logic signed [13:0]       b_next;
   logic signed [13:0]       c_next;
 
@@ -99,9 +103,11 @@ module intra_pred_chroma (
     end
   end
 
-  // a, b, c
-  assign b_next = 14'((21'(weight_h) * 21'sd34 + 21'sd32) >>> 6);
-  assign c_next = 14'((19'(weight_v) * 19'sd5 + 19'sd32) >>> 6);
+  // a, b, c, with the multiples of H and V formed from shifts
+  assign b_scaled = {16'(weight_h), 5'b00000} + {20'(weight_h), 1'b0} + 21'd32;
+  assign c_scaled = 19'(weight_v) + {weight_v, 2'b00} + 19'd32;
+  assign b_next = 14'(signed'(b_scaled) >>> 6);
+  assign c_next = 14'(signed'(c_scaled) >>> 6);
 
   always_ff @(posedge clk) begin
     if (stage[1]) begin
@@ -112,17 +118,19 @@ module intra_pred_chroma (
   end
 
   assign plane_a = signed'({6'b000000, corner_sum_last, 4'b0000}) + 21'sd16;
+  assign b_wide = 18'(b_last);
+  assign c_wide = 18'(c_last);
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       dc_next[k] = block_dc(k % 2, k / 2, sum_top[k % 2], sum_left[k / 2], has_left, has_top);
     end
-    for (int k = 0; k < 2; k++) begin
-      column_next[k] = 18'(plane_a) + 18'(b_last) * 18'(4 * k - 3);
-    end
-    for (int k = 0; k < 4; k++) begin
-      row_next[k] = 18'(c_last) * 18'(4 * k - 7);
-    end
+    column_next[0] = 18'(plane_a) + b_wide - {b_wide[15:0], 2'b00};
+    column_next[1] = 18'(plane_a) + b_wide;
+    row_next[0] = c_wide - {c_wide[14:0], 3'b000};
+    row_next[1] = c_wide - {c_wide[15:0], 2'b00};
+    row_next[2] = c_wide;
+    row_next[3] = c_wide + {c_wide[15:0], 2'b00};
     for (int k = 0; k < 8; k++) begin
       base_next[k] = column_next[k % 2] + row_next[k / 2];
     end
@@ -142,8 +150,8 @@ module intra_pred_chroma (
         block_base[c] <= base_next;
         plane_b[c] <= b_last;
         plane_c[c] <= c_last;
-        plane_b3[c] <= 15'(b_last) * 15'sd3;
-        plane_c3[c] <= 15'(c_last) * 15'sd3;
+        plane_b3[c] <= 15'(b_last) + {b_last, 1'b0};
+        plane_c3[c] <= 15'(c_last) + {c_last, 1'b0};
       end
     end
   end
@@ -214,22 +222,23 @@ module intra_pred_chroma (
     return 10'd512;
   endfunction
 
+  // Sums of (k + 1) * diff[k] as one sum of shifted terms each, as in Intra_16x16
   function automatic logic signed [14:0] weighted_h(input logic signed [3:0][10:0] diff);
-    logic signed [14:0] total;
-    total = '0;
+    logic [3:0][14:0] d;
     for (int k = 0; k < 4; k++) begin
-      total = total + 15'(signed'(diff[k])) * 15'(k + 1);
+      d[k] = 15'(signed'(diff[k]));
     end
-    return total;
+    return d[0] + {d[1][13:0], 1'b0} + d[2] + {d[2][13:0], 1'b0} + {d[3][12:0], 2'b00};
   endfunction
 
   function automatic logic signed [16:0] weighted_v(input logic signed [7:0][10:0] diff);
-    logic signed [16:0] total;
-    total = '0;
+    logic [7:0][16:0] d;
     for (int k = 0; k < 8; k++) begin
-      total = total + 17'(signed'(diff[k])) * 17'(k + 1);
+      d[k] = 17'(signed'(diff[k]));
     end
-    return total;
+    return d[0] + {d[1][15:0], 1'b0} + d[2] + {d[2][15:0], 1'b0} + {d[3][14:0], 2'b00}
+         + d[4] + {d[4][14:0], 2'b00} + {d[5][15:0], 1'b0} + {d[5][14:0], 2'b00}
+         + {d[6][13:0], 3'b000} - d[6] + {d[7][13:0], 3'b000};
   endfunction
 
 endmodule

@@ -104,6 +104,7 @@ module mode_decide #(
 
     logic                         phase;
     logic                         second_half;
+    logic signed [15:0][10:0]     residual;
     logic signed [3:0][1:0][12:0] col_now;
     logic signed [3:0][1:0][12:0] col_first;
     logic signed [3:0][1:0][12:0] col_second;
@@ -112,6 +113,7 @@ module mode_decide #(
     logic        [1:0][3:0][13:0] coef_abs;
     logic        [15:0]           pair_sum;
     logic        [15:0]           pair_last;
+    logic        [16:0]           block_sum;
 
     assign ready = phase;
     assign take = valid_in & phase;
@@ -124,16 +126,22 @@ module mode_decide #(
       end
     end
 
+    // The residual of every sample is formed ahead of the half select, so that
+    // phase, which fans out to every select, settles while the differences are
+    // formed rather than in front of them. It costs eight subtractors.
+    for (genvar s = 0; s < 16; s++) begin : g_residual
+      assign residual[s] = signed'({1'b0, src[s]}) - signed'({1'b0, pred[s]});
+    end
+
     // columns 0-1 in the first cycle, 2-3 in the second
     for (genvar x = 0; x < 2; x++) begin : g_column
-      logic [3:0][9:0]         src_column;
-      logic [3:0][9:0]         pred_column;
+      logic signed [3:0][10:0] column;
       logic signed [3:0][12:0] half;
       logic signed [3:0][12:0] full;
 
-      assign src_column = phase ? {src[14+x], src[10+x], src[6+x], src[2+x]} : {src[12+x], src[8+x], src[4+x], src[x]};
-      assign pred_column = phase ? {pred[14+x], pred[10+x], pred[6+x], pred[2+x]} : {pred[12+x], pred[8+x], pred[4+x], pred[x]};
-      assign half = column_half(src_column, pred_column);
+      assign column = phase ? {residual[14+x], residual[10+x], residual[6+x], residual[2+x]}
+                            : {residual[12+x], residual[8+x], residual[4+x], residual[x]};
+      assign half = column_butterfly(column);
       assign full[0] = half[0] + half[1];
       assign full[1] = half[2] + half[3];
       assign full[2] = half[2] - half[3];
@@ -190,8 +198,11 @@ module mode_decide #(
       coef_abs[1] <= row_magnitudes(row_half[1]);
     end
 
-    // Rows 0-1 are summed one edge ahead, so the last edge adds the
-    // eight magnitudes of rows 2-3 to that sum.
+    // Rows 0-1 are summed one edge ahead, so the last edge adds the eight
+    // magnitudes of rows 2-3 to that sum. The last edge repeats the sum of
+    // eight with the held one as a ninth term, because the eight-term sum is
+    // then no longer followed by a second carry chain. The 16 magnitudes of a
+    // block add up to at most 65,472, so 17 bits hold the total.
     assign pair_sum = 16'(coef_abs[0][0]) + 16'(coef_abs[0][1]) + 16'(coef_abs[0][2]) + 16'(coef_abs[0][3])
                     + 16'(coef_abs[1][0]) + 16'(coef_abs[1][1]) + 16'(coef_abs[1][2]) + 16'(coef_abs[1][3]);
 
@@ -199,26 +210,38 @@ module mode_decide #(
       pair_last <= pair_sum;
     end
 
+    assign block_sum = 17'(pair_last) + 17'(coef_abs[0][0]) + 17'(coef_abs[0][1]) + 17'(coef_abs[0][2])
+                     + 17'(coef_abs[0][3]) + 17'(coef_abs[1][0]) + 17'(coef_abs[1][1]) + 17'(coef_abs[1][2])
+                     + 17'(coef_abs[1][3]);
+
     always_ff @(posedge clk) begin
-      satd <= 18'((19'(pair_last) + 19'(pair_sum)) >> 1);
+      satd <= 18'(block_sum >> 1);
     end
 
   end
 
   // residual of one column and its first butterfly
   function automatic logic signed [3:0][12:0] column_half(input logic [3:0][9:0] s, input logic [3:0][9:0] p);
+    logic signed [3:0][10:0] d;
+    for (int k = 0; k < 4; k++) begin
+      d[k] = signed'({1'b0, s[k]}) - signed'({1'b0, p[k]});
+    end
+    return column_butterfly(d);
+  endfunction
+
+  function automatic logic signed [3:0][12:0] column_butterfly(input logic signed [3:0][10:0] d);
     logic signed [12:0] d0;
     logic signed [12:0] d1;
     logic signed [12:0] d2;
     logic signed [12:0] d3;
-    d0 = signed'({3'b000, s[0]}) - signed'({3'b000, p[0]});
-    d1 = signed'({3'b000, s[1]}) - signed'({3'b000, p[1]});
-    d2 = signed'({3'b000, s[2]}) - signed'({3'b000, p[2]});
-    d3 = signed'({3'b000, s[3]}) - signed'({3'b000, p[3]});
-    column_half[0] = d0 + d3;
-    column_half[1] = d1 + d2;
-    column_half[2] = d0 - d3;
-    column_half[3] = d1 - d2;
+    d0 = 13'(signed'(d[0]));
+    d1 = 13'(signed'(d[1]));
+    d2 = 13'(signed'(d[2]));
+    d3 = 13'(signed'(d[3]));
+    column_butterfly[0] = d0 + d3;
+    column_butterfly[1] = d1 + d2;
+    column_butterfly[2] = d0 - d3;
+    column_butterfly[3] = d1 - d2;
   endfunction
 
   function automatic logic signed [3:0][13:0] row_butterfly(input logic signed [3:0][12:0] row);
@@ -245,14 +268,16 @@ module mode_decide #(
     h1 = signed'(half[1]);
     h2 = signed'(half[2]);
     h3 = signed'(half[3]);
-    row_magnitudes[0] = magnitude(h0 + h1);
-    row_magnitudes[1] = magnitude(h2 + h3);
-    row_magnitudes[2] = magnitude(h2 - h3);
-    row_magnitudes[3] = magnitude(h0 - h1);
+    row_magnitudes[0] = magnitude(h0 + h1, -h0 - h1);
+    row_magnitudes[1] = magnitude(h2 + h3, -h2 - h3);
+    row_magnitudes[2] = magnitude(h2 - h3, h3 - h2);
+    row_magnitudes[3] = magnitude(h0 - h1, h1 - h0);
   endfunction
 
-  function automatic logic [13:0] magnitude(input logic signed [14:0] value);
-    return value[14] ? 14'(-value) : 14'(value);
+  // The negated value comes from a sum of its own beside the value, so that the
+  // sign only selects, where a negation would add a second carry chain.
+  function automatic logic [13:0] magnitude(input logic signed [14:0] value, input logic signed [14:0] negated);
+    return value[14] ? 14'(negated) : 14'(value);
   endfunction
 
   always_ff @(posedge clk) begin

@@ -114,12 +114,28 @@ module quant
     end
   end
 
+  // Operand selects, one-hot and one copy a lane. Synthesis would merge identical copies into one
+  // net of 320 loads, so keep holds them apart and each drives only its own lane's 20 bits.
+  logic [15:0] lane_loop;
+  logic [15:0] lane_block8;
+  logic [15:0] lane_dc;
+
+  for (genvar k = 0; k < 16; k++) begin : g_issue_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lane_loop[k] <= loop_next;
+      lane_block8[k] <= take_block8;
+      lane_dc[k] <= !loop_next && !block8_req;
+    end
+  end
+
   // Quantizer lanes
   logic [15:0][19:0] lane_coef;
 
   for (genvar k = 0; k < 16; k++) begin : g_quant
-    assign lane_coef[k] = issue_loop ? 20'(signed'(loop_coef[k]))
-                        : block8_grant ? 20'(signed'(block8_coef[k])) : dc_coef[k];
+    assign lane_coef[k] = ({20{lane_loop[k]}} & 20'(signed'(loop_coef[k])))
+                        | ({20{lane_block8[k]}} & 20'(signed'(block8_coef[k])))
+                        | ({20{lane_dc[k]}} & dc_coef[k]);
 
     quant_fwd #(
       .COEF_BITS (20),
@@ -189,12 +205,27 @@ module quant
     end
   end
 
+  // Scaling operand selects, one-hot and one copy a lane as for the quantizer
+  logic [15:0] lane_scale_loop;
+  logic [15:0] lane_scale_block8;
+  logic [15:0] lane_scale_dc;
+
+  for (genvar k = 0; k < 16; k++) begin : g_scale_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lane_scale_loop[k] <= scale_loop_next;
+      lane_scale_block8[k] <= take_scale_block8;
+      lane_scale_dc[k] <= !scale_loop_next && !block8_scale_req;
+    end
+  end
+
   // Scaling lanes
   logic [15:0][19:0] scale_in;
 
   for (genvar k = 0; k < 16; k++) begin : g_scale
-    assign scale_in[k] = scale_loop ? 20'(signed'(levels[k]))
-                       : block8_scale_grant ? 20'(signed'(block8_scale_levels[k])) : dc_scale_in[k];
+    assign scale_in[k] = ({20{lane_scale_loop[k]}} & 20'(signed'(levels[k])))
+                       | ({20{lane_scale_block8[k]}} & 20'(signed'(block8_scale_levels[k])))
+                       | ({20{lane_scale_dc[k]}} & dc_scale_in[k]);
 
     quant_inv u_lane (
       .clk (clk),

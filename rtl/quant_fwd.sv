@@ -24,28 +24,30 @@ module quant_fwd #(
   logic negative_1;
   logic [3:0] div6_1;
   logic [MF_BITS-1:0] mf_1;
+  logic [SUM_BITS-1:0] rounding_1;
   logic [SLICE_BITS+MF_BITS-1:0] part_1 [SLICES];
 
   assign negative = coef[COEF_BITS-1];
   assign ones = (SLICES*SLICE_BITS)'(coef[MAG_BITS-1:0] ^ {MAG_BITS{negative}});
 
+  // The rounding f = 682 << (qbits - 11) is decoded here from the issue's QP, so that stage 2 starts
+  // its sum from registers.
   always_ff @(posedge clk) begin
     negative_1 <= negative;
     div6_1 <= div6;
     mf_1 <= mf;
+    rounding_1 <= SUM_BITS'(682) << (QBITS_BASE - 11 + div6);
     for (int s = 0; s < SLICES; s++)
       part_1[s] <= ones[s*SLICE_BITS +: SLICE_BITS] * mf;
   end
 
-  // Stage 2: sum and rounding, f = 682 << (qbits - 11)
-  logic [SUM_BITS-1:0] rounding;
+  // Stage 2: sum and rounding
   logic [SUM_BITS-1:0] correction;
   logic [SUM_BITS-1:0] product;
   logic negative_2;
   logic [3:0] div6_2;
   logic [SUM_BITS-1:0] sum_2;
 
-  assign rounding = SUM_BITS'(682) << (QBITS_BASE - 11 + div6_1);
   assign correction = negative_1 ? SUM_BITS'(mf_1) : '0;
 
   always_comb begin
@@ -56,8 +58,14 @@ module quant_fwd #(
 
   always_ff @(posedge clk) begin
     negative_2 <= negative_1;
+    sum_2 <= product + correction + rounding_1;
+  end
+
+  // Each lane keeps its own copy of the shift. Merged, one register would drive the shift muxes of
+  // all 16 lanes.
+  (* keep *)
+  always_ff @(posedge clk) begin
     div6_2 <= div6_1;
-    sum_2 <= product + correction + rounding;
   end
 
   // Stage 3: shift, saturate, sign

@@ -108,32 +108,60 @@ module recon8x8
     end
   end
 
-  // Residuals, and the prediction in one of two banks. The last stage reads a block's prediction
-  // up to cycle 23, when the next block is already in, so the banks alternate.
-  logic signed [RESIDUAL_BITS-1:0] residual [4][16];
+  // Prediction in one of two banks. The last stage reads a block's prediction up to cycle 23, when
+  // the next block is already in, so the banks alternate.
   logic [15:0][SAMPLE_BITS-1:0] pred_store [2][4];
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      for (int k = 0; k < 16; k++)
-        residual[quarter][k] <= signed'({1'b0, src[k]}) - signed'({1'b0, pred[k]});
+    if (take)
       pred_store[take_bank][quarter] <= pred;
-    end
+  end
+
+  // Residual rows. The store moves up two rows in phases 2 to 4, so that the row pass always reads
+  // rows 0 and 1 and no select sits in front of it. Each quarter is written where its rows will be
+  // after the moves so far: quarter 2 two rows up and quarter 3 four rows up. The left half thus
+  // needs six rows and the right half four.
+  logic signed [RESIDUAL_BITS-1:0] difference [16];
+  logic signed [RESIDUAL_BITS-1:0] residual_left [6][4];
+  logic signed [RESIDUAL_BITS-1:0] residual_right [4][4];
+  logic row_move;
+
+  assign row_move = |phase[4:2];
+
+  for (genvar k = 0; k < 16; k++) begin : g_difference
+    assign difference[k] = signed'({1'b0, src[k]}) - signed'({1'b0, pred[k]});
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 6; i++)
+      for (int j = 0; j < 4; j++) begin
+        if (take && quarter == 2'd0 && i < 4)
+          residual_left[i][j] <= difference[4 * i + j];
+        else if (take && quarter == 2'd2 && i >= 2)
+          residual_left[i][j] <= difference[4 * (i - 2) + j];
+        else if (row_move && i < 4)
+          residual_left[i][j] <= residual_left[i + 2][j];
+      end
+    for (int i = 0; i < 4; i++)
+      for (int j = 0; j < 4; j++) begin
+        if (take && quarter[0])
+          residual_right[i][j] <= difference[4 * i + j];
+        else if (row_move && i < 2)
+          residual_right[i][j] <= residual_right[i + 2][j];
+      end
   end
 
   // Forward rows, two a cycle in phases 2 to 5
-  logic [1:0] row_pair;
   logic [7:0][ROW_BITS-1:0] row_out [2];
   logic signed [ROW_BITS-1:0] row_coef [8][8];
-
-  assign row_pair = {phase[4] || phase[5], phase[3] || phase[5]};
 
   for (genvar r = 0; r < 2; r++) begin : g_fwd_row
     logic signed [RESIDUAL_BITS-1:0] x [8];
     logic [7:0][RESIDUAL_BITS:0] butterfly;
 
-    for (genvar b = 0; b < 8; b++) begin : g_sample
-      assign x[b] = residual[{row_pair[1], 1'(b / 4)}][{row_pair[0], 1'(r), 2'(b % 4)}];
+    for (genvar b = 0; b < 4; b++) begin : g_sample
+      assign x[b] = residual_left[r][b];
+      assign x[4 + b] = residual_right[r][b];
     end
 
     for (genvar k = 0; k < 4; k++) begin : g_butterfly
@@ -147,17 +175,25 @@ module recon8x8
     );
   end
 
+  // Row pair p is written in phase p + 2. Each column fire moves every row two columns to the left,
+  // so that the column pass reads columns 0 and 1 with no select in front of it. A block's rows are
+  // written only once the column pass before is done or in its last fire, so a move never carries
+  // data that is still to be read.
+  logic column_fire;
+
   always_ff @(posedge clk) begin
-    if (|phase[5:2])
-      for (int r = 0; r < 2; r++)
-        for (int j = 0; j < 8; j++)
-          row_coef[2 * row_pair + r][j] <= signed'(row_out[r][j]);
+    for (int i = 0; i < 8; i++)
+      for (int j = 0; j < 8; j++) begin
+        if (phase[2 + i / 2])
+          row_coef[i][j] <= signed'(row_out[i % 2][j]);
+        else if (column_fire && j < 6)
+          row_coef[i][j] <= row_coef[i][j + 2];
+      end
   end
 
   // Forward columns, a pair a cycle while the parking register is free or being read
   logic column_pending;
   logic [1:0] column_pair;
-  logic column_fire;
   logic [7:0][COEF_BITS-1:0] column_out [2];
   logic [15:0][COEF_BITS-1:0] coef_park;
 
@@ -168,7 +204,7 @@ module recon8x8
     logic [7:0][ROW_BITS:0] butterfly;
 
     for (genvar i = 0; i < 8; i++) begin : g_sample
-      assign x[i] = row_coef[i][{column_pair, 1'(c)}];
+      assign x[i] = row_coef[i][c];
     end
 
     for (genvar k = 0; k < 4; k++) begin : g_butterfly

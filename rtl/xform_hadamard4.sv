@@ -1,11 +1,11 @@
-// One 4-point Hadamard pass, with x0 + x1 and x0 - x1 in pair for the 2-point pass
+// One 4-point Hadamard pass, with the 2-point passes of (x0, x1) and (x2, x3) in pair
 module xform_hadamard4 #(
   parameter int IN_BITS = 16,
   parameter int OUT_BITS = IN_BITS + 2
 ) (
   input  logic [3:0][IN_BITS-1:0] x,
   output logic [3:0][OUT_BITS-1:0] y,
-  output logic [1:0][OUT_BITS-1:0] pair
+  output logic [3:0][OUT_BITS-1:0] pair
 );
 
   logic signed [IN_BITS-1:0] x0;
@@ -34,5 +34,7 @@ module xform_hadamard4 #(
 
   assign pair[0] = sum01;
   assign pair[1] = diff01;
+  assign pair[2] = sum23;
+  assign pair[3] = diff23;
 
 endmodule
