@@ -404,8 +404,13 @@ README's results table and in signoff/pending.
        tree by the die span gives 3.6 to 5.8 ns.
      - minor
      - The specification derives the tree's insertion delay from the die span and the buffer
-       delays, and the tree is balanced so that each port's registers meet the skew bar.
-     - Open: no tree of the revised netlist has been built yet.
+       delays (about 4.7 ns at ss to the farthest register), and the tree is balanced so that each
+       port's registers meet the skew bar.
+     - Open. Trial tree of run R25 (variant c2f, the flow's tree stage on a placement at the 46%
+       outline, placement parasitics, make clock-report): core registers at 4.905 to 7.319 ns at ss
+       and 1.965 to 2.919 ns at ff, source port registers at 5.666 to 6.248 ns at ss, worst clock-tree
+       slew 1.148 ns against 1.5. The tree is later than the derivation by up to 2.6 ns and spreads
+       2.4 ns, so it is not balanced yet.
    * - R38
      - The reset ports' input delays counted from the mean clock arrival at the registers, so the
        one-period bound on the assertion was spent before the pin: R19 missed recovery by 0.462 ns
@@ -428,3 +433,37 @@ README's results table and in signoff/pending.
        and transport_clk to core_clk path ends in the bounded group (the read pointer's top bit
        fell outside it until the binary pointers were named). Sign-off's crossings check on a
        revised layout is not run yet.
+   * - R40
+     - With five macros a row spread over the core width, the placer filled the four 183 um channels
+       of each row with datapath cells, and their nets to the next channel crossed the macros, where
+       met1 to met4 are blocked: 61% of the global-routing overflow of the revised netlist lay over
+       the SRAMs (run R25, variant c1n, 56,079 gcell-layers over at 79% of the tracks).
+     - serious
+     - The macros of a row stand 40 um apart, the rest of the width opens the middle of both rows
+       to the band, and soft placement blockages keep global placement out of the channels
+       (flow/floorplan.tcl).
+     - Run R25: with the opening and open channels (c2f) the band was clear and 94% of 27,109
+       gcell-layers over lay over the macros, fanned out from the channels; with the channels blocked
+       as well (c1o) 1,640 were left at 65% of the tracks (against 56,079 at 79% in c1n), 94% of
+       them over the source buffers from their port 1 nets, for which the source buffers now stand
+       30 um in from the core edge (run R26).
+   * - R41
+     - Timing-driven global placement kept the buffers of its timing passes and weighted nets, and
+       on the revised netlist gave 13% more wire than placement by wire length (16.29 against
+       14.11 m at global placement).
+     - moderate
+     - Global placement by wire length (GPL_TIMING_DRIVEN = 0); the repair after placement and the
+       netlist's own slack carry the timing.
+     - Run R25 (c1n against c1w at global placement; placed slack -2.530 ns by wire length on the
+       floorplan with the opening, -3.047 ns timing-driven on the earlier one).
+   * - R42
+     - The flow's synthesis settings left every sum with ripple carries: the Kogge-Stone carry map
+       comes only with the default operation arguments, which -booth replaced, and the ABC area
+       script has no delay target, so ABC recovered area on each path up to the longest it saw
+       (65.9 ns in recon8x8 alone, a register enable with about a thousand loads).
+     - moderate
+     - The carry map is named beside -booth, and flow/synth.tcl gives ABC's map step an 8 ns target
+       (flow/abc.script).
+     - Run R25: before any wire the datapath units gain 0.3 to 0.7 ns (c1 against c5), for 4.5% more
+       cells; placed on the floorplan with the opening, c2's netlist (ABC target only) repaired to
+       -1.852 ns with the channels open and the flow's to -2.530 ns with them blocked.

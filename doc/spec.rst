@@ -215,7 +215,7 @@ Shared quantizer
 ~~~~~~~~~~~~~~~~
 
 One unit, quant, holds the engine's only 16 quantizer lanes and 16 scaling (dequantizer) lanes. A
-quantizer lane multiplies a 20-bit coefficient by a 15-bit MF in two 8-bit slices, rounds and shifts
+quantizer lane multiplies a 20-bit coefficient by a 15-bit MF in three 8-bit slices, rounds and shifts
 in the next stage and saturates in the third, so levels leave three cycles after the issue. A scaling
 lane multiplies by a 7-bit factor and shifts in the next stage, so scaled values leave two cycles
 after its issue. Each issue carries its kind and its QP, and the lanes take their factors from it,
@@ -464,6 +464,16 @@ registers, and the tree builder balances that tree against the free registers wi
 the root. Register groups of 16 bits or more with an enable are clock-gated by the clock_gate wrapper
 (sky130_fd_sc_hd__sdlclkp, with its test enable on scan_en). transport_clk has a small tree of its own.
 
+The insertion delay of the core tree follows from the die and the buffers. From the core_clk pin at
+the middle of the west edge the farthest register lies about 3.1 mm east and 1.1 mm north or south,
+4.2 mm of Manhattan wire. A clkbuf_8 driving 400 um of met3 and met4 to the next stage takes about
+0.3 ns at ss, so the trunk to the far end takes about 3.2 ns, and the clock gate with three levels of
+local tree about 1.5 ns more: about 4.7 ns at ss to the farthest register, and the tree is balanced
+to that figure. At ff the same tree takes about 40% of it. A trial tree on the revised netlist (run
+R25, placement parasitics) reaches the core registers 4.9 to 7.3 ns after the pin at ss and 2.0 to
+2.9 ns at ff, so it is later than the estimate by up to 2.6 ns and spreads 2.4 ns: it is not yet
+balanced.
+
 The SDC drives every port with a buf_4, and the root of the core tree lies about 1.5 mm from the
 core_clk pin. That wire alone cost 1.5 ns at ss, with a 2 ns edge, in run R07, so a clkbuf_16 at
 the pin drives it (and another every 1,000 um on a longer way). The port
@@ -620,14 +630,19 @@ larger than that one. The figures are fixed again when the revised RTL is frozen
 
 The source buffers stand at the west end of each row, next to src_in and the source pins, and the
 level buffers at the east end, next to CAVLC and the bitstream pins. Until run R23 the source
-buffers sat in the band, where the band's wires had to cross them: in R21 and R23 most of the
-global-routing overflow lay over the SRAMs. With five macros a row the four channels are 182.6 um
-wide on the revised outline, and the band between the rows is 1,438 um high.
+buffers sat in the band, where the band's wires had to cross them. In each row the macros stand
+40 um apart, with an opening of 610.9 um between the second and third macros, so that the middle of
+the band reaches the die edge. The channels carry wires only: a placement blockage covers each of
+them, and the macros' address and capture registers stand at the channel mouths in the band. With
+macros spread evenly over the row (channels of 182.6 um, run R23b) the placer filled the channels
+with datapath cells, and the nets between neighbouring channels crossed the macros, whose met1 to
+met4 are blocked; in run R25 that gave 61% of the global-routing overflow. The band between the rows
+is 1,438 um high.
 
 Macros stay in R0, MX, MY or R180, so that their vertical met4 supply straps cross the block's met5
-straps. Channels between macros are at least 30 um. Pins: src_*, core_clk and core_rst_n on
+straps. Channels between macros are at least 30 um (40 um here). Pins: src_*, core_clk and core_rst_n on
 the west edge; bs_*, transport_clk and transport_rst_n on the east edge; scan_* and test_mode on the
-south edge.
+south edge, at the ends of the west and east channels and in the opening.
 
 Power grid
 ----------

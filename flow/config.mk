@@ -40,15 +40,19 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_CANONICALIZE_TCL = $(VENC_ROOT)/flow/synth_canonicalize.tcl
 # A flat netlist is 17% smaller than a hierarchical one here (2.12 against 2.52 mm2 of cells), because
 # ABC then optimizes across the 358 small modules. Booth multipliers in place of the default adder
-# map save a little more.
+# map save a little more. The flow's Kogge-Stone carry map comes only with the default arguments, so
+# it is named again here: without it the carries of every sum were ripple chains (run R25).
 export SYNTH_HIERARCHICAL = 0
-export SYNTH_OPERATIONS_ARGS = -booth
+export SYNTH_OPERATIONS_ARGS = -booth -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 export ABC_AREA = 1
 export ADDER_MAP_FILE :=
 # ABC runs inside synth too: on recon4x4 skipping it (-noabc) cost 27% more area and 52% more cells
 # for no gain at 13.3 ns, so SYNTH_ARGS stays empty.
 export SYNTH_ARGS =
-export ABC_CLOCK_PERIOD_IN_PS = 13333
+# ABC maps against a delay target inside the clock (flow/synth.tcl), since placement adds about 4 ns
+# of wire to the longest paths (run R25).
+export SYNTH_SCRIPT = $(VENC_ROOT)/flow/synth.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 8000
 # Enable flops become a mux ahead of a plain flop. Their scan twin (sedfxtp) costs about 1.2 ns more
 # clock-to-output and setup at the slow corner than sdfxtp, and the mux costs about 0.4 ns.
 export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
@@ -79,10 +83,13 @@ export PRE_IO_PLACEMENT_TCL = $(VENC_ROOT)/flow/io_placement.tcl
 # cells over the whole free core: at 0.60 it packs them into the part of the core nearest the macros'
 # pins and leaves the routing demand where it was (run R13, on a larger outline).
 export PLACE_DENSITY = 0.50
-# Timing-driven global placement. Its repair passes stall on scan_en and the clocks at 300,000 cells, so
-# flow/place_gp.tcl buffers the widest nets by location first (R06: -3.67 ns on wirelength alone,
-# -1.71 ns timing-driven, for 16% more cells).
-export GPL_TIMING_DRIVEN = 1
+# Global placement by wire length. The timing-driven mode kept the buffers and net weights of its
+# timing passes and gave 13% more wire on the revised netlist (R25: 16.29 against 14.11 m at global
+# placement). Placed by wire length on the floorplan with the opening, the same netlist repaired to
+# -2.53 ns, against -3.05 ns timing-driven on the earlier floorplan (R25; no trial separates the two
+# changes). On the first pass's netlist it had been the other way round (R06). The widest nets still
+# get their buffer trees by location first (flow/place_gp.tcl).
+export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(VENC_ROOT)/flow/place_gp.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL = $(VENC_ROOT)/flow/place_resize.tcl

@@ -2,7 +2,6 @@
 
 set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
 set halo 5.0
-set min_channel 30.0
 set site_width 0.46
 
 set block [ord::get_db_block]
@@ -36,23 +35,34 @@ set master [[ord::get_db] findMaster $sram_master]
 set width [ord::dbu_to_microns [$master getWidth]]
 set height [ord::dbu_to_microns [$master getHeight]]
 
-# Channels
-# The five macros of a row fill the core width, so the four channels share what is left over. The
-# source buffers sat in the band until run R21, where 46% of the global-routing overflow lay over the
-# SRAMs and source buffer 0 alone took a tenth of it: the band's wires had to cross them.
+# Channels and the opening
+# With five macros a row spread evenly over the core width (runs R23b and R25), the placer filled the
+# four 183 um channels of each row with datapath cells, and the nets between neighbouring channels
+# crossed the macros, whose met1 to met4 are blocked: 61% of R25's global-routing overflow lay over
+# the SRAMs. The macros of a row now stand 40 um apart, and what is left of the core width opens the
+# middle of the row to the band, where the logic that reaches it is not cut off by macros.
 set columns 5
-set channel [expr {floor(($core_urx - $core_llx - $columns * $width) / ($columns - 1) / $site_width) * $site_width}]
-if {$channel < $min_channel} {
-    utl::error FLW 903 "channels of $channel um are narrower than $min_channel um: the core is too small"
+set channel 40.0
+set source_corridor 30.0
+set opening_after 1
+set opening [expr {floor(($core_urx - $core_llx - $columns * $width - ($columns - 2) * $channel) / $site_width) * $site_width}]
+if {$opening < $channel} {
+    utl::error FLW 903 "the opening of $opening um is narrower than a channel: the core is too small"
 }
 set band_lly [expr {$core_lly + $height}]
 set band_ury [expr {$core_ury - $height}]
 set north_y [expr {$core_ury - $height}]
 set south_y $core_lly
+set column_x {}
+set x $core_llx
+for {set column 0} {$column < $columns} {incr column} {
+    lappend column_x $x
+    set x [expr {$x + $width + ($column == $opening_after ? $opening : $channel)}]
+}
 
 # In R0 port 0's data pins lie on the south edge and its address pins on the west edge.
 # North-row macros keep data to the south, south-row macros are flipped to face north,
-# and each macro turns its address edge toward a channel rather than the die edge.
+# and each macro turns its address edge toward a channel or the opening rather than the die edge.
 # The source buffers stand at the west end, next to src_in and the source pins, and the
 # level buffers at the east end, next to CAVLC and the bitstream pins.
 set arrangement {
@@ -70,21 +80,39 @@ set arrangement {
 
 foreach {path column row orient} $arrangement {
     set inst [find_sram $srams $path]
-    set x [expr {$core_llx + $column * ($width + $channel)}]
+    set x [lindex $column_x $column]
     set y [expr {$row eq "north" ? $north_y : $south_y}]
+    if {[string match u_src_buf/* $path]} {
+        set y [expr {$row eq "north" ? $y - $source_corridor : $y + $source_corridor}]
+    }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
 
-# Channel mouths
-# The placer fills the channels up to the band, and global routing then overflows where they open
-# onto it. A soft blockage keeps the last 30 um of each channel free for the wires, while the address
-# pins further in keep their registers next to them.
-set mouth 30.0
+# Source buffer corridors
+# Port 1 of a source buffer has its read data, clock and part of its address on the outer long edge.
+# Flush with the core edge, those 42 nets could only cross the macro, and on R25's floorplan with the
+# opening they were 94% of the overflow left. Each source buffer now stands 30 um in from the core
+# edge, and a soft blockage keeps that strip for the nets to the channel beside it.
+set left [lindex $column_x 0]
+set right [expr {$left + $width + $channel}]
+create_blockage -region [list $left [expr {$core_ury - $source_corridor}] $right $core_ury] -soft
+create_blockage -region [list $left $core_lly $right [expr {$core_lly + $source_corridor}]] -soft
+
+# Channels
+# In R25's trial with 40 um channels the placer still filled their far ends, and the nets between
+# those cells and the opening crossed the macros: two thirds of the overflow over the SRAMs came from
+# nets with a cell in a channel. Global placement keeps out of the channels now, so they carry wires,
+# and the macros' address and capture registers stand at the channel mouths in the band. The
+# blockages are soft, because a hard one left repair buffers on long wires with no legal site in
+# reach (33 cells in R25's first trial of it).
 for {set column 0} {$column < $columns - 1} {incr column} {
-    set left [expr {$core_llx + $column * ($width + $channel) + $width}]
+    if {$column == $opening_after} {
+        continue
+    }
+    set left [expr {[lindex $column_x $column] + $width}]
     set right [expr {$left + $channel}]
-    create_blockage -region [list $left $north_y $right [expr {$north_y + $mouth}]] -soft
-    create_blockage -region [list $left [expr {$band_lly - $mouth}] $right $band_lly] -soft
+    create_blockage -region [list $left $north_y $right $core_ury] -soft
+    create_blockage -region [list $left $core_lly $right $band_lly] -soft
 }
 
 # Halos
@@ -94,4 +122,4 @@ dict for {path inst} $srams {
     odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
 }
 
-utl::info FLW 904 [format "SRAM rows placed: channels %.2f um, band %.2f to %.2f um" $channel $band_lly $band_ury]
+utl::info FLW 904 [format "SRAM rows placed: channels %.2f um, opening %.2f um, band %.2f to %.2f um" $channel $opening $band_lly $band_ury]

@@ -49,10 +49,10 @@ for {set bit 0} {$bit < 32} {incr bit} {
 set_io_pin_constraint -pin_names $east -region right:$band
 
 # Scan and test
-# Chains 0 to 3 leave through the west channel, 4 to 6 and the controls through the third one,
-# and the transport chain through the east one, next to its logic.
+# Chains 0 to 3 leave through the west channel, 4 to 6 and the controls through the opening in the
+# middle of the row, and the transport chain through the east channel, next to its logic.
 set_io_pin_constraint -pin_names {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_out[0] scan_out[1] scan_out[2] scan_out[3]} \
     -region bottom:[lindex $channels 0]
 set_io_pin_constraint -pin_names {scan_en test_mode scan_in[4] scan_in[5] scan_in[6] scan_out[4] scan_out[5] scan_out[6]} \
-    -region bottom:[lindex $channels 2]
+    -region bottom:[lindex $channels 1]
 set_io_pin_constraint -pin_names {scan_in[7] scan_out[7]} -region bottom:[lindex $channels 3]

@@ -48,7 +48,7 @@ $(RTL_SOURCE): $(RTL_FILES)
 
 # Synthesis and the outline it sizes
 synth: platform sources
-	$(STAGE_INPUTS) synth '1_*' flow/config.mk flow/synth_canonicalize.tcl constraints/func.sdc
+	$(STAGE_INPUTS) synth '1_*' flow/config.mk flow/synth.tcl flow/abc.script flow/synth_canonicalize.tcl constraints/func.sdc
 	$(ORFS) synth
 
 # The outline follows a placed standard-cell area (scan flops in, taps out) at 46% of the free core and

@@ -322,3 +322,30 @@ standard cells only.
      - not measured
      - not run
      - not run
+   * - R25 (c1n)
+     - 09820fe's netlist on R23b's floorplan (south row moved 4.96 um), timing-driven place stage, global routing with R13h's settings
+     - 312,870 placed (taps aside)
+     - 2,377,466 um2 of cells placed (46.8% of the free core)
+     - -3.047 placed (estimate)
+     - -3,428.4 placed (estimate)
+     - +0.166 at ff placed
+     - 56,079 gcell-layers at 79.31% of the tracks after 30 passes (26,820,803 um); 61% of the overflow over the SRAMs, from cells in the channels
+     - not run
+   * - R25 (c2f)
+     - c2's netlist (ABC target 8 ns) on the floorplan with 40 um channels and the opening, placed by wire length, global routing as c1n
+     - 270,668 placed (taps aside)
+     - 2,206,934 um2 of cells placed (43.4% of the free core)
+     - -1.852 placed (estimate); -1.655 after the trial tree
+     - -2,691.7 placed (estimate)
+     - +0.166 at ff placed
+     - 27,109 gcell-layers at 67.55% of the tracks after 30 passes (22,188,226 um); 94% of it over the SRAMs, none in the band
+     - not run
+   * - R25 (c1o)
+     - the flow's netlist of 09820fe on the floorplan with the opening and soft blockages over the channels, placed by wire length, global routing as c1n
+     - 261,544 placed (taps aside)
+     - 2,153,615 um2 of cells placed (42.4% of the free core)
+     - -2.530 placed (estimate)
+     - -3,529.7 placed (estimate)
+     - +0.147 at ff placed
+     - 1,640 gcell-layers at 65.23% of the tracks after 30 passes (21,210,641 um), most of it over the source buffers (their port 1 nets)
+     - not run

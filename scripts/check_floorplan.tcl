@@ -84,6 +84,8 @@ if {abs($aspect - $target_aspect) > $aspect_tolerance * $target_aspect} {
 # Macro orientations and the edges they turn to the logic
 # Port 0's data faces the band between the rows, and its address edge faces a channel or the band.
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+# A row macro stands at the core edge, or a source buffer 30 um in from it (flow/floorplan.tcl).
+set row_slack [ord::microns_to_dbu 35.0]
 proc pin_center {inst name} {
     set box [[$inst findITerm $name] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -100,10 +102,10 @@ foreach inst $macros {
     lassign [pin_center $inst {addr0[7]}] address_x address_y
     set data_edge [expr {abs($data_y - [$box yMin]) < abs($data_y - [$box yMax]) ? "south" : "north"}]
     set address_edge [expr {abs($address_x - [$box xMin]) < abs($address_x - [$box xMax]) ? "west" : "east"}]
-    if {[$box yMax] >= [$core yMax]} {
+    if {[$box yMax] >= [$core yMax] - $row_slack} {
         set place north
         set wanted south
-    } elseif {[$box yMin] <= [$core yMin]} {
+    } elseif {[$box yMin] <= [$core yMin] + $row_slack} {
         set place south
         set wanted north
     } else {
@@ -167,7 +169,7 @@ set sides {
 }
 set south_row {}
 foreach inst $macros {
-    if {[[$inst getBBox] yMin] <= [$core yMin]} {
+    if {[[$inst getBBox] yMin] <= [$core yMin] + $row_slack} {
         lappend south_row [$inst getBBox]
     }
 }

@@ -20,22 +20,26 @@ target asks for (R21: 30,329 gcell-layers of overflow at 78% of the tracks, 46% 
 the predictor and enc_seq's block buses the largest users), so the waiver is withdrawn and the
 datapath changes until it routes there.
 
-The revision so far (runs R22 and R23, commits b17a7d2 to 7bb9757): one shared quantizer unit
-(quant, 16 quantizer and 16 scaling lanes) serves the 4x4 loop, the 8x8 path and the DC transforms;
-the 8x8 path runs two rows or columns a cycle through two eight-point units in each direction (24
-cycles a block); the DC transforms keep only their Hadamards; LANES is 8, since stage E then meets
-its budget of 1,300 cycles (1,257 on the workload), so the chip carries a fifth engine. Every bench
-run still matches the model word for word, coverage is 97.9% of lines and 95.5% of branches, and
-the mutants check passes. The engine is 21% smaller (301,386 against 381,013 cells in hierarchical
-synthesis, 248,774 flat), not half. Its first trial on a 46% outline (R23) places at -1.853 ns at ss
-with every datapath unit near that figure, and its global routing does not converge, again mostly
-over the SRAMs. The SRAMs now stand in two rows of five along the north and south edges, so that the
-band holds only logic, and the outline follows the measured placed area (die 3,139.96 x 2,244.00 um,
-7.046 mm2); on that outline (R23b, 47.2% placed) the overflow leaves the SRAMs, but global routing
-ends with 75,349 gcell-layers over at 84.5% of the tracks (R21: 30,329 at 78%), with 95% of the
-frozen netlist's wire on 88% of its tracks, and placement reads -3.314 ns. The synthesized netlist
-itself meets the clock in every unit by 1.3 to 1.9 ns before any wire (R24), so the misses come from
-the wires between the units. The RTL is not frozen again yet.
+The revision so far (runs R22 to R25, commits b17a7d2 onwards): one shared quantizer unit (quant,
+16 quantizer and 16 scaling lanes) serves the 4x4 loop, the 8x8 path and the DC transforms; the 8x8
+path runs two rows or columns a cycle through two eight-point units in each direction (24 cycles a
+block); the DC transforms keep only their Hadamards; LANES is 8, since stage E then meets its budget
+of 1,300 cycles (1,257 on the workload), so the chip carries a fifth engine. Every bench run still
+matches the model word for word. The engine is 308,429 cells in hierarchical synthesis and 254,901
+flat (1.9 times the corrected plan; size budget by unit in the specification).
+
+R25 measured where the placed wire goes and changed the floorplan and the flow accordingly: the
+SRAMs of each row stand 40 um apart with an opening of the rest of the width in the middle, the
+channels carry wires only, the source buffers stand 30 um in from the core edge so that their port 1
+nets have a way out, global placement is by wire length, and synthesis names the Kogge-Stone carry
+map and gives ABC an 8 ns target. On the earlier floorplan the revised netlist (09820fe) left 56,079
+gcell-layers of overflow at 79% of the tracks (R25, c1n; R23b: 75,349 at 85%), 61% of it over the
+SRAMs from cells in the channels. With the opening and empty channels it left 1,640 at 65% of the tracks (R25, c1o), nearly all over
+the source buffers, whose port 1 nets the 30 um strip is for.
+Placed timing at ss reads -2.53 ns with the flow's previous synthesis and -1.85 ns with the ABC
+target (bar -0.67 ns), with every datapath unit near the figure, so the worst path groups of recon8x8,
+quant, dc_xform, the level staging, the predictor and mode decision were then reworked in the RTL
+without changing any cycle count (d9dac75). The RTL is not frozen again yet.
 
 The figures of the first full pass below stay as the record of that layout (runs/r19_release_build.rst,
 runs/r20_eco_trial.rst); the repair stage on the routed layout (`make eco`, flow/eco.tcl) was tried on
@@ -116,7 +120,7 @@ decoder of the model's streams), and the sky130A PDK with its SRAM macros under 
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The CI test command: installs what it uses, then runs `make ci` |
+| `.ci/run` | The CI test command: installs what it uses, then runs `make -j 3 ci` with the cores split between the source checks and the flow |
 | `make ci` | Withdrawn-macro check, `signoff run --only lock,design,bench,mutants`, four-state reset check, flow through global placement, `signoff run --early` on the placed database, floorplan check |
 | `make model` | Reference model streams decoded by ffmpeg and compared with the model's reconstruction |
 | `make cases` | Regenerates the bench cases in tests/cases from the model |
