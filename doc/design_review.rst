@@ -406,11 +406,11 @@ README's results table and in signoff/pending.
      - The specification derives the tree's insertion delay from the die span and the buffer
        delays (about 4.7 ns at ss to the farthest register), and the tree is balanced so that each
        port's registers meet the skew bar.
-     - Open. Trial tree of run R25 (variant c2f, the flow's tree stage on a placement at the 46%
-       outline, placement parasitics, make clock-report): core registers at 4.905 to 7.319 ns at ss
-       and 1.965 to 2.919 ns at ff, source port registers at 5.666 to 6.248 ns at ss, worst clock-tree
-       slew 1.148 ns against 1.5. The tree is later than the derivation by up to 2.6 ns and spreads
-       2.4 ns, so it is not balanced yet.
+     - Open. Trial tree of run R26 (the flow's tree stage on the reworked RTL's placement,
+       placement parasitics, make clock-report): core registers at 4.909 to 7.849 ns at ss and 1.977
+       to 3.108 ns at ff, source port registers at 6.227 to 6.662 ns at ss, worst clock-tree slew
+       0.795 ns against 1.5. The tree is later than the derivation by up to 3.1 ns and spreads 2.9 ns,
+       so it is not balanced yet (R25's trial on c2f: 4.905 to 7.319 ns).
    * - R38
      - The reset ports' input delays counted from the mean clock arrival at the registers, so the
        one-period bound on the assertion was spent before the pin: R19 missed recovery by 0.462 ns

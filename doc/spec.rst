@@ -469,9 +469,9 @@ the middle of the west edge the farthest register lies about 3.1 mm east and 1.1
 4.2 mm of Manhattan wire. A clkbuf_8 driving 400 um of met3 and met4 to the next stage takes about
 0.3 ns at ss, so the trunk to the far end takes about 3.2 ns, and the clock gate with three levels of
 local tree about 1.5 ns more: about 4.7 ns at ss to the farthest register, and the tree is balanced
-to that figure. At ff the same tree takes about 40% of it. A trial tree on the revised netlist (run
-R25, placement parasitics) reaches the core registers 4.9 to 7.3 ns after the pin at ss and 2.0 to
-2.9 ns at ff, so it is later than the estimate by up to 2.6 ns and spreads 2.4 ns: it is not yet
+to that figure. At ff the same tree takes about 40% of it. A trial tree on the reworked netlist
+(run R26, placement parasitics) reaches the core registers 4.9 to 7.8 ns after the pin at ss and 2.0
+to 3.1 ns at ff, so it is later than the estimate by up to 3.1 ns and spreads 2.9 ns: it is not yet
 balanced.
 
 The SDC drives every port with a buf_4, and the root of the core tree lies about 1.5 mm from the
@@ -609,9 +609,9 @@ Floorplan
 
 Utilization is standard-cell area over the core less the macro footprints. Ten macros of 479.78 by
 397.5 um take 1,907,126 um2. The outline is 46% of the free core at 1.4:1, sized from the placed
-standard-cell area (scan flops in, taps out). The revised datapath places 2,335,679 um2 (run R23, 39%
-over its synthesized area), so the core needs 1.907 + 2.336 / 0.46 = 6.989 mm2: a core of 3,129.84
-by 2,233.12 um and a die of 3,139.96 by 2,244.00 um, 7.046 mm2 (flow/outline.tcl). The first
+standard-cell area (scan flops in, taps out). The reworked RTL (d9dac75) places 2,179,200 um2 (run
+R26, 25% over its synthesized area), so the core needs 1.907 + 2.179 / 0.46 = 6.645 mm2: a core of
+3,052.56 by 2,178.72 um and a die of 3,062.68 by 2,189.60 um, 6.706 mm2 (flow/outline.tcl). The first
 freeze's netlist (2,657,092 um2 placed, run R07) gave 3,292.68 by 2,352.80 um, and no outline may be
 larger than that one. The figures are fixed again when the revised RTL is frozen.
 
@@ -631,13 +631,16 @@ larger than that one. The figures are fixed again when the revised RTL is frozen
 The source buffers stand at the west end of each row, next to src_in and the source pins, and the
 level buffers at the east end, next to CAVLC and the bitstream pins. Until run R23 the source
 buffers sat in the band, where the band's wires had to cross them. In each row the macros stand
-40 um apart, with an opening of 610.9 um between the second and third macros, so that the middle of
-the band reaches the die edge. The channels carry wires only: a placement blockage covers each of
-them, and the macros' address and capture registers stand at the channel mouths in the band. With
-macros spread evenly over the row (channels of 182.6 um, run R23b) the placer filled the channels
-with datapath cells, and the nets between neighbouring channels crossed the macros, whose met1 to
-met4 are blocked; in run R25 that gave 61% of the global-routing overflow. The band between the rows
-is 1,438 um high.
+40 um apart, with an opening of the rest of the width (533.6 um on this outline) between the second
+and third macros, so that the middle of the band reaches the die edge. The channels carry wires
+only: a soft placement blockage covers each of them, and the macros' address and capture registers
+stand at the channel mouths in the band. With macros spread evenly over the row (channels of
+182.6 um, run R23b) the placer filled the channels with datapath cells, and the nets between
+neighbouring channels crossed the macros, whose met1 to met4 are blocked; in run R25 that gave 61%
+of the global-routing overflow. The source buffers stand 30 um in from the core edge, and a soft
+blockage keeps that strip for the nets of port 1, whose read data, clock and part of the address
+lie on the outer long edge (run R25: flush with the edge, they crossed the macro). The band between
+the rows is 1,384 um high.
 
 Macros stay in R0, MX, MY or R180, so that their vertical met4 supply straps cross the block's met5
 straps. Channels between macros are at least 30 um (40 um here). Pins: src_*, core_clk and core_rst_n on

@@ -52,9 +52,9 @@ synth: platform sources
 	$(ORFS) synth
 
 # The outline follows a placed standard-cell area (scan flops in, taps out) at 46% of the free core and
-# 1.4:1, as the floorplan targets ask. The area is that of the revised datapath's trial placement (run
-# R23), until the revised RTL is frozen.
-FROZEN_CELL_AREA ?= 2335679
+# 1.4:1, as the floorplan targets ask. The area is that of the reworked RTL's trial placement (commit
+# d9dac75, run R26), until the revised RTL is frozen.
+FROZEN_CELL_AREA ?= 2179200
 FLOW_UTILIZATION ?= 0.46
 FLOW_UTILIZATION_WAIVER ?= the outline must be sized at 46% of the free core
 

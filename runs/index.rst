@@ -349,3 +349,12 @@ standard cells only.
      - +0.147 at ff placed
      - 1,640 gcell-layers at 65.23% of the tracks after 30 passes (21,210,641 um), most of it over the source buffers (their port 1 nets)
      - not run
+   * - R26
+     - d9dac75's RTL with 6e09e2a's flow (carry map and ABC target, opening, empty channels, source buffer strips, placement by wire length) on a 46% outline from an estimated placed area: place stage, global routing with R13h's settings, trial tree
+     - 263,700 synthesized (flat); 269,887 placed (taps aside)
+     - 1,747,759 synthesized; 2,179,200 placed (45.6% of the free core)
+     - -0.635 placed; -0.752 after the trial tree (placement parasitics, estimates)
+     - -363.8 placed; -165.6 after the tree
+     - +0.166 at ff placed
+     - 528 gcell-layers at 68.74% of the tracks after 30 passes (21,387,764 um), 395 of them in the band
+     - not run

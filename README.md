@@ -7,7 +7,7 @@ it with CAVLC and writes one Annex B slice NAL unit per picture on a 32-bit bits
 engines at 8 sample lanes carry 1080i60 or 1080p30. The block is hardened as one level on sky130hd with ten
 sky130_sram_1kbyte_1rw1r_32x256_8 macros.
 
-![Placement of the venc level: ten SRAMs in two rows and the band, logic between them](doc/images/placement.png)
+![Placement of the venc level (run R26): ten SRAMs in two rows with an opening in the middle of each, logic in the band between them](doc/images/placement.png)
 
 The design is described in doc/spec.rst (function, pipeline, budgets, floorplan), doc/interface.rst (ports,
 formats and behaviour at the ports) and doc/design_review.rst (faults found in the plan and their tests).
@@ -39,7 +39,11 @@ the source buffers, whose port 1 nets the 30 um strip is for.
 Placed timing at ss reads -2.53 ns with the flow's previous synthesis and -1.85 ns with the ABC
 target (bar -0.67 ns), with every datapath unit near the figure, so the worst path groups of recon8x8,
 quant, dc_xform, the level staging, the predictor and mode decision were then reworked in the RTL
-without changing any cycle count (d9dac75). The RTL is not frozen again yet.
+without changing any cycle count (d9dac75). R26 places that RTL with the revised flow on a 46%
+outline at -0.635 ns (inside the 5% bar), and its global routing leaves 528 gcell-layers over at 69% of the tracks (R26), most of them
+scattered in the band; a trial
+tree on it ends at -0.752 ns and reaches the registers 4.9 to 7.8 ns after the pin at ss, not yet
+balanced. The RTL is not frozen again yet, because global routing still overflows.
 
 The figures of the first full pass below stay as the record of that layout (runs/r19_release_build.rst,
 runs/r20_eco_trial.rst); the repair stage on the routed layout (`make eco`, flow/eco.tcl) was tried on
@@ -54,32 +58,32 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Bitstream equal to the reference model | every bench run | 12 of 12 runs pass | `signoff run --only lock,design,bench,coverage,mutants`, d10e5c1 sources (R22) |
+| Bitstream equal to the reference model | every bench run | 12 of 12 runs pass | `signoff run --only lock,design,bench,coverage,mutants` on d9dac75's sources (R26) |
 | Decoder cross-check of the model | decoded pictures equal the model's reconstruction | 39 pictures and field pairs equal, every macroblock type and chroma mode used | `make model`, 76daec2 |
 | Cycles a macroblock | at most 1,000 at 16 lanes, 1,300 at 8 | 1,257 at 8 lanes (`FIGURE mb_cycles`, workload); stage E unit bench worst 1,255 at 8 lanes and 816 at 16 (R22); 806 at 16 lanes on the frozen RTL | bench run workload and make eseq-units, b17a7d2 (R22); 4ba6e25 |
 | Sample lanes | 8 to 16, nearest the planned size while stage E meets its budget | 8 (the chip carries a fifth engine) | R22, b17a7d2 |
 | Row store fetch | at most 3 cycles | 3 | `make fetch-latency`, a2df48e |
 | 4x4 loop | at most 13 cycles | 12 | `make loop-latency`, a2df48e |
-| Coverage | 90% of lines and branches | 97.9% of lines, 95.5% of branches | `signoff run --only ...,coverage`, d10e5c1 sources (R22) |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%); survivors 25, 28, 103 and 105 read as equivalent from the RTL and by hand-mutated bench runs, not proved; 5 (an 8x8 MF bit) and 13 (a DC value of a block that is never a neighbor) are not caught by the top-level bench and are killed by the quant and dc_xform unit benches; all six are listed in signoff/pending | `signoff run --only lock,design,bench,coverage,mutants`, d10e5c1 sources (R22) |
+| Coverage | 90% of lines and branches | 98.0% of lines, 95.6% of branches | `signoff run --only ...,coverage` on d9dac75's sources (R26) |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%); of the six survivors (5, 13, 25, 28, 103, 105), five are killed by unit benches that pass on the RTL and fail on the same change made in a copy, and 28 is proven equivalent at stage C's ports by an unbounded proof (`make mutant-survivors`; rows in signoff/pending) | `signoff run --only ...,mutants` on d9dac75's sources; `make mutant-survivors`, d9dac75 |
 | Four-state reset check | no unknown control output | pass | `make four-state`, a2df48e |
-| Cells | at most 330,000 (twice the corrected plan of 165,000) | 248,774 synthesized flat (1.68 mm2, 28,879 flops), 307,828 placed (2.34 mm2); frozen RTL: 337,711 synthesized, 385,825 placed | R22, R23, b17a7d2; R19, R21 |
-| Utilization | 46% of the free core at RTL freeze, no other value at any stage | the flow sizes the outline at 46% of the revised netlist's placed area (mk/flow.mk, no waiver); R23's first trial was sized from an estimate and placed at 51.1%; the frozen netlist at 46% overflows global routing (R21: 30,329 gcell-layers), and the revised one has not yet routed there | R23, R21, 7bb9757 |
-| Outline | 1.4:1 rectangle, die at most 7,750,000 um2 | 3,139.96 x 2,244.00 um (1.399:1), 7,046,070 um2, from R23's placed area; R19's layout used 4,202.10 x 3,002.88 um at 25% | R23, 7bb9757; R13 |
+| Cells | at most 330,000 (twice the corrected plan of 165,000) | 263,700 synthesized flat (1.75 mm2), 269,887 placed (2.18 mm2); 308,429 in hierarchical synthesis of 09820fe; frozen RTL: 337,711 synthesized, 385,825 placed | R26, d9dac75; R25; R19, R21 |
+| Utilization | 46% of the free core at RTL freeze, no other value at any stage | R26 placed at 45.6% of an outline sized from an estimate 0.9% above its measured area; the flow now sizes the outline from that measured area (mk/flow.mk, no waiver); the revised RTL is not frozen yet | R26, d9dac75 with 6e09e2a's flow |
+| Outline | 1.4:1 rectangle, die at most 7,750,000 um2 | 3,062.68 x 2,189.60 um (1.399:1), 6,706,049 um2, from R26's placed area; R26 itself ran on 3,072.34 x 2,195.04 um; R19's layout used 4,202.10 x 3,002.88 um at 25% | R26, d9dac75; R13 |
 | Macro arrangement, pins, grid layers, scan chains | the plan's first arrangement, met1 to met5, grid on met4 and met5, eight chains | pass | R07, check-floorplan and check-place, 4ba6e25 |
 | Constraints | both modes constrained, every exception with a reason | early check pass | R03, `signoff run --early` |
 | Scan chains shift | every chain, by the project's own simulation | 8 chains (4,407 or 4,408 flops each and 59) on the routed netlist, no mismatch | R19 (`make signoff`, scan-final), cf90bc7 at 959ecad; R17, c86aea2 |
 | Gate-level bench | the bench on the synthesized and final netlists | pass, 24 of 24 items | R19, sign-off command, cf90bc7 at 959ecad; R17 |
 | Final netlist equal to the synthesized one | proved | pass with scan_en and test_mode at 0 (scan outputs not compared): 30,911 of 30,911 registers' next states, 35 outputs and 570 macro inputs | R19, sign-off command, cf90bc7 at 959ecad; R17 |
 | Final netlist equal to the RTL | proved, or random cycles where the proof is incomplete | pass on R19's final layout: 28,374 of 32,281 register next states proved, the other 3,907 of 96,890 compare points on 64 random runs of 20,000 cycles without a difference (not a full proof); R17's final layout had left 8,588 next states not shown equal | R19, sign-off command, cf90bc7 at 959ecad; R17 |
-| Core clock | 75 MHz at ss 1.60 V 100 C, placed within 5% (-0.67 ns) | -1.397 ns in the sign-off build R17 (placed and repaired, ideal clocks, TNS -1,028.8 ns); -0.588 ns worst setup slack on the 25% outline (placed and repaired, ideal clocks; SRAM paths are estimates); -0.454 ns on the synthesized-area outline (R07), -1.077 ns on the 46% outline (R10) | R17, 9aa2e9c; R13, 00d9f50 with the outline of 31cc898; R07; R10 |
-| Core clock after the clock tree | 75 MHz | R19 (cf90bc7): -3.929 ns worst setup at ss in func mode on the routed layout, 2,480 of 62,430 endpoints, by 2,111 ns in all, worst u_enc_seq.req_nxn_8x8 to u_enc_seq.u_pred.pred[136] (sign-off command); -3.918 ns at the flow's own extraction with the kit's max rules (run R20); -1.740 ns after the tree at placement parasitics, about 3,000 endpoints in every major unit between -1.3 and -1.76 ns; -4.316 ns at global routing before the repair there, -2.162 ns after it; recovery -0.462 ns at ss from core_rst_n to the first reset synchronizer stage (2 endpoints; the reset port's input delay counts from the mean clock arrival). SRAM paths are estimates. R17: -4.224 ns (sign-off command) | R19, cf90bc7 at 959ecad; R20; R17, c86aea2 |
+| Core clock | 75 MHz at ss 1.60 V 100 C, placed within 5% (-0.67 ns) | -0.635 ns placed and repaired on the 46% outline (ideal clocks, TNS -363.8 ns; every datapath unit between -0.52 and -0.64 ns); -2.530 ns on 09820fe with the earlier synthesis (R25, c1o); R17 (first pass): -1.397 ns | R26, d9dac75 with 6e09e2a's flow; R25; R17 |
+| Core clock after the clock tree | 75 MHz | R26 trial tree (d9dac75): -0.752 ns after the tree stage's repair at placement parasitics, TNS -165.6 ns, hold repaired. First pass, R19 (cf90bc7): -3.929 ns worst setup at ss in func mode on the routed layout, 2,480 of 62,430 endpoints, by 2,111 ns in all, worst u_enc_seq.req_nxn_8x8 to u_enc_seq.u_pred.pred[136] (sign-off command); -3.918 ns at the flow's own extraction with the kit's max rules (run R20); -1.740 ns after the tree at placement parasitics, about 3,000 endpoints in every major unit between -1.3 and -1.76 ns; -4.316 ns at global routing before the repair there, -2.162 ns after it; recovery -0.462 ns at ss from core_rst_n to the first reset synchronizer stage (2 endpoints; the reset port's input delay counts from the mean clock arrival). SRAM paths are estimates. R17: -4.224 ns (sign-off command) | R26, d9dac75; R19, cf90bc7 at 959ecad; R20; R17, c86aea2 |
 | Transport clock | 50 MHz | +6.577 ns (placed, ideal clocks) | R07 |
 | Hold | at ff with 50 ps | -0.0077 ns at ss on one endpoint in both modes, +0.0012 ns at tt, +0.0084 ns at ff (sign-off command on R19's layout); R17: -0.109, -0.041 and -0.004 ns | R19, cf90bc7 at 959ecad; R17, c86aea2 |
 | Port budgets | 8.7 ns (source), 9 ns (bitstream) | constrained (sign-off command: constrained, exceptions and SDC pass); on R19's routed layout the source port registers are clocked 6.83 to 6.88 ns late at ss and the bitstream port registers 0.56 to 1.73 ns (`make clock-report`); the sign-off command finds 3 of 48 core_clk port registers more than 0.5 ns from the mean clock arrival at ss (0.824 ns), none at tt (0.464) and ff (0.311), and the transport_clk port registers within 0.141 ns | R19, cf90bc7 at 959ecad; R17 |
-| Clock trees | SRAM clock pins balanced with the flops; clock-tree slew within the SDC's 1.5 ns; the specification's 150 ps at tt | R19 (register split of review row R31): clock-pin slew at tt 79.9 ps at worst, 0 of 30,911 pins over (sign-off command); worst clock-tree slew 1.018 ns at ss against the SDC's 1.5 ns, none over; core_clk at the registers 5.94 to 9.38 ns at ss and 2.42 to 3.72 ns at ff (`make clock-report`); R17: 14,096 of 30,911 clock pins over 150 ps at tt | R19, cf90bc7 at 959ecad; R17, c86aea2 |
+| Clock trees | SRAM clock pins balanced with the flops; clock-tree slew within the SDC's 1.5 ns; the specification's 150 ps at tt | R26 trial tree (placement parasitics): core registers at 4.909 to 7.849 ns at ss (the specification derives about 4.7 ns), source port registers 6.227 to 6.662 ns, worst tree slew 0.795 ns; not balanced yet. First pass, R19 (register split of review row R31): clock-pin slew at tt 79.9 ps at worst, 0 of 30,911 pins over (sign-off command); worst clock-tree slew 1.018 ns at ss against the SDC's 1.5 ns, none over; core_clk at the registers 5.94 to 9.38 ns at ss and 2.42 to 3.72 ns at ff (`make clock-report`); R17: 14,096 of 30,911 clock pins over 150 ps at tt | R26, d9dac75; R19, cf90bc7 at 959ecad; R17, c86aea2 |
 | Static IR drop | 3% a rail with 6 mW a macro | 1.04% on VDD (18.7 mV) and 1.02% on VSS (18.4 mV) at worst, beside u_nbr_store.u_rb3.u_ram, fed at the 60 pin shapes of each supply on met5; an estimate, since the SRAM power is only what its Liberty states (sign-off command, ir check pass) | R19, cf90bc7 at 959ecad; R17 |
-| Global routing | no overflow before detailed routing | none on 30.58 m of wire in R19 (cf90bc7), 62 nets over an antenna rule after the repair there; none on 30.80 m of wire in R18 (3bf2c7e), 70 nets over an antenna rule after the repair there with a 30% margin; none on 30.68 m of wire in the sign-off build R17 (401bc02), 49 nets left with antenna violations after the repair there; none, 27.46 m of wire, on R13d's tree (chains by leaf clock net and distance) with the clock nets on met1 to met5 and all met3 tracks (R13h); 201 with the clock nets held to met3 to met5 (R13f); 1,162 on the tree-walk chain order (R13c); 47,414 at 66% on the 30% outline (R12); 152,761 (80%) on the 46% outline (R10, quick) | R17; R13h (flow ae905d3 settings), R13f, R13c, R12, R10 |
+| Global routing | no overflow before detailed routing | R26 (d9dac75, 46% outline): 528 gcell-layers over at 68.74% of the tracks, 21.39 m of wire; R25 on 09820fe: 56,079 at 79.31% on the earlier floorplan, 1,640 at 65.23% with the opening and empty channels. First pass: none on 30.58 m of wire in R19 (cf90bc7), 62 nets over an antenna rule after the repair there; none on 30.80 m of wire in R18 (3bf2c7e), 70 nets over an antenna rule after the repair there with a 30% margin; none on 30.68 m of wire in the sign-off build R17 (401bc02), 49 nets left with antenna violations after the repair there; none, 27.46 m of wire, on R13d's tree (chains by leaf clock net and distance) with the clock nets on met1 to met5 and all met3 tracks (R13h); 201 with the clock nets held to met3 to met5 (R13f); 1,162 on the tree-walk chain order (R13c); 47,414 at 66% on the 30% outline (R12); 152,761 (80%) on the 46% outline (R10, quick) | R26, d9dac75; R25; R17; R13h (flow ae905d3 settings), R13f, R13c, R12, R10 |
 | DRC, LVS, antennas | clean | R19 (cf90bc7): LVS clean (1,717,700 instances, 433,565 nets, SRAMs as the kit's black boxes); the kit's DRC deck: one m5.2 marker, a 1.39 um notch between two legs of net163961 on met5, which the command's routing check also finds (the router's last pass reported 0 violations; density not checked by the command); 1,167 nets with antenna violations (router's check and sign-off command alike); R17: LVS clean, 1,418 antenna nets; R16 found R14's GDS clean | R19, sign-off command, cf90bc7 at 959ecad; R17; R16 |
 
 The measured size is about eight times the plan's. Most of R04's -14.5 ns came from the flow (buffer
