@@ -12,7 +12,9 @@ RTL_FILES = rtl/venc_pkg.sv $(filter-out rtl/venc_pkg.sv,$(sort $(wildcard rtl/*
     $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_SOURCE = $(FLOW_WORK)/rtl/venc.sv
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's Makefile runs one stage at a time: its copy rules (2_floorplan.sdc from 2_1_floorplan.sdc)
+# name files that only the stage before writes, with no rule of their own, so a parallel make stops on them.
+ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
     FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) VENC_OUTLINE=$(FLOW_OUTLINE) \
     VENC_SOURCES="$(if $(VENC_SOURCES),$(VENC_SOURCES),$(RTL_SOURCE))"
