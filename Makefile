@@ -24,6 +24,8 @@ help:
 	@echo "make units          unit benches, including the fetch and loop latencies"
 	@echo "make place          synthesis, floorplan and placement (ORFS)"
 	@echo "make ci             the checks that CI runs"
+	@echo "make handoff        hand-off views of the final layout (GDS, LEF, Liberty, netlist, SPEF, SDC)"
+	@echo "make handoff-check  the hand-off views read back as the chip integrator would"
 	@echo "make signoff        every level from a clean checkout, then the sign-off command"
 
 # Unit benches
@@ -43,7 +45,7 @@ ci: check-withdrawn ci-bench four-state ci-early
 # steps run beside it, since they take about 25 minutes and the command several hours on this design
 # (R17); the command's lines go to build/signoff-run.log and are printed when it ends. Every step runs
 # even when an earlier one fails, and the target fails if any did.
-SIGNOFF_STEPS := handoff check-withdrawn four-state fetch-latency loop-latency final-checks scan-final clock-report
+SIGNOFF_STEPS := handoff handoff-check check-withdrawn four-state fetch-latency loop-latency final-checks scan-final clock-report
 
 signoff: finish
 	$(MAKE) --no-print-directory signoff-checks

@@ -154,20 +154,6 @@ ci-place: check-withdrawn outline
 place-trial:
 	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_PLATFORM=$(PLATFORM_COPY) $(OPENROAD_CHECK) flow/place_trial.tcl
 
-# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
-HANDOFF_DIR = $(CURDIR)/build/handoff
-
-.PHONY: handoff
-
-handoff: finish
-	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_PLATFORM=$(PLATFORM_COPY) HANDOFF_DIR=$(HANDOFF_DIR) \
-	    $(OPENROAD_CHECK) flow/handoff.tcl
-	for corner in slow fast; do \
-	  FLOW_RESULTS=$(FLOW_RESULTS) FLOW_PLATFORM=$(PLATFORM_COPY) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner \
-	    $(OPENROAD_CHECK) flow/handoff.tcl || exit 1; \
-	done
-	ls -l $(HANDOFF_DIR)
-
 # The floorplan check and the clock report on the final layout, and the scan shift through its netlist
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 

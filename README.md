@@ -69,7 +69,7 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 | Four-state reset check | no unknown control output | pass | `make four-state`, a2df48e |
 | Cells | at most 330,000 (twice the corrected plan of 165,000) | 263,700 synthesized flat (1.75 mm2), 269,887 placed (2.18 mm2); 308,429 in hierarchical synthesis of 09820fe; frozen RTL: 337,711 synthesized, 385,825 placed | R26, d9dac75; R25; R19, R21 |
 | Utilization | 46% of the free core at RTL freeze, no other value at any stage | R26 placed at 45.6% of an outline sized from an estimate 0.9% above its measured area; the flow now sizes the outline from that measured area (mk/flow.mk, no waiver); the revised RTL is not frozen yet | R26, d9dac75 with 6e09e2a's flow |
-| Outline | 1.4:1 rectangle, die at most 7,750,000 um2 | 3,062.68 x 2,189.60 um (1.399:1), 6,706,049 um2, from R26's placed area; R26 itself ran on 3,072.34 x 2,195.04 um; R19's layout used 4,202.10 x 3,002.88 um at 25% | R26, d9dac75; R13 |
+| Outline | 1.4:1 rectangle, die at most 7,750,000 um2 | 3,062.68 x 2,189.60 um (1.399:1), 6,706,044 um2, from R26's placed area; R26 itself ran on 3,072.34 x 2,195.04 um; R19's layout used 4,202.10 x 3,002.88 um at 25% | R26, d9dac75; R13 |
 | Macro arrangement, pins, grid layers, scan chains | the plan's first arrangement, met1 to met5, grid on met4 and met5, eight chains | pass | R07, check-floorplan and check-place, 4ba6e25 |
 | Constraints | both modes constrained, every exception with a reason | early check pass | R03, `signoff run --early` |
 | Scan chains shift | every chain, by the project's own simulation | 8 chains (4,407 or 4,408 flops each and 59) on the routed netlist, no mismatch | R19 (`make signoff`, scan-final), cf90bc7 at 959ecad; R17, c86aea2 |
