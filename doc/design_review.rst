@@ -410,7 +410,9 @@ README's results table and in signoff/pending.
        placement parasitics, make clock-report): core registers at 4.909 to 7.849 ns at ss and 1.977
        to 3.108 ns at ff, source port registers at 6.227 to 6.662 ns at ss, worst clock-tree slew
        0.795 ns against 1.5. The tree is later than the derivation by up to 3.1 ns and spreads 2.9 ns,
-       so it is not balanced yet (R25's trial on c2f: 4.905 to 7.319 ns).
+       so it is not balanced yet (R25's trial on c2f: 4.905 to 7.319 ns). Run R27, tree on f1 with
+       the split buffers sized by load: 4.840 to 7.501 ns at ss; the registers behind the clock
+       gates make the spread (the ungated ones arrive within 6.03 to 6.74 ns on R26's tree).
    * - R38
      - The reset ports' input delays counted from the mean clock arrival at the registers, so the
        one-period bound on the assertion was spent before the pin: R19 missed recovery by 0.462 ns
@@ -467,3 +469,28 @@ README's results table and in signoff/pending.
      - Run R25: before any wire the datapath units gain 0.3 to 0.7 ns (c1 against c5), for 4.5% more
        cells; placed on the floorplan with the opening, c2's netlist (ABC target only) repaired to
        -1.852 ns with the channels open and the flow's to -2.530 ns with them blocked.
+   * - R43
+     - The placer's routability mode packs congested regions instead of spreading them: it inflates
+       the cells there and raises its target density each round to make room (0.50 to 0.75), so
+       the source block register's region ended at 70% of the rows. The tree stage then added its
+       clock and hold buffers there, and global routing of the tree database overflowed by about
+       100,000 gcell-layers, while the same placement without a tree had 704.
+     - serious
+     - Global placement without the routability mode (GPL_ROUTABILITY_DRIVEN = 0), with the density
+       target of 0.50 over the whole free core. Spread evenly, the cells filled the openings and
+       their nets overflowed at the walls' corners, so soft blockages now cover the half of each
+       opening farthest from the band (flow/floorplan.tcl).
+     - Run R27: f0 against f1 at placement (704 against 1,610 over after 30 passes, the latter at
+       the openings' corners) and after the tree (10,474 against 5,063 after five passes; -0.641
+       against -0.451 ns); f3 with the blockages: 398 on the placement and 208 on the tree database,
+       -0.396 ns after the tree. Global routing of the tree database is not yet free of overflow.
+   * - R44
+     - The clock split gave every group of registers on a clock-tree net a clkbuf_8. The source
+       block register's gated groups are spread, so two thirds of the 6,151 groups held one or two
+       registers, and 1,669 clkbuf_8 stood among that register's flops.
+     - moderate
+     - Each group gets the smallest of clkbuf_2, clkbuf_4 and clkbuf_8 whose load limit (two, six,
+       twelve registers) covers it (flow/clock_split.tcl).
+     - Run R27: on f0's placement the tree database had 101,766 gcell-layers over after five passes
+       with one clkbuf_8 a group (met1 at 0.35) and 10,474 with the sized buffers (met1 at 0.40). The
+       clock-pin slew at tt of the new trees is not measured yet.

@@ -639,8 +639,11 @@ stand at the channel mouths in the band. With macros spread evenly over the row 
 neighbouring channels crossed the macros, whose met1 to met4 are blocked; in run R25 that gave 61%
 of the global-routing overflow. The source buffers stand 30 um in from the core edge, and a soft
 blockage keeps that strip for the nets of port 1, whose read data, clock and part of the address
-lie on the outer long edge (run R25: flush with the edge, they crossed the macro). The band between
-the rows is 1,384 um high.
+lie on the outer long edge (run R25: flush with the edge, they crossed the macro). The cells spread
+evenly over the free core (no routability mode in the placer, run R27), and soft blockages over the
+half of each opening farthest from the band keep the cells there near the band, since the nets of a
+full opening turned at the walls' corners and overflowed there (run R27). The band between the rows
+is 1,384 um high.
 
 Macros stay in R0, MX, MY or R180, so that their vertical met4 supply straps cross the block's met5
 straps. Channels between macros are at least 30 um (40 um here). Pins: src_*, core_clk and core_rst_n on

@@ -12,6 +12,11 @@
 # builder's dummy loads (clkload*) stay where they are. On R18's tree, at placement parasitics, this
 # took the register clock pins over 150 ps at tt from 2,010 to 4 (SRAM clock pins on register-tree
 # leaves), for 6,651 clkbuf_8 (trial on R18's tree database).
+#
+# Each group's buffer is the smallest of masters (a list of load limits and cell names) whose limit
+# covers the group. With one clkbuf_8 a group, two thirds of the 6,151 groups on the reworked RTL's
+# tree held one or two registers, and the 1,400 of them among the source block register's flops
+# raised its cells there from 70% to 95% of the rows, where global routing then overflowed (run R27).
 
 proc clock_split_span {iterms} {
     set xs {}
@@ -47,9 +52,13 @@ proc clock_split_groups {iterms max_loads span} {
     return [concat [clock_split_groups $low $max_loads $span] [clock_split_groups $high $max_loads $span]]
 }
 
-proc clock_split {max_loads max_span master_name prefix} {
+proc clock_split {max_loads max_span masters prefix} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $master_name]
+    set sizes {}
+    foreach {limit name} $masters {
+        lappend sizes $limit [[ord::get_db] findMaster $name]
+    }
+    set by_master [dict create]
     set span [ord::microns_to_dbu $max_span]
     set buffers 0
     set split_nets 0
@@ -91,6 +100,12 @@ proc clock_split {max_loads max_span master_name prefix} {
                 incr sum_y $y
             }
             set count [llength $group]
+            foreach {limit master} $sizes {
+                if {$count <= $limit} {
+                    break
+                }
+            }
+            dict incr by_master [$master getName]
             set inst [odb::dbInst_create $block $master "${prefix}_$buffers"]
             $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
             $inst setPlacementStatus PLACED
@@ -105,5 +120,5 @@ proc clock_split {max_loads max_span master_name prefix} {
             incr buffers
         }
     }
-    utl::info FLW 970 "$split_nets clock-tree nets: registers split into $buffers groups, a $master_name each"
+    utl::info FLW 970 "$split_nets clock-tree nets: registers split into $buffers groups, buffers [dict get $by_master]"
 }

@@ -115,6 +115,16 @@ for {set column 0} {$column < $columns - 1} {incr column} {
     create_blockage -region [list $left $core_lly $right $band_lly] -soft
 }
 
+# Deep halves of the openings
+# With the cells spread evenly over the free core, the openings filled up, and their nets to the band
+# turned at the walls' corners, where global routing overflowed (run R27, variant f1). Soft blockages
+# over the half of each opening farthest from the band keep those cells nearer the band.
+set depth [expr {$height / 2.0}]
+set left [expr {[lindex $column_x $opening_after] + $width}]
+set right [lindex $column_x [expr {$opening_after + 1}]]
+create_blockage -region [list $left $core_lly $right [expr {$core_lly + $depth}]] -soft
+create_blockage -region [list $left [expr {$core_ury - $depth}] $right $core_ury] -soft
+
 # Halos
 set halo_dbu [ord::microns_to_dbu $halo]
 dict for {path inst} $srams {

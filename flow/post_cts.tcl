@@ -80,7 +80,7 @@ foreach port {core_clk transport_clk} {
 # Registers on long clock-tree wires get clock buffers of their own groups (flow/clock_split.tcl), before
 # the scan chains are ordered by leaf clock net.
 source [file join [file dirname [info script]] clock_split.tcl]
-clock_split 12 80 sky130_fd_sc_hd__clkbuf_8 clkbuf_split
+clock_split 12 80 {2 sky130_fd_sc_hd__clkbuf_2 6 sky130_fd_sc_hd__clkbuf_4 12 sky130_fd_sc_hd__clkbuf_8} clkbuf_split
 
 source [file join [file dirname [info script]] scan_order.tcl]
 

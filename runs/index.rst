@@ -358,3 +358,12 @@ standard cells only.
      - +0.166 at ff placed
      - 528 gcell-layers at 68.74% of the tracks after 30 passes (21,387,764 um), 395 of them in the band
      - not run
+   * - R27
+     - d9dac75's RTL (R26's synthesis) on the freeze outline: the committed flow (f0) against placement without the routability mode (f1), its density held (f2), other openings (g1, h1), blockages over the openings (g2, f3, f4); the tree stage and global routing of the tree database on f0, f1 and f3
+     - 263,700 synthesized (R26's synthesis); placed cells not counted
+     - f3: 2,155,156 placed (45.4%); f0: 2,176,743 placed (45.9%)
+     - f3: -0.575 placed, -0.396 after the tree (placement parasitics, estimates); f0: -0.662, -0.641
+     - f3: -155.5 placed, -68.3 after the tree
+     - f3: hold repaired to 80 ps after the tree
+     - f3: 398 after 30 passes on the placement (64.02%), 208 on the tree database (63.97%, 20.19 m); f0: 704 on the placement, about 100,000 on its first tree
+     - not run

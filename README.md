@@ -40,10 +40,15 @@ Placed timing at ss reads -2.53 ns with the flow's previous synthesis and -1.85 
 target (bar -0.67 ns), with every datapath unit near the figure, so the worst path groups of recon8x8,
 quant, dc_xform, the level staging, the predictor and mode decision were then reworked in the RTL
 without changing any cycle count (d9dac75). R26 places that RTL with the revised flow on a 46%
-outline at -0.635 ns (inside the 5% bar), and its global routing leaves 528 gcell-layers over at 69% of the tracks (R26), most of them
-scattered in the band; a trial
-tree on it ends at -0.752 ns and reaches the registers 4.9 to 7.8 ns after the pin at ss, not yet
-balanced. The RTL is not frozen again yet, because global routing still overflows.
+outline at -0.635 ns (inside the 5% bar), and its global routing leaves 528 gcell-layers over at 69% of the tracks (R26).
+R27 found that the placer's routability mode packed the source block register's region to 70% of
+the rows, where the tree stage's buffers then overflowed global routing by about 100,000
+gcell-layers, and that the clock split gave groups of one or two registers a clkbuf_8 each. Placement
+now spreads the cells evenly, soft blockages keep the deep halves of the openings free, and the
+split buffers are sized by load: the freeze outline places at -0.575 ns, the tree stage ends at
+-0.396 ns, and global routing of the tree database leaves 208 gcell-layers over at 64% of the tracks,
+about half of them over the level buffers' port 1 edge (R27, f3). The tree is not balanced yet
+(4.8 to 7.5 ns at ss). The RTL is not frozen again yet, because global routing still overflows.
 
 The figures of the first full pass below stay as the record of that layout (runs/r19_release_build.rst,
 runs/r20_eco_trial.rst); the repair stage on the routed layout (`make eco`, flow/eco.tcl) was tried on
@@ -68,7 +73,7 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%); of the six survivors (5, 13, 25, 28, 103, 105), five are killed by unit benches that pass on the RTL and fail on the same change made in a copy, and 28 is proven equivalent at stage C's ports by an unbounded proof (`make mutant-survivors`; rows in signoff/pending) | `signoff run --only ...,mutants` on d9dac75's sources; `make mutant-survivors`, d9dac75 |
 | Four-state reset check | no unknown control output | pass | `make four-state`, a2df48e |
 | Cells | at most 330,000 (twice the corrected plan of 165,000) | 263,700 synthesized flat (1.75 mm2), 269,887 placed (2.18 mm2); 308,429 in hierarchical synthesis of 09820fe; frozen RTL: 337,711 synthesized, 385,825 placed | R26, d9dac75; R25; R19, R21 |
-| Utilization | 46% of the free core at RTL freeze, no other value at any stage | R26 placed at 45.6% of an outline sized from an estimate 0.9% above its measured area; the flow now sizes the outline from that measured area (mk/flow.mk, no waiver); the revised RTL is not frozen yet | R26, d9dac75 with 6e09e2a's flow |
+| Utilization | 46% of the free core at RTL freeze, no other value at any stage | R27 (f3) placed at 45.4% and f0 at 45.9% of the outline sized from R26's measured area; R26 placed at 45.6% of an outline sized from an estimate 0.9% above its measured area; the flow now sizes the outline from that measured area (mk/flow.mk, no waiver); the revised RTL is not frozen yet | R27, d9dac75; R26, d9dac75 with 6e09e2a's flow |
 | Outline | 1.4:1 rectangle, die at most 7,750,000 um2 | 3,062.68 x 2,189.60 um (1.399:1), 6,706,044 um2, from R26's placed area; R26 itself ran on 3,072.34 x 2,195.04 um; R19's layout used 4,202.10 x 3,002.88 um at 25% | R26, d9dac75; R13 |
 | Macro arrangement, pins, grid layers, scan chains | the plan's first arrangement, met1 to met5, grid on met4 and met5, eight chains | pass | R07, check-floorplan and check-place, 4ba6e25 |
 | Constraints | both modes constrained, every exception with a reason | early check pass | R03, `signoff run --early` |
@@ -76,14 +81,14 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 | Gate-level bench | the bench on the synthesized and final netlists | pass, 24 of 24 items | R19, sign-off command, cf90bc7 at 959ecad; R17 |
 | Final netlist equal to the synthesized one | proved | pass with scan_en and test_mode at 0 (scan outputs not compared): 30,911 of 30,911 registers' next states, 35 outputs and 570 macro inputs | R19, sign-off command, cf90bc7 at 959ecad; R17 |
 | Final netlist equal to the RTL | proved, or random cycles where the proof is incomplete | pass on R19's final layout: 28,374 of 32,281 register next states proved, the other 3,907 of 96,890 compare points on 64 random runs of 20,000 cycles without a difference (not a full proof); R17's final layout had left 8,588 next states not shown equal | R19, sign-off command, cf90bc7 at 959ecad; R17 |
-| Core clock | 75 MHz at ss 1.60 V 100 C, placed within 5% (-0.67 ns) | -0.635 ns placed and repaired on the 46% outline (ideal clocks, TNS -363.8 ns; every datapath unit between -0.52 and -0.64 ns); -2.530 ns on 09820fe with the earlier synthesis (R25, c1o); R17 (first pass): -1.397 ns | R26, d9dac75 with 6e09e2a's flow; R25; R17 |
-| Core clock after the clock tree | 75 MHz | R26 trial tree (d9dac75): -0.752 ns after the tree stage's repair at placement parasitics, TNS -165.6 ns, hold repaired. First pass, R19 (cf90bc7): -3.929 ns worst setup at ss in func mode on the routed layout, 2,480 of 62,430 endpoints, by 2,111 ns in all, worst u_enc_seq.req_nxn_8x8 to u_enc_seq.u_pred.pred[136] (sign-off command); -3.918 ns at the flow's own extraction with the kit's max rules (run R20); -1.740 ns after the tree at placement parasitics, about 3,000 endpoints in every major unit between -1.3 and -1.76 ns; -4.316 ns at global routing before the repair there, -2.162 ns after it; recovery -0.462 ns at ss from core_rst_n to the first reset synchronizer stage (2 endpoints; the reset port's input delay counts from the mean clock arrival). SRAM paths are estimates. R17: -4.224 ns (sign-off command) | R26, d9dac75; R19, cf90bc7 at 959ecad; R20; R17, c86aea2 |
+| Core clock | 75 MHz at ss 1.60 V 100 C, placed within 5% (-0.67 ns) | -0.575 ns placed and repaired on the freeze outline without the placer's routability mode and with the openings' deep halves blocked (R27, f3; TNS -155.5 ns; the committed flow before that change, f0: -0.662 ns); R26: -0.635 ns placed and repaired on its 46% outline (ideal clocks, TNS -363.8 ns; every datapath unit between -0.52 and -0.64 ns); -2.530 ns on 09820fe with the earlier synthesis (R25, c1o); R17 (first pass): -1.397 ns | R27, d9dac75; R26, d9dac75 with 6e09e2a's flow; R25; R17 |
+| Core clock after the clock tree | 75 MHz | R27 tree stage on f3 (d9dac75): -0.396 ns after the stage's repair at placement parasitics, TNS -68.3 ns, hold repaired. R26 trial tree: -0.752 ns after the tree stage's repair at placement parasitics, TNS -165.6 ns, hold repaired. First pass, R19 (cf90bc7): -3.929 ns worst setup at ss in func mode on the routed layout, 2,480 of 62,430 endpoints, by 2,111 ns in all, worst u_enc_seq.req_nxn_8x8 to u_enc_seq.u_pred.pred[136] (sign-off command); -3.918 ns at the flow's own extraction with the kit's max rules (run R20); -1.740 ns after the tree at placement parasitics, about 3,000 endpoints in every major unit between -1.3 and -1.76 ns; -4.316 ns at global routing before the repair there, -2.162 ns after it; recovery -0.462 ns at ss from core_rst_n to the first reset synchronizer stage (2 endpoints; the reset port's input delay counts from the mean clock arrival). SRAM paths are estimates. R17: -4.224 ns (sign-off command) | R27, d9dac75; R26; R19, cf90bc7 at 959ecad; R20; R17, c86aea2 |
 | Transport clock | 50 MHz | +6.577 ns (placed, ideal clocks) | R07 |
 | Hold | at ff with 50 ps | -0.0077 ns at ss on one endpoint in both modes, +0.0012 ns at tt, +0.0084 ns at ff (sign-off command on R19's layout); R17: -0.109, -0.041 and -0.004 ns | R19, cf90bc7 at 959ecad; R17, c86aea2 |
 | Port budgets | 8.7 ns (source), 9 ns (bitstream) | constrained (sign-off command: constrained, exceptions and SDC pass); on R19's routed layout the source port registers are clocked 6.83 to 6.88 ns late at ss and the bitstream port registers 0.56 to 1.73 ns (`make clock-report`); the sign-off command finds 3 of 48 core_clk port registers more than 0.5 ns from the mean clock arrival at ss (0.824 ns), none at tt (0.464) and ff (0.311), and the transport_clk port registers within 0.141 ns | R19, cf90bc7 at 959ecad; R17 |
-| Clock trees | SRAM clock pins balanced with the flops; clock-tree slew within the SDC's 1.5 ns; the specification's 150 ps at tt | R26 trial tree (placement parasitics): core registers at 4.909 to 7.849 ns at ss (the specification derives about 4.7 ns), source port registers 6.227 to 6.662 ns, worst tree slew 0.795 ns; not balanced yet. First pass, R19 (register split of review row R31): clock-pin slew at tt 79.9 ps at worst, 0 of 30,911 pins over (sign-off command); worst clock-tree slew 1.018 ns at ss against the SDC's 1.5 ns, none over; core_clk at the registers 5.94 to 9.38 ns at ss and 2.42 to 3.72 ns at ff (`make clock-report`); R17: 14,096 of 30,911 clock pins over 150 ps at tt | R26, d9dac75; R19, cf90bc7 at 959ecad; R17, c86aea2 |
+| Clock trees | SRAM clock pins balanced with the flops; clock-tree slew within the SDC's 1.5 ns; the specification's 150 ps at tt | R27 tree on f1 (placement parasitics, split buffers sized by load): core registers at 4.840 to 7.501 ns at ss and 1.933 to 2.985 ns at ff, source port registers 5.999 to 6.411 ns, worst tree slew 0.763 ns; not balanced yet, clock-pin slew at tt not measured. R26 trial tree: core registers at 4.909 to 7.849 ns at ss (the specification derives about 4.7 ns), source port registers 6.227 to 6.662 ns, worst tree slew 0.795 ns; not balanced yet. First pass, R19 (register split of review row R31): clock-pin slew at tt 79.9 ps at worst, 0 of 30,911 pins over (sign-off command); worst clock-tree slew 1.018 ns at ss against the SDC's 1.5 ns, none over; core_clk at the registers 5.94 to 9.38 ns at ss and 2.42 to 3.72 ns at ff (`make clock-report`); R17: 14,096 of 30,911 clock pins over 150 ps at tt | R27, d9dac75; R26; R19, cf90bc7 at 959ecad; R17, c86aea2 |
 | Static IR drop | 3% a rail with 6 mW a macro | 1.04% on VDD (18.7 mV) and 1.02% on VSS (18.4 mV) at worst, beside u_nbr_store.u_rb3.u_ram, fed at the 60 pin shapes of each supply on met5; an estimate, since the SRAM power is only what its Liberty states (sign-off command, ir check pass) | R19, cf90bc7 at 959ecad; R17 |
-| Global routing | no overflow before detailed routing | R26 (d9dac75, 46% outline): 528 gcell-layers over at 68.74% of the tracks, 21.39 m of wire; R25 on 09820fe: 56,079 at 79.31% on the earlier floorplan, 1,640 at 65.23% with the opening and empty channels. First pass: none on 30.58 m of wire in R19 (cf90bc7), 62 nets over an antenna rule after the repair there; none on 30.80 m of wire in R18 (3bf2c7e), 70 nets over an antenna rule after the repair there with a 30% margin; none on 30.68 m of wire in the sign-off build R17 (401bc02), 49 nets left with antenna violations after the repair there; none, 27.46 m of wire, on R13d's tree (chains by leaf clock net and distance) with the clock nets on met1 to met5 and all met3 tracks (R13h); 201 with the clock nets held to met3 to met5 (R13f); 1,162 on the tree-walk chain order (R13c); 47,414 at 66% on the 30% outline (R12); 152,761 (80%) on the 46% outline (R10, quick) | R26, d9dac75; R25; R17; R13h (flow ae905d3 settings), R13f, R13c, R12, R10 |
+| Global routing | no overflow before detailed routing | R27 (d9dac75, freeze outline, f3): 208 gcell-layers over on the tree database at 63.97% of the tracks (20.19 m), 398 on the placement at 64.02%, not yet none; the committed flow before R27 (f0): 704 on the placement and about 100,000 on its tree database, where the placer's routability mode had packed the source block register. R26 (46% outline): 528 gcell-layers over at 68.74% of the tracks, 21.39 m of wire; R25 on 09820fe: 56,079 at 79.31% on the earlier floorplan, 1,640 at 65.23% with the opening and empty channels. First pass: none on 30.58 m of wire in R19 (cf90bc7), 62 nets over an antenna rule after the repair there; none on 30.80 m of wire in R18 (3bf2c7e), 70 nets over an antenna rule after the repair there with a 30% margin; none on 30.68 m of wire in the sign-off build R17 (401bc02), 49 nets left with antenna violations after the repair there; none, 27.46 m of wire, on R13d's tree (chains by leaf clock net and distance) with the clock nets on met1 to met5 and all met3 tracks (R13h); 201 with the clock nets held to met3 to met5 (R13f); 1,162 on the tree-walk chain order (R13c); 47,414 at 66% on the 30% outline (R12); 152,761 (80%) on the 46% outline (R10, quick) | R27, d9dac75; R26; R25; R17; R13h (flow ae905d3 settings), R13f, R13c, R12, R10 |
 | DRC, LVS, antennas | clean | R19 (cf90bc7): LVS clean (1,717,700 instances, 433,565 nets, SRAMs as the kit's black boxes); the kit's DRC deck: one m5.2 marker, a 1.39 um notch between two legs of net163961 on met5, which the command's routing check also finds (the router's last pass reported 0 violations; density not checked by the command); 1,167 nets with antenna violations (router's check and sign-off command alike); R17: LVS clean, 1,418 antenna nets; R16 found R14's GDS clean | R19, sign-off command, cf90bc7 at 959ecad; R17; R16 |
 
 The measured size is about eight times the plan's. Most of R04's -14.5 ns came from the flow (buffer
@@ -130,11 +135,11 @@ decoder of the model's streams), and the sky130A PDK with its SRAM macros under 
 | `make cases` | Regenerates the bench cases in tests/cases from the model |
 | `make bench` | The twelve top-level bench runs on the RTL (Verilator) |
 | `make units` | Unit benches, including the fetch latency (at most 3) and loop latency (at most 13) |
-| `make place` | Synthesis, floorplan and timing-driven placement with repair (ORFS); `make check-floorplan` checks the result |
+| `make place` | Synthesis, floorplan and placement by wire length with repair (ORFS); `make check-floorplan` checks the result |
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish` | The clock tree, global and detailed routing, the timing and antenna repair on the routed layout at extracted parasitics (flow/eco.tcl), fill and GDS |
 | `make clock-report` | Clock insertion delay and skew at the port registers, and the slew at every clock-tree pin against the SDC's limit, a session for each corner and mode |
 | `make final-timing` | Timing of the routed layout at the flow's extracted parasitics, both corners, with the worst paths and the slew and capacitance violators (own script) |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of the final layout |
+| `make handoff` | GDS, LEF, netlist, and a SPEF and a Liberty model for each of ss, tt and ff of the final layout, and a stand-alone SDC for each mode; `make handoff-check` reads them back as an integrator would |
 | `make place-trial` | Buffers the widest nets, repairs the placement and reports placed timing |
 | `make scan-shift` | Shifts a pattern through every scan chain of the placed netlist |
 | `make signoff` | The flow to GDS, then the full sign-off command (two checks at a time by default, SIGNOFF_RUN_CORES, since the command's own process needs 19 to 28 GB on this design) and, beside it, the hand-off views and the project's own checks on the final layout; the command's lines are kept in build/signoff-run.log and printed at its end |
