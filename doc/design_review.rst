@@ -471,7 +471,8 @@ README's results table and in signoff/pending.
        -1.852 ns with the channels open and the flow's to -2.530 ns with them blocked.
    * - R43
      - The placer's routability mode packs congested regions instead of spreading them: it inflates
-       the cells there and raises its target density each round to make room (0.50 to 0.75), so
+       the cells there and raises its target density each round to make room (0.50 to 0.69 in the
+       round it kept), so
        the source block register's region ended at 70% of the rows. The tree stage then added its
        clock and hold buffers there, and global routing of the tree database overflowed by about
        100,000 gcell-layers, while the same placement without a tree had 704.

@@ -92,10 +92,10 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(VENC_ROOT)/flow/place_gp.tcl
 # No routability mode either. It inflates the cells of congested bins and raises its own target
-# density each round to make room for them (0.50 to 0.75 in R26), which packed the source block
-# register's region to 70% of the rows; the tree stage then took it to 90% and global routing on
-# the tree database overflowed there (run R27, f0 against f1: 10,474 against 5,063 gcell-layers over
-# after five passes, and -0.641 against -0.451 ns after the tree).
+# density each round to make room for them (0.50 to 0.69 in the round R26 kept), which packed the
+# source block register's region to 70% of the rows; the tree stage then took it to 90-95% and global
+# routing on the tree database overflowed there (run R27, f0 against f1: 10,474 against 5,063
+# gcell-layers over after five passes, and -0.641 against -0.451 ns after the tree).
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_RESIZE_TCL = $(VENC_ROOT)/flow/place_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(VENC_ROOT)/flow/cell_padding.tcl

@@ -86,15 +86,23 @@ Placement
      - not read
      - 7,885, 5,111, stopped
      - not reached
+   * - f5
+     - f3 with the level buffers 30 um in from the core edge, as the source buffers are
+     - -0.637
+     - -171.0
+     - not read
+     - 2,388, 1,074, 921, 496
+     - 64.37%, not read
 
 With the routability mode the placer inflates the cells of congested bins and, since the fillers
-cannot make room for them, raises its own target density at each round (0.50, 0.59, 0.64, 0.69,
-0.75 in R26's log), so the region of the source block register, west of the opening, ends at about
-70% of the rows (f0) against 51% without the mode (f1). The overflow that is left in f0 and R26
-lies in a strip of the band just west of the opening's west wall (x 750 to 1,250 um) and over the
-north-east corner of RB4. Every route between the band's west part and the rest crosses there at the
-band's height alone, and the horizontal guides across x = 1,000 um are 4,727 on f0 against 6,576 at
-x = 1,100 um, where the openings add their height (own count on the guides)::
+cannot make room for them, raises its own target density at each round (from 0.50 through 0.59, 0.64
+and 0.69 to 0.89 in R26's log, which kept the round at 0.69 with the least congestion), so the
+region of the source block register, west of the opening, ends at about 70% of the rows (f0) against
+51% without the mode (f1). The overflow that is left in f0 and R26 lies in a strip of the band just
+west of the opening's west wall (x 750 to 1,250 um) and over the north-east corner of RB4. Every
+route between the band's west part and the rest crosses there at the band's height alone, and the
+horizontal guides across x = 1,000 um are 4,727 on f0 against 6,576 at x = 1,100 um, where the
+openings add their height (own count on the guides)::
 
     x (um)   met1   met3   met5   total
      900     2097   2064    173    4334
@@ -180,14 +188,20 @@ variants, both on the placement (398) and on its tree (208), and the best slack 
 -0.396 ns after the tree). Blocking the whole of the openings (f4) packs the band instead and gives
 more overflow. The floorplan and the flow now carry f3's settings.
 
+.. image:: r27_f3_density.png
+   :alt: f3 cell density after placement: even over the band, the deep halves of the openings free
+
 .. image:: r27_f3_tree_congestion.png
    :alt: f3 global-routing overflow on the tree database after 30 passes: the opening's east wall and the level buffers at the east end
 
 Of the 208 gcell-layers left on f3's tree, 97 lie over the level buffers LS0 and LS1 at the east end,
 whose port 1 pins are on their outer long edge, flush with the core edge as the source buffers' were
-before R26, and 71 lie in the band beside the opening's east wall. With met1's adjustment at 0.35 in
-place of 0.40 on f3's placement, the overflow after 5, 10 and 30 passes was 1,359, 403 and 115
-against 2,487, 854 and 398.
+before R26, and 71 lie in the band beside the opening's east wall. Moving the level buffers in from
+the edge as the source buffers are (f5) did not lower the overflow of the placement (496 against
+398), so it was not kept. With met1's adjustment at 0.35 in place of 0.40 the overflow of the
+placement after 30 passes fell to 103 on f3 (62.11% of the tracks, 19.56 m) and 201 on f5, and that
+of f5's tree database (191 hold buffers, -0.605 ns after the tree) to 138 at 62.77%, but not to none, and the detailed router then has one track a gcell less on met1 for its own use, so 0.40 stays
+until a placement routes at it.
 
 What is not done
 ----------------

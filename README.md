@@ -7,7 +7,7 @@ it with CAVLC and writes one Annex B slice NAL unit per picture on a 32-bit bits
 engines at 8 sample lanes carry 1080i60 or 1080p30. The block is hardened as one level on sky130hd with ten
 sky130_sram_1kbyte_1rw1r_32x256_8 macros.
 
-![Placement of the venc level (run R26): ten SRAMs in two rows with an opening in the middle of each, logic in the band between them](doc/images/placement.png)
+![Placement of the venc level (run R27, f3): ten SRAMs in two rows with an opening in the middle of each, its deep half kept free, logic spread evenly over the band between them](doc/images/placement.png)
 
 The design is described in doc/spec.rst (function, pipeline, budgets, floorplan), doc/interface.rst (ports,
 formats and behaviour at the ports) and doc/design_review.rst (faults found in the plan and their tests).
