@@ -507,7 +507,7 @@ ffmpeg, which must reproduce the model's reconstruction sample for sample. The t
 (tb/venc_tb.sv) compares every bitstream word with the model's on twelve runs: the sustained
 workload (120 by 2 macroblocks, mostly Intra_16x16 with some I_PCM), back-pressure on both ports,
 each reset alone and both together at the minimum length, field pictures of both parities, QP -12 and
-51, back-to-back pictures that change QP, parity and size, rejected widths and width 3, early and
+51, back-to-back pictures that change QP, parity and size, rejected packets and width 3, early and
 late picture ends, and a core reset after each word of a packet. The workload run reports
 mb_cycles, the longest interval between the first source words of consecutive macroblocks. Unit
 benches measure the fetch latency of nbr_store and the 4x4 loop latency, and assertions in

@@ -171,6 +171,21 @@ def build():
     stim.picture(mixed, 82, width_mbs=3, height_mbs=2, qp=26)
     stim.notes.append('Packets of width 2 and 121 are rejected and their words discarded; '
                       'the width-3 picture follows.')
+    first = dict(qp=24, deblock_present=0, disable_deblock_idc=0)
+    first['lambda'] = 20
+    stim.picture(mixed, 83, log2_max_frame_num_minus4=13, **first)
+    stim.picture(mixed, 83, **first)
+    for bad in (dict(log2_max_poc_lsb_minus4=13), dict(pic_init_qp=52), dict(pic_init_qp=-13),
+                dict(disable_deblock_idc=3), dict(alpha_offset_div2=7), dict(alpha_offset_div2=-7),
+                dict(alpha_offset_div2=-8), dict(beta_offset_div2=7), dict(beta_offset_div2=-7),
+                dict(beta_offset_div2=-8)):
+        stim.picture(mixed, 84, **bad)
+    stim.picture(mixed, 85, qp=30, log2_max_frame_num_minus4=12, log2_max_poc_lsb_minus4=12, pic_init_qp=51,
+                 disable_deblock_idc=2, alpha_offset_div2=-6, beta_offset_div2=6, poc_lsb=0x8001)
+    stim.picture(mixed, 86, qp=10, pic_init_qp=-12, disable_deblock_idc=0, alpha_offset_div2=6,
+                 beta_offset_div2=-6, idr_pic_id=1)
+    stim.notes.append('Then packets with one field just outside its range in word 1 or 2 are rejected with '
+                      'their pictures, and two pictures take every such field at the ends of its range.')
     cases['width'] = stim
 
     stim = Stimulus()

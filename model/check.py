@@ -143,7 +143,10 @@ def framing_failures():
     good = source.config_words(dict(width_mbs=3, height_mbs=1))
     words = []
     for bad in (dict(qp=52), dict(qp=-13), dict(height_mbs=0), dict(field_pic=1, frame_mbs_only=1),
-                dict(bottom_field=1), dict(chroma_qp_offset=13), dict(second_chroma_qp_offset=-13)):
+                dict(bottom_field=1), dict(chroma_qp_offset=13), dict(second_chroma_qp_offset=-13),
+                dict(log2_max_frame_num_minus4=13), dict(log2_max_poc_lsb_minus4=13), dict(pic_init_qp=52),
+                dict(pic_init_qp=-13), dict(disable_deblock_idc=3), dict(alpha_offset_div2=7),
+                dict(alpha_offset_div2=-7), dict(beta_offset_div2=7), dict(beta_offset_div2=-7)):
         words += source.config_words(dict(dict(width_mbs=3, height_mbs=1), **bad)) + mb + [end]
     words += good[:3] + [mb[0]] + good[3:] + mb * 3 + [end]
     words += good[:4] + good + mb * 3 + [end]

@@ -70,7 +70,11 @@ def packet_valid(cfg):
     return (3 <= cfg['width_mbs'] <= 120 and cfg['height_mbs'] > 0 and -12 <= cfg['qp'] <= 51
             and not (cfg['field_pic'] and cfg['frame_mbs_only'])
             and not (cfg['bottom_field'] and not cfg['field_pic'])
-            and -12 <= cfg['chroma_qp_offset'] <= 12 and -12 <= cfg['second_chroma_qp_offset'] <= 12)
+            and cfg['log2_max_frame_num_minus4'] <= 12 and cfg['log2_max_poc_lsb_minus4'] <= 12
+            and -12 <= cfg['pic_init_qp'] <= 51
+            and -12 <= cfg['chroma_qp_offset'] <= 12 and -12 <= cfg['second_chroma_qp_offset'] <= 12
+            and cfg['disable_deblock_idc'] <= 2
+            and -6 <= cfg['alpha_offset_div2'] <= 6 and -6 <= cfg['beta_offset_div2'] <= 6)
 
 
 def sample_word(a, b, c):

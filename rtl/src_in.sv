@@ -84,15 +84,21 @@ module src_in
 
   // Packet checks
   logic signed [6:0] head_qp;
+  logic signed [6:0] head_init_qp;
   logic signed [4:0] head_cb_offset;
   logic signed [4:0] head_cr_offset;
+  logic signed [3:0] head_alpha_offset;
+  logic signed [3:0] head_beta_offset;
   logic              word0_ok;
   logic              word1_ok;
   logic              word2_ok;
 
   assign head_qp = head_data[21:15];
+  assign head_init_qp = head_data[24:18];
   assign head_cb_offset = head_data[29:25];
   assign head_cr_offset = head_data[4:0];
+  assign head_alpha_offset = head_data[11:8];
+  assign head_beta_offset = head_data[15:12];
 
   assign word0_ok = (head_data[6:0] >= 7'd3)
                   & (head_data[6:0] <= 7'd120)
@@ -101,8 +107,19 @@ module src_in
                   & (head_qp <= 7'sd51)
                   & ~(head_data[22] & head_data[27])
                   & ~(head_data[23] & ~head_data[22]);
-  assign word1_ok = (head_cb_offset >= -5'sd12) & (head_cb_offset <= 5'sd12);
-  assign word2_ok = (head_cr_offset >= -5'sd12) & (head_cr_offset <= 5'sd12);
+  assign word1_ok = (head_data[13:10] <= 4'd12)
+                  & (head_data[17:14] <= 4'd12)
+                  & (head_init_qp >= -7'sd12)
+                  & (head_init_qp <= 7'sd51)
+                  & (head_cb_offset >= -5'sd12)
+                  & (head_cb_offset <= 5'sd12);
+  assign word2_ok = (head_cr_offset >= -5'sd12)
+                  & (head_cr_offset <= 5'sd12)
+                  & (head_data[7:6] != 2'd3)
+                  & (head_alpha_offset >= -4'sd6)
+                  & (head_alpha_offset <= 4'sd6)
+                  & (head_beta_offset >= -4'sd6)
+                  & (head_beta_offset <= 4'sd6);
 
   // Word decisions
   logic       last_word;
