@@ -206,4 +206,16 @@ def build():
     stim.notes.append('The bench resets the core after word k (1 to 5) of the packet of picture 1, '
                       'then restarts at the packet of picture 2, which must come out exactly.')
     cases['config_reset'] = stim
+
+    stim = Stimulus()
+    stim.picture(mixed, 110, width_mbs=3, height_mbs=2, qp=28, slice_mbs=1)
+    for k, size in enumerate((2, 4, 5, 6, 7)):
+        stim.picture(mixed, 111 + k, width_mbs=5, height_mbs=3, qp=28, slice_mbs=size, idr_pic_id=1 + k,
+                     poc_lsb=2 + 2 * k)
+    stim.picture(mixed, 116, width_mbs=5, height_mbs=2, qp=28, field_pic=1, frame_mbs_only=0, slice_mbs=3,
+                 idr_pic_id=6, poc_lsb=12)
+    stim.notes.append('Pictures cut into slices of 1, 2, 4, 5, 6, 7 and 3 macroblocks. At width 5 a slice of '
+                      '4 never sees its above neighbors, and slices of 5, 6 and 7 reach the above-right, '
+                      'above and above-left neighbors in turn. The last picture is a top field.')
+    cases['slices'] = stim
     return cases

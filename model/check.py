@@ -124,6 +124,7 @@ def check_streams():
     frame('frame_deblock_default', 5, 2, cases.mixed, 8, qp=30, deblock_present=0)
     frame('frame_flat_low', 4, 2, 'gradient', 9, qp=4)
     frame('frame_texture', 4, 3, 'texture', 10, qp=16)
+    frame('frame_1680_slices', 120, 14, cases.mixed, 14, qp=30, slice_mbs=1000)
     base = dict(source.DEFAULTS, width_mbs=5, height_mbs=2, qp=26, field_pic=1, frame_mbs_only=0,
                 log2_max_poc_lsb_minus4=3)
     base['lambda'] = cases.default_lambda(26)

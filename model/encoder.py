@@ -39,6 +39,9 @@ class Macroblock:
         self.tc_luma = np.zeros((4, 4), dtype=np.int64)
         self.tc_chroma = [np.zeros((4, 2), dtype=np.int64), np.zeros((4, 2), dtype=np.int64)]
         self.source_words = None
+        self.avail = (False, False, False, False)
+        self.slice_first = False
+        self.slice_last = False
         self.bits = ''
         self.bit_offset = 0
         self.bit_count = 0
@@ -64,9 +67,10 @@ class Picture:
         self.macroblocks = []
         self.index = 0
         self.pic_idx = 0
+        self.slice_mbs = cfg['slice_mbs'] or self.width * self.height
         self.header_bits = 0
-        self.rbsp = b''
         self.nal = b''
+        self.emulation_bytes = 0
         self.words = []
 
 
@@ -87,11 +91,13 @@ def source_planes(words):
 class Neighbors:
     """Availability and the reconstructed samples around one macroblock."""
 
-    def __init__(self, pic, mb_x, mb_y):
-        self.left = mb_x > 0
-        self.top = mb_y > 0
-        self.topright = mb_y > 0 and mb_x < pic.width - 1
-        self.topleft = mb_x > 0 and mb_y > 0
+    def __init__(self, pic, mb_x, mb_y, first):
+        # A neighbor in an earlier slice is not available (ITU-T H.264, clause 6.4.9)
+        since = mb_y * pic.width + mb_x - first
+        self.left = mb_x > 0 and since >= 1
+        self.top = mb_y > 0 and since >= pic.width
+        self.topright = mb_y > 0 and mb_x < pic.width - 1 and since >= pic.width - 1
+        self.topleft = mb_x > 0 and mb_y > 0 and since >= pic.width + 1
         x0 = 16 * mb_x
         y0 = 16 * mb_y
         self.luma = np.zeros((17, 25), dtype=np.int64)
@@ -126,11 +132,9 @@ class Encoder:
         """Mode of the 4x4 block at (bx, by) relative to the macroblock, or None if unavailable."""
         if 0 <= bx < 4 and 0 <= by < 4:
             return own(bx, by)
-        x = 4 * mb.mb_x + bx
-        y = 4 * mb.mb_y + by
-        if x < 0 or y < 0:
+        if (bx < 0 and not mb.avail[0]) or (by < 0 and not mb.avail[1]):
             return None
-        return int(pic.modes4[y, x])
+        return int(pic.modes4[4 * mb.mb_y + by, 4 * mb.mb_x + bx])
 
     def _predicted_mode(self, pic, mb, own, bx, by):
         mode_a = self._neighbor_mode(pic, mb, own, bx - 1, by)
@@ -271,11 +275,12 @@ class Encoder:
 
     # macroblock decision
 
-    def encode_mb(self, pic, mb_x, mb_y, words):
+    def encode_mb(self, pic, mb_x, mb_y, words, first):
         mb = Macroblock(mb_x, mb_y)
         mb.source_words = list(words)
         src_y, src_cb, src_cr = source_planes(words)
-        nb = Neighbors(pic, mb_x, mb_y)
+        nb = Neighbors(pic, mb_x, mb_y, first)
+        mb.avail = (nb.left, nb.top, nb.topright, nb.topleft)
         qp = pic.qp
 
         # luma candidates
@@ -434,14 +439,14 @@ class Encoder:
             if x >= 0 and y >= 0:
                 return int(mb.tc_luma[y, x])
             return int(pic.tc_luma[4 * mb.mb_y + y, 4 * mb.mb_x + x])
-        return self._nc(counts, bx, by, bx > 0 or mb.mb_x > 0, by > 0 or mb.mb_y > 0)
+        return self._nc(counts, bx, by, bx > 0 or mb.avail[0], by > 0 or mb.avail[1])
 
     def _chroma_nc(self, pic, mb, component, cx, cy):
         def counts(x, y):
             if x >= 0 and y >= 0:
                 return int(mb.tc_chroma[component][y, x])
             return int(pic.tc_chroma[component][4 * mb.mb_y + y, 2 * mb.mb_x + x])
-        return self._nc(counts, cx, cy, cx > 0 or mb.mb_x > 0, cy > 0 or mb.mb_y > 0)
+        return self._nc(counts, cx, cy, cx > 0 or mb.avail[0], cy > 0 or mb.avail[1])
 
     def write_mb(self, bw, pic, mb, corrupt=False):
         mb.bit_offset = bw.length
@@ -515,8 +520,8 @@ class Encoder:
 
     # slice
 
-    def slice_header(self, bw, cfg):
-        bw.ue(0)
+    def slice_header(self, bw, cfg, first):
+        bw.ue(first)
         bw.ue(7)
         bw.ue(0)
         bw.u(cfg['log2_max_frame_num_minus4'] + 4, cfg['frame_num'])
@@ -541,30 +546,41 @@ class Encoder:
                 bw.se(cfg['beta_offset_div2'])
 
     def encode_picture(self, cfg, macroblock_words):
-        """Encodes one picture; returns the Picture with its macroblocks, NAL unit and words."""
+        """Encodes one picture; returns the Picture with its macroblocks, NAL units and words."""
         pic = Picture(cfg)
         pic.index = self.picture_count
         self.picture_count += 1
-        bw = bitstream.BitWriter()
-        self.slice_header(bw, cfg)
-        pic.header_bits = bw.length
-        for address, words in enumerate(macroblock_words):
-            mb_x = address % pic.width
-            mb_y = address // pic.width
-            mb = self.encode_mb(pic, mb_x, mb_y, words)
-            if mb_y > 0:
-                mb.above_record = (pic.tc_luma[4 * mb_y - 1, 4 * mb_x:4 * mb_x + 4].tolist(),
-                                   pic.tc_chroma[0][4 * mb_y - 1, 2 * mb_x:2 * mb_x + 2].tolist(),
-                                   pic.tc_chroma[1][4 * mb_y - 1, 2 * mb_x:2 * mb_x + 2].tolist())
-            corrupt = self.corrupt is not None and self.corrupt == (pic.index, address)
-            self.write_mb(bw, pic, mb, corrupt)
-            mb.bit_count = bw.length - mb.bit_offset
-            pic.macroblocks.append(mb)
-        bw.trailing_bits()
-        text = bw.text()
-        for mb in pic.macroblocks:
-            mb.bits = text[mb.bit_offset:mb.bit_offset + mb.bit_count]
-        pic.rbsp = bw.to_bytes()
-        pic.nal = bitstream.nal_unit(cfg['nal_ref_idc'], 5 if cfg['idr'] else 1, pic.rbsp)
-        pic.words = bitstream.pack_words(pic.nal)
+        total = len(macroblock_words)
+        nals = []
+        for first in range(0, total, pic.slice_mbs):
+            bw = bitstream.BitWriter()
+            self.slice_header(bw, cfg, first)
+            if first == 0:
+                pic.header_bits = bw.length
+            coded = []
+            for address in range(first, min(first + pic.slice_mbs, total)):
+                mb_x = address % pic.width
+                mb_y = address // pic.width
+                mb = self.encode_mb(pic, mb_x, mb_y, macroblock_words[address], first)
+                mb.slice_first = address == first
+                mb.slice_last = address == min(first + pic.slice_mbs, total) - 1
+                if mb_y > 0:
+                    mb.above_record = (pic.tc_luma[4 * mb_y - 1, 4 * mb_x:4 * mb_x + 4].tolist(),
+                                       pic.tc_chroma[0][4 * mb_y - 1, 2 * mb_x:2 * mb_x + 2].tolist(),
+                                       pic.tc_chroma[1][4 * mb_y - 1, 2 * mb_x:2 * mb_x + 2].tolist())
+                corrupt = self.corrupt is not None and self.corrupt == (pic.index, address)
+                self.write_mb(bw, pic, mb, corrupt)
+                mb.bit_count = bw.length - mb.bit_offset
+                coded.append(mb)
+            bw.trailing_bits()
+            text = bw.text()
+            for mb in coded:
+                mb.bits = text[mb.bit_offset:mb.bit_offset + mb.bit_count]
+            rbsp = bw.to_bytes()
+            nal = bitstream.nal_unit(cfg['nal_ref_idc'], 5 if cfg['idr'] else 1, rbsp)
+            nals.append(nal)
+            pic.emulation_bytes += len(nal) - 5 - len(rbsp)
+            pic.words += bitstream.pack_words(nal)
+            pic.macroblocks += coded
+        pic.nal = b''.join(nals)
         return pic

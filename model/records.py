@@ -3,6 +3,9 @@
 from encoder import I8, I16, PCM
 
 REC_FIELDS = (('kind', 2), ('i16_mode', 2), ('chroma_mode', 2), ('cbp_luma', 4), ('cbp_chroma', 2))
+INFO_FIELDS = (('mb_x', 7), ('mb_y', 8), ('pic_idx', 1), ('first_mb', 1), ('last_mb', 1), ('slice_first', 1),
+               ('slice_last', 1), ('avail_left', 1), ('avail_above', 1), ('avail_above_right', 1),
+               ('avail_above_left', 1))
 
 
 def level_values(mb):
@@ -33,7 +36,10 @@ def mb_record(mb, pic):
     above = mb.above_record or ([0] * 4, [0] * 2, [0] * 2)
     info = {'mb_x': mb.mb_x, 'mb_y': mb.mb_y, 'pic_idx': pic.pic_idx,
             'first_mb': int(mb.mb_x == 0 and mb.mb_y == 0),
-            'last_mb': int(mb.mb_x == pic.width - 1 and mb.mb_y == pic.height - 1)}
+            'last_mb': int(mb.mb_x == pic.width - 1 and mb.mb_y == pic.height - 1),
+            'slice_first': int(mb.slice_first), 'slice_last': int(mb.slice_last),
+            'avail_left': int(mb.avail[0]), 'avail_above': int(mb.avail[1]),
+            'avail_above_right': int(mb.avail[2]), 'avail_above_left': int(mb.avail[3])}
     fields = {'kind': mb.kind, 'i16_mode': mb.i16_mode if mb.kind == I16 else 0,
               'chroma_mode': mb.chroma_mode, 'cbp_luma': mb.cbp_luma, 'cbp_chroma': mb.cbp_chroma}
     packed = 0
@@ -44,7 +50,7 @@ def mb_record(mb, pic):
     for group in above:
         for count in reversed(group):
             packed = (packed << 5) | int(count)
-    for name, width in (('mb_x', 7), ('mb_y', 8), ('pic_idx', 1), ('first_mb', 1), ('last_mb', 1)):
+    for name, width in INFO_FIELDS:
         packed = (packed << width) | info[name]
     fields.update(info)
     fields['mode_code'] = list(mb.mode_codes)

@@ -13,7 +13,8 @@ DEFAULTS = {
     'nal_ref_idc': 3, 'frame_mbs_only': 1, 'lambda': 0, 'log2_max_frame_num_minus4': 0,
     'log2_max_poc_lsb_minus4': 0, 'pic_init_qp': 26, 'chroma_qp_offset': 0,
     'second_chroma_qp_offset': 0, 'deblock_present': 1, 'disable_deblock_idc': 1,
-    'alpha_offset_div2': 0, 'beta_offset_div2': 0, 'frame_num': 0, 'idr_pic_id': 0, 'poc_lsb': 0,
+    'alpha_offset_div2': 0, 'beta_offset_div2': 0, 'slice_mbs': 0, 'frame_num': 0, 'idr_pic_id': 0,
+    'poc_lsb': 0,
 }
 
 
@@ -32,7 +33,7 @@ def config_words(cfg):
           | ((c['chroma_qp_offset'] & 0x1f) << 25))
     w2 = ((TAG_CONTINUE << 30) | (c['second_chroma_qp_offset'] & 0x1f) | (c['deblock_present'] << 5)
           | (c['disable_deblock_idc'] << 6) | ((c['alpha_offset_div2'] & 0xf) << 8)
-          | ((c['beta_offset_div2'] & 0xf) << 12))
+          | ((c['beta_offset_div2'] & 0xf) << 12) | ((c['slice_mbs'] & 0x1fff) << 16))
     w3 = (TAG_CONTINUE << 30) | (c['frame_num'] & 0xffff)
     w4 = (TAG_CONTINUE << 30) | (c['idr_pic_id'] & 0xffff)
     w5 = (TAG_CONTINUE << 30) | (c['poc_lsb'] & 0xffff)
@@ -60,6 +61,7 @@ def decode_packet(words):
         'disable_deblock_idc': (w2 >> 6) & 3,
         'alpha_offset_div2': _signed(w2 >> 8, 4),
         'beta_offset_div2': _signed(w2 >> 12, 4),
+        'slice_mbs': (w2 >> 16) & 0x1fff,
         'frame_num': w3 & 0xffff,
         'idr_pic_id': w4 & 0xffff,
         'poc_lsb': w5 & 0xffff,
@@ -74,7 +76,8 @@ def packet_valid(cfg):
             and -12 <= cfg['pic_init_qp'] <= 51
             and -12 <= cfg['chroma_qp_offset'] <= 12 and -12 <= cfg['second_chroma_qp_offset'] <= 12
             and cfg['disable_deblock_idc'] <= 2
-            and -6 <= cfg['alpha_offset_div2'] <= 6 and -6 <= cfg['beta_offset_div2'] <= 6)
+            and -6 <= cfg['alpha_offset_div2'] <= 6 and -6 <= cfg['beta_offset_div2'] <= 6
+            and 0 <= cfg['slice_mbs'] <= 8191)
 
 
 def sample_word(a, b, c):

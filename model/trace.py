@@ -40,8 +40,9 @@ def write_picture(path, number, pic):
         lines.append('record above_tc luma %s cb %s cr %s' % (
             ','.join(map(str, luma_tc)), ','.join(map(str, cb_tc)), ','.join(map(str, cr_tc))))
         lines.append('record info mb_x %(mb_x)d mb_y %(mb_y)d pic_idx %(pic_idx)d first_mb %(first_mb)d '
-                     'last_mb %(last_mb)d' % fields)
-        lines.append('record packed %034x' % packed)
+                     'last_mb %(last_mb)d slice_first %(slice_first)d slice_last %(slice_last)d '
+                     'avail %(avail_left)d%(avail_above)d%(avail_above_right)d%(avail_above_left)d' % fields)
+        lines.append('record packed %035x' % packed)
         words = records.level_words(mb)
         for row in range(0, 256, 8):
             lines.append('ls %02x %s' % (row, ' '.join('xxxxxxxx' if w is None else '%08x' % w

@@ -72,7 +72,7 @@ def write_case(directory, name, stim, results):
                        len(pic.macroblocks),
                        ', '.join('%s %d' % (encoder.KIND_NAMES[k], kinds[k]) for k in range(4))))
         info.append('picture %d: largest |level| %d, largest coded layer %d bits, %d emulation '
-                    'prevention bytes' % (number, largest_level, largest_layer, len(pic.nal) - 5 - len(pic.rbsp)))
+                    'prevention bytes' % (number, largest_level, largest_layer, pic.emulation_bytes))
         if src.padded_words or src.discarded:
             info.append('picture %d: %d words padded, %d words discarded'
                         % (number, src.padded_words, src.discarded))
