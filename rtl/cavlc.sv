@@ -1,8 +1,9 @@
 // Stage C: CAVLC coding of one macroblock a level buffer, with the slice header.
 // A macroblock starts the list gather (or the I_PCM reader) at once, while the sequencer here sends the
-// slice header at the first macroblock and then the macroblock header. The list coder then sends the
-// residual, and every item runs through the formatting stages into the packer and the FIFO. At the last
-// macroblock we close the slice and wait for its last word before the picture record is released.
+// slice header at the first macroblock of a slice and then the macroblock header. The list coder then
+// sends the residual, and every item runs through the formatting stages into the packer and the FIFO.
+// At the last macroblock of a slice we close the NAL unit and wait for its last word, and after the
+// last slice of a picture the picture record is released.
 module cavlc
   import venc_pkg::*;
   import cavlc_pkg::*;
@@ -105,14 +106,27 @@ module cavlc
   logic        chunk_ready;
   logic        packer_idle;
   logic        emulation_idle;
+  logic        slice_last_word;
   logic        start;
+  logic [14:0] mb_addr;
 
   assign start = (state == IDLE) && c_start;
+
+  // Macroblock address for first_mb_in_slice, counted here since stage C codes every macroblock in order
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mb_addr <= 15'd0;
+    end else if (start) begin
+      mb_addr <= c_rec.info.first_mb ? 15'd0 : mb_addr + 15'd1;
+    end
+  end
 
   cavlc_header header (
     .clk(clk),
     .rst_n(rst_n),
-    .start(start && c_rec.info.first_mb),
+    .start(start && c_rec.info.slice_first),
+    .picture_start(c_rec.info.first_mb),
+    .first_mb_addr(mb_addr),
     .cfg(cfg),
     .done(header_done),
     .item_valid(header_valid),
@@ -152,8 +166,8 @@ module cavlc
     .rst_n(rst_n),
     .start(start),
     .pcm(is_pcm),
-    .left_available(c_rec.info.mb_x != 7'd0),
-    .above_available(c_rec.info.mb_y != 8'd0),
+    .left_available(c_rec.info.avail_left),
+    .above_available(c_rec.info.avail_above),
     .above_luma_tc(c_rec.above_luma_tc),
     .above_cb_tc(c_rec.above_cb_tc),
     .above_cr_tc(c_rec.above_cr_tc),
@@ -432,10 +446,13 @@ module cavlc
     .chunk_ready(chunk_ready),
     .fifo_wr_en(fifo_wr_en),
     .fifo_wr_data(fifo_wr_data),
-    .fifo_wr_last(fifo_wr_last),
+    .fifo_wr_last(slice_last_word),
     .fifo_full(fifo_full),
     .idle(emulation_idle)
   );
+
+  // c_rec holds until the drain of the slice is over, so it marks the picture's last word
+  assign fifo_wr_last = slice_last_word & c_rec.info.last_mb;
 
   // macroblock sequence
   logic item_taken;
@@ -466,7 +483,7 @@ module cavlc
       case (state)
         IDLE: begin
           if (c_start) begin
-            if (c_rec.info.first_mb) begin
+            if (c_rec.info.slice_first) begin
               state <= SLICE_HEADER;
             end else begin
               state <= MB_TYPE;
@@ -510,7 +527,7 @@ module cavlc
         end
         RESIDUAL: begin
           if (residual_done) begin
-            if (c_rec.info.last_mb) begin
+            if (c_rec.info.slice_last) begin
               state <= STOP_BIT;
             end else begin
               state <= DONE;
@@ -524,7 +541,7 @@ module cavlc
         end
         PCM_SAMPLES: begin
           if (pcm_done) begin
-            if (c_rec.info.last_mb) begin
+            if (c_rec.info.slice_last) begin
               state <= STOP_BIT;
             end else begin
               state <= DONE;
@@ -548,7 +565,7 @@ module cavlc
         end
         DRAIN: begin
           if (drained) begin
-            c_pic_done <= 1'b1;
+            c_pic_done <= c_rec.info.last_mb;
             c_pic_done_idx <= c_rec.info.pic_idx;
             state <= DONE;
           end

@@ -1,4 +1,4 @@
-// Start code, NAL unit header and slice header of a picture, one field a step (ITU-T H.264 clause 7.3.3)
+// Start code, NAL unit header and slice header of a slice, one field a step (ITU-T H.264 clause 7.3.3)
 module cavlc_header
   import venc_pkg::*;
   import cavlc_pkg::*;
@@ -6,6 +6,8 @@ module cavlc_header
   input  logic     clk,
   input  logic     rst_n,
   input  logic     start,
+  input  logic     picture_start,
+  input  logic [14:0] first_mb_addr,
   input  pic_cfg_t cfg,
   output logic     done,
 
@@ -17,6 +19,7 @@ module cavlc_header
   typedef enum logic [3:0] {
     STEP_START,
     STEP_NAL,
+    STEP_FIRST_MB,
     STEP_SLICE,
     STEP_FRAME_NUM,
     STEP_FIELD,
@@ -64,14 +67,22 @@ module cavlc_header
     fixed_bits = 48'd0;
     fixed_length = 6'd0;
     case (step)
+      // Bit 0 marks the first slice of a picture, where the packer may end a drop
+      STEP_START: begin
+        fixed_bits = {47'd0, picture_start};
+      end
       STEP_NAL: begin
         fixed_bits = {40'd0, 1'b0, cfg.nal_ref_idc, cfg.idr ? 5'd5 : 5'd1};
         fixed_length = 6'd8;
       end
-      // first_mb_in_slice ue(0), slice_type ue(7), pic_parameter_set_id ue(0)
+      STEP_FIRST_MB: begin
+        exp_golomb = 1'b1;
+        code_num = {2'd0, first_mb_addr};
+      end
+      // slice_type ue(7), pic_parameter_set_id ue(0)
       STEP_SLICE: begin
-        fixed_bits = {39'd0, 9'b1_0001000_1};
-        fixed_length = 6'd9;
+        fixed_bits = {40'd0, 8'b0001000_1};
+        fixed_length = 6'd8;
       end
       STEP_FRAME_NUM: begin
         fixed_bits = {32'd0, cfg.frame_num & ((16'd1 << frame_num_length) - 16'd1)};

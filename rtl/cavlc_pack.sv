@@ -2,7 +2,7 @@
 // Codewords of up to 48 bits are shifted into a 96-bit accumulator, and whole bytes leave it as 32-bit
 // chunks, most significant first. A start code bypasses the accumulator and is marked raw so that no
 // emulation prevention byte goes into it. After a reset or a flush the packer drops every item until the
-// next start code.
+// start code of a picture's first slice, which has bit 0 set.
 module cavlc_pack
   import cavlc_pkg::*;
 (
@@ -67,7 +67,7 @@ module cavlc_pack
   logic start_code;
   logic chunk_clk;
 
-  assign start_code = accept && (in_item.kind == ITEM_START);
+  assign start_code = accept && (in_item.kind == ITEM_START) && (!drop || in_item.bits[0]);
 
   clock_gate chunk_gate (
     .clk(clk),

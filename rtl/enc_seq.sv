@@ -244,15 +244,22 @@ module enc_seq
   assign ls_wr_sel = ls_sel;
 
   // Neighbor availability
+  // A neighbor in an earlier slice is not available, but its row store and column store words
+  // are still fetched whenever it lies in the picture. The above-left samples of the next
+  // macroblock come from this fetch, and the fetch count stays fixed for each position.
   logic mb_left_avail;
   logic mb_above_avail;
   logic mb_above_right_avail;
   logic mb_above_left_avail;
+  logic above_in_picture;
+  logic above_right_in_picture;
 
-  assign mb_left_avail = (info.mb_x != 7'd0);
-  assign mb_above_avail = (info.mb_y != 8'd0);
-  assign mb_above_right_avail = mb_above_avail & (info.mb_x != width_mbs - 7'd1);
-  assign mb_above_left_avail = mb_left_avail & mb_above_avail;
+  assign mb_left_avail = info.avail_left;
+  assign mb_above_avail = info.avail_above;
+  assign mb_above_right_avail = info.avail_above_right;
+  assign mb_above_left_avail = info.avail_above_left;
+  assign above_in_picture = (info.mb_y != 8'd0);
+  assign above_right_in_picture = above_in_picture & (info.mb_x != width_mbs - 7'd1);
 
   // Block index helpers
   function automatic logic [3:0] raster_of(input logic [3:0] blk_idx);
@@ -1720,9 +1727,9 @@ module enc_seq
 
   // Neighbor store requests
   assign new_mb = (lstate == L_FETCH) && (fetch_step == 2'd0);
-  assign cs_rd_req = new_mb && mb_above_avail;
-  assign fetch_req = (lstate == L_FETCH) && (fetch_step != 2'd3) && mb_above_avail
-                   && !(fetch_step == 2'd1 && !mb_above_right_avail);
+  assign cs_rd_req = new_mb && above_in_picture;
+  assign fetch_req = (lstate == L_FETCH) && (fetch_step != 2'd3) && above_in_picture
+                   && !(fetch_step == 2'd1 && !above_right_in_picture);
   assign fetch_slot = fetch_step;
   assign fetch_col = info.mb_x;
   assign cs_col = info.mb_x;

@@ -78,9 +78,12 @@ module src_in
   logic [1:0] mb_hold;
   logic [6:0] pic_width;
   logic [7:0] pic_height;
+  logic [12:0] slice_mbs;
+  logic [12:0] slice_pos;
 
   assign pic_width = rec_file[pic_idx].width_mbs;
   assign pic_height = rec_file[pic_idx].height_mbs;
+  assign slice_mbs = rec_file[pic_idx].slice_mbs;
 
   // Packet checks
   logic signed [6:0] head_qp;
@@ -125,6 +128,7 @@ module src_in
   logic       last_word;
   logic       last_col;
   logic       last_row;
+  logic       slice_end;
   logic       can_write;
   logic       sample_write;
   logic       pad_write;
@@ -138,6 +142,7 @@ module src_in
   assign last_word = (word_idx == LAST_WORD);
   assign last_col = (mb_x == pic_width - 7'd1);
   assign last_row = (mb_y == pic_height - 8'd1);
+  assign slice_end = (last_col & last_row) | ((slice_mbs != 13'd0) & (slice_pos == slice_mbs - 13'd1));
   assign can_write = l_buf_free & (mb_hold == 2'd0);
 
   always_comb begin
@@ -313,6 +318,8 @@ module src_in
   // Macroblock framing
   // After the last word of a macroblock, writes wait two cycles until
   // mb_ctrl has taken l_mb_done and turned l_wr_sel and l_buf_free over.
+  // slice_pos counts the macroblocks before this one in its slice. It stops at its top value
+  // for a picture in one slice, where only its comparisons with the width matter.
   logic mb_done_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -320,6 +327,7 @@ module src_in
       word_idx <= 8'd0;
       mb_x <= 7'd0;
       mb_y <= 8'd0;
+      slice_pos <= 13'd0;
       mb_hold <= 2'd0;
       mb_done_pending <= 1'b0;
       l_mb_done <= 1'b0;
@@ -330,11 +338,17 @@ module src_in
         word_idx <= 8'd0;
         mb_x <= 7'd0;
         mb_y <= 8'd0;
+        slice_pos <= 13'd0;
       end else if (mb_write) begin
         word_idx <= last_word ? 8'd0 : word_idx + 8'd1;
         if (last_word) begin
           mb_x <= last_col ? 7'd0 : mb_x + 7'd1;
           mb_y <= last_col ? mb_y + 8'd1 : mb_y;
+          if (slice_end) begin
+            slice_pos <= 13'd0;
+          end else if (slice_pos != 13'h1fff) begin
+            slice_pos <= slice_pos + 13'd1;
+          end
         end
       end
       if (mb_write && last_word) begin
@@ -364,6 +378,12 @@ module src_in
       l_mb_info.pic_idx <= pic_idx;
       l_mb_info.first_mb <= (mb_x == 7'd0) & (mb_y == 8'd0);
       l_mb_info.last_mb <= last_col & last_row;
+      l_mb_info.slice_first <= (slice_pos == 13'd0);
+      l_mb_info.slice_last <= slice_end;
+      l_mb_info.avail_left <= (mb_x != 7'd0) & (slice_pos != 13'd0);
+      l_mb_info.avail_above <= (mb_y != 8'd0) & (slice_pos >= 13'(pic_width));
+      l_mb_info.avail_above_right <= (mb_y != 8'd0) & ~last_col & (slice_pos >= 13'(pic_width - 7'd1));
+      l_mb_info.avail_above_left <= (mb_x != 7'd0) & (mb_y != 8'd0) & (slice_pos > 13'(pic_width));
     end
   end
 

@@ -32,7 +32,7 @@ module src_in_record
   // Packet words as received
   logic [27:0] word0;
   logic [29:0] word1;
-  logic [15:0] word2;
+  logic [28:0] word2;
   logic [15:0] word3;
   logic [15:0] word4;
   logic [15:0] word5;
@@ -58,7 +58,7 @@ module src_in_record
     if (!rst_n) begin
       word2 <= '0;
     end else begin
-      word2 <= word[15:0];
+      word2 <= word[28:0];
     end
   end
 
@@ -115,6 +115,7 @@ module src_in_record
   assign cfg.disable_deblock_idc = word2[7:6];
   assign cfg.alpha_offset_div2 = word2[11:8];
   assign cfg.beta_offset_div2 = word2[15:12];
+  assign cfg.slice_mbs = word2[28:16];
 
   assign cfg.frame_num = word3;
   assign cfg.idr_pic_id = word4;

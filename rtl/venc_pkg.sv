@@ -27,6 +27,7 @@ package venc_pkg;
     logic [1:0] disable_deblock_idc;
     logic signed [3:0] alpha_offset_div2;
     logic signed [3:0] beta_offset_div2;
+    logic [12:0] slice_mbs;
     logic [15:0] frame_num;
     logic [15:0] idr_pic_id;
     logic [15:0] poc_lsb;
@@ -43,13 +44,20 @@ package venc_pkg;
     logic [2:0] qp_crdc_mod6;
   } pic_cfg_t;
 
-  // Macroblock position and picture of a source buffer
+  // Macroblock position and picture of a source buffer, its place in the slice and the
+  // neighbor macroblocks that are available to it: left, above, above right, above left
   typedef struct packed {
     logic [6:0] mb_x;
     logic [7:0] mb_y;
     logic pic_idx;
     logic first_mb;
     logic last_mb;
+    logic slice_first;
+    logic slice_last;
+    logic avail_left;
+    logic avail_above;
+    logic avail_above_right;
+    logic avail_above_left;
   } mb_info_t;
 
   // Macroblock kinds

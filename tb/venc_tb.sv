@@ -212,7 +212,7 @@ module venc_tb;
     resets_planned = 0;
     seed = 1;
     case (test_name)
-      "workload": measure_throughput = 1;
+      "workload", "slices": measure_throughput = 1;
       "stalls": begin
         src_gap_pct = 35;
         bs_gap_pct = 45;

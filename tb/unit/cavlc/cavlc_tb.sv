@@ -154,6 +154,10 @@ module cavlc_tb;
         r.info.pic_idx = v[31][0];
         r.info.first_mb = v[32][0];
         r.info.last_mb = v[33][0];
+        r.info.slice_first = v[32][0];
+        r.info.slice_last = v[33][0];
+        r.info.avail_left = (v[29] != 0);
+        r.info.avail_above = (v[30] != 0);
         records[m] = r;
       end
     end

@@ -19,8 +19,9 @@ CFG_FIELDS = (
     ('idr', 1), ('nal_ref_idc', 2), ('frame_mbs_only', 1), ('lambda', 10),
     ('log2_max_frame_num_minus4', 4), ('log2_max_poc_lsb_minus4', 4), ('pic_init_qp', 7),
     ('chroma_qp_offset', 5), ('second_chroma_qp_offset', 5), ('deblock_present', 1),
-    ('disable_deblock_idc', 2), ('alpha_offset_div2', 4), ('beta_offset_div2', 4),
+    ('disable_deblock_idc', 2), ('alpha_offset_div2', 4), ('beta_offset_div2', 4), ('slice_mbs', 13),
     ('frame_num', 16), ('idr_pic_id', 16), ('poc_lsb', 16))
+INFO_BITS = 24
 KINDS = {'I_4x4': 0, 'I_8x8': 1, 'I_16x16': 2, 'I_PCM': 3}
 
 
@@ -86,7 +87,6 @@ def main():
     for number, pic in enumerate(pictures):
         trace = read_trace(os.path.join(trace_dir, 'pic%d.txt' % number))
         width = pic.cfg['width_mbs']
-        height = pic.cfg['height_mbs']
         if len(trace) != len(pic.macroblocks):
             sys.exit('picture %d: %d traced macroblocks for %d' % (number, len(trace), len(pic.macroblocks)))
         cfg = pack_cfg(pic.cfg)
@@ -95,14 +95,14 @@ def main():
             mb_x = address % width
             mb_y = address // width
             assert (mb['x'], mb['y']) == (mb_x, mb_y)
-            first = int(address == 0)
-            last = int(address == width * height - 1)
-            info = (mb_x << 11) | (mb_y << 3) | ((number % 2) << 2) | (first << 1) | last
+            info = mb['rec'] & ((1 << INFO_BITS) - 1)
+            assert info >> 17 == (mb_x << 8) | mb_y
+            assert (info >> 16) & 1 == number % 2
             files['cfg'].append('%x' % cfg)
-            files['info'].append('%05x' % info)
+            files['info'].append('%06x' % info)
             files['src'] += ['%08x' % word for word in words]
             files['ls'] += ['0%08x' % word if word is not None else '100000000' for word in mb['ls']]
-            files['rec'].append('%034x' % mb['rec'])
+            files['rec'].append('%035x' % mb['rec'])
             files['cs'].append('%016x' % mb['cs'])
             files['wb'].append('%080x' % mb['wb'])
             files['kind'].append('%x' % mb['kind'])

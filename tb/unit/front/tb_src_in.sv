@@ -425,6 +425,7 @@ module tb_src_in;
     cfg.disable_deblock_idc = 2'(serial % 3);
     cfg.alpha_offset_div2 = 4'(serial % 13 - 6);
     cfg.beta_offset_div2 = 4'(6 - serial % 13);
+    cfg.slice_mbs = (serial % 4 == 2) ? 13'd3 : (serial % 4 == 3) ? 13'd4 : 13'd0;
     cfg.frame_num = 16'(serial * 3);
     cfg.idr_pic_id = 16'(serial * 5 + 1);
     cfg.poc_lsb = 16'(serial * 2);
@@ -449,8 +450,8 @@ module tb_src_in;
                       cfg.field_pic, cfg.qp, cfg.height_mbs, cfg.width_mbs});
     send_q.push_back(next_word({cfg.chroma_qp_offset, cfg.pic_init_qp, cfg.log2_max_poc_lsb_minus4,
                                 cfg.log2_max_frame_num_minus4, cfg.lambda}));
-    send_q.push_back(next_word({14'd0, cfg.beta_offset_div2, cfg.alpha_offset_div2, cfg.disable_deblock_idc,
-                                cfg.deblock_present, cfg.second_chroma_qp_offset}));
+    send_q.push_back(next_word({1'b0, cfg.slice_mbs, cfg.beta_offset_div2, cfg.alpha_offset_div2,
+                                cfg.disable_deblock_idc, cfg.deblock_present, cfg.second_chroma_qp_offset}));
     send_q.push_back(next_word({14'd0, cfg.frame_num}));
     send_q.push_back(next_word({14'd0, cfg.idr_pic_id}));
     send_q.push_back(next_word({14'd0, cfg.poc_lsb}));
@@ -465,6 +466,7 @@ module tb_src_in;
     mb_info_t    info;
     int          total;
     int          mb;
+    int          since;
     logic [31:0] sample;
     cfg = make_cfg(width, height, qp, field, bottom, frame_only, cb_offset, cr_offset, serial);
     send_packet(cfg);
@@ -494,6 +496,13 @@ module tb_src_in;
       info.pic_idx = alloc_model;
       info.first_mb = (mb == 0);
       info.last_mb = (mb == width * height - 1);
+      since = (cfg.slice_mbs == 0) ? mb : mb % cfg.slice_mbs;
+      info.slice_first = (since == 0);
+      info.slice_last = info.last_mb || (cfg.slice_mbs != 0 && since == cfg.slice_mbs - 1);
+      info.avail_left = (info.mb_x != 0) && (since >= 1);
+      info.avail_above = (info.mb_y != 0) && (since >= width);
+      info.avail_above_right = (info.mb_y != 0) && (info.mb_x != width - 1) && (since >= width - 1);
+      info.avail_above_left = (info.mb_x != 0) && (info.mb_y != 0) && (since >= width + 1);
       exp_info_q.push_back(info);
       exp_cfg_q.push_back(cfg);
     end
