@@ -495,3 +495,16 @@ README's results table and in signoff/pending.
      - Run R27: on f0's placement the tree database had 101,766 gcell-layers over after five passes
        with one clkbuf_8 a group (met1 at 0.35) and 10,474 with the sized buffers (met1 at 0.40). The
        clock-pin slew at tt of the new trees is not measured yet.
+   * - R45
+     - A 1080i field (120 by 34 macroblocks) went out as one slice of 4,080 macroblocks. ITU-T
+       H.264, clause A.3.3 item k) allows at most MaxFS / 4 macroblocks in a slice of a picture of
+       more than 1,620 below level 6, and field pictures exist only up to level 4.1 (MaxFS 8,192),
+       so no level allowed the stream. A 1080p30 frame in one slice conforms only from level 5.1.
+     - serious
+     - The packet's slice_mbs cuts a picture into slices of that many macroblocks, each its own NAL
+       unit with its first_mb_in_slice, and a neighbor in an earlier slice is not available to the
+       prediction, the predicted modes or nC. The host declares level 4.1 and sets slice_mbs to at
+       most 2,048 for pictures of more than 1,620 macroblocks (see the interface).
+     - Bench run slices (slices of 1 to 7 macroblocks at widths 3 and 5, and a field) and
+       reset_transport (slices of 3), compared word for word with the model; make model decodes
+       them and a 120 by 14 frame in slices of 1,000.

@@ -2,7 +2,7 @@ Interface of the venc engine
 ============================
 
 The engine takes 4:2:2 10-bit macroblocks and in-band configuration packets on a 32-bit source
-stream in the core clock domain, and writes one H.264 slice NAL unit per picture, in Annex B byte
+stream in the core clock domain, and writes each picture as H.264 slice NAL units, in Annex B byte
 stream form, on a 32-bit bitstream port in the transport clock domain. This page gives everything
 that can be seen at the ports, the rules a user must follow, and the outcome wherever two requests
 can meet on one resource. Figures and rules that verification needs are stated here once.
@@ -228,6 +228,10 @@ two's complement. Reserved bits must be 0 and are ignored.
      - 15:12
      - slice_beta_offset_div2, signed
      - -6 to 6
+   * - 2
+     - 28:16
+     - slice_mbs, macroblocks in each slice, or 0 for one slice a picture
+     - 0 to 8191
    * - 3
      - 15:0
      - frame_num, written with log2_max_frame_num bits
@@ -254,6 +258,11 @@ direct_8x8_inference_flag 1, the same frame_mbs_only_flag and field lengths as t
 entropy_coding_mode_flag 0, bottom_field_pic_order_in_frame_present_flag 0, one slice group,
 constrained_intra_pred_flag 0, redundant_pic_cnt_present_flag 0, transform_8x8_mode_flag 1,
 pic_init_qp and both chroma offsets as in the packet, and the picture size as in the packet.
+
+The host writes level_idc 41 (level 4.1, MaxFS 8,192) for the 1080i60 and 1080p30 streams. ITU-T
+H.264, clause A.3.3 item k) limits a slice to MaxFS / 4 macroblocks when a picture holds more than
+1,620, so for such a picture the host sets slice_mbs between 1 and 2,048 (for example 2,040, which
+is 17 rows of 120).
 
 Picture framing
 ---------------
@@ -284,19 +293,22 @@ stream otherwise flows at one word a cycle.
 Bitstream
 ---------
 
-Each picture becomes one slice NAL unit: the start code 00 00 00 01, the NAL header byte
+A picture is one slice when slice_mbs is 0. Otherwise it is cut into slices of slice_mbs
+macroblocks in address order (mb_y times width_mbs plus mb_x), and the last slice holds the rest.
+Each slice becomes one NAL unit: the start code 00 00 00 01, the NAL header byte
 (forbidden_zero_bit 0, nal_ref_idc, nal_unit_type 5 when idr else 1), the slice header, the
 macroblock layers, rbsp_slice_trailing_bits, and then zero bytes up to the end of the 32-bit word.
 Emulation prevention bytes are inserted in the NAL unit after the header byte, as ITU-T H.264,
 clause 7.4.1 requires. Bytes fill words from bits 31:24 down. bs_last is 1 on the last word of the
 picture and on no other.
 
-The slice header holds, in the order of ITU-T H.264, clause 7.3.3: first_mb_in_slice 0,
-slice_type 7, pic_parameter_set_id 0, frame_num, field_pic_flag and bottom_field_flag when
-frame_mbs_only_flag is 0, idr_pic_id for an IDR picture, pic_order_cnt_lsb, dec_ref_pic_marking when
-nal_ref_idc is not 0 (all flags 0), slice_qp_delta = qp minus pic_init_qp, and the deblocking fields
-when deblocking_filter_control_present_flag is 1 (the offsets only when disable_deblocking_filter_idc
-is not 1). mb_qp_delta is always 0.
+The slice header holds, in the order of ITU-T H.264, clause 7.3.3: first_mb_in_slice (the address
+of the slice's first macroblock), slice_type 7, pic_parameter_set_id 0, frame_num, field_pic_flag
+and bottom_field_flag when frame_mbs_only_flag is 0, idr_pic_id for an IDR picture,
+pic_order_cnt_lsb, dec_ref_pic_marking when nal_ref_idc is not 0 (all flags 0), slice_qp_delta = qp
+minus pic_init_qp, and the deblocking fields when deblocking_filter_control_present_flag is 1 (the
+offsets only when disable_deblocking_filter_idc is not 1). The slices of a picture differ only in
+first_mb_in_slice. mb_qp_delta is always 0, since every slice starts from SliceQP, which equals qp.
 
 The macroblock types used are I_NxN (with transform_size_8x8_flag 0 or 1), I_16x16 and I_PCM.
 Frame pictures use the zigzag scans and field pictures the field scans. The choice of type and mode

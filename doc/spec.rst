@@ -2,8 +2,8 @@ Guadix-VENC engine specification
 ================================
 
 The venc engine is one intra encoder of the chip's five. It takes 4:2:2 10-bit macroblocks from a
-valid/ready source stream, chooses an intra mode for each, reconstructs it, and writes an H.264
-High 4:2:2 Intra slice onto a 32-bit bitstream port in the transport clock domain. The engines
+valid/ready source stream, chooses an intra mode for each, reconstructs it, and writes H.264
+High 4:2:2 Intra slices onto a 32-bit bitstream port in the transport clock domain. The engines
 take the pictures in turn, so together they carry 1080i60 or 1080p30 at 10 bits. The block is
 hardened as one level, venc, on sky130hd at 75 MHz, with ten sky130_sram_1kbyte_1rw1r_32x256_8
 macros. The ports, word formats and reset behaviour seen from outside are in the interface
@@ -112,6 +112,9 @@ because stage E then meets its budget of 1,300 cycles. The chip then carries a f
    * - Top-level bench, run workload
      - 1,257
      - not run
+   * - Top-level bench, run slices (a slice header every 1 to 7 macroblocks)
+     - 1,248
+     - 809
    * - Stage E unit bench, worst of its six cases (workload)
      - 1,255
      - 816
@@ -164,8 +167,18 @@ DC, so DC is chosen.
 
 Predictions are exactly those of ITU-T H.264: Intra_4x4 (clause 8.3.1.2), Intra_8x8 with reference
 sample filtering (8.3.2.2), Intra_16x16 (8.3.3) and 4:2:2 chroma (8.3.4, 8 samples wide and 16 tall,
-plane prediction with xCF = 0 and yCF = 4). The slice is the picture, so a neighbor macroblock is
-available when it lies inside the picture.
+plane prediction with xCF = 0 and yCF = 4). A neighbor macroblock is available when it lies inside
+the picture and in the same slice (ITU-T H.264, clause 6.4), that is, when its address is not below
+the address s of the slice's first macroblock. src_in counts k = n - s for macroblock n at (x, y) and
+hands the four flags on with the macroblock: left when x > 0 and k >= 1, above when y > 0 and
+k >= W, above right when y > 0, x < W - 1 and k >= W - 1, and above left when x > 0, y > 0 and
+k >= W + 1, for a picture W macroblocks wide. Every use of a neighbor in stage E and nC in stage C
+reads these flags. The row store and column store are still fetched whenever the neighbor lies in
+the picture, because the next macroblock takes its above-left samples from that fetch.
+
+Example: at width 5 in slices of 6, macroblock 11 at (1, 2) starts counting at 6, so k = 5. Its
+left neighbor 10 and above neighbor 6 are available, its above-right neighbor 7 too, and its
+above-left neighbor 5 lies in the first slice and is not.
 
 Transform and quantization
 --------------------------
@@ -504,12 +517,14 @@ Verification
 
 The reference model (model/) is written from this specification and its streams are decoded by
 ffmpeg, which must reproduce the model's reconstruction sample for sample. The top-level testbench
-(tb/venc_tb.sv) compares every bitstream word with the model's on twelve runs: the sustained
+(tb/venc_tb.sv) compares every bitstream word with the model's on thirteen runs: the sustained
 workload (120 by 2 macroblocks, mostly Intra_16x16 with some I_PCM), back-pressure on both ports,
 each reset alone and both together at the minimum length, field pictures of both parities, QP -12 and
 51, back-to-back pictures that change QP, parity and size, rejected packets and width 3, early and
-late picture ends, and a core reset after each word of a packet. The workload run reports
-mb_cycles, the longest interval between the first source words of consecutive macroblocks. Unit
+late picture ends, a core reset after each word of a packet, and slices of 1 to 7 macroblocks. The
+workload and slices runs report mb_cycles, the longest interval between the first source words of
+consecutive macroblocks. The sign-off command takes twelve runs of a bench at most, so design.json
+leaves out the slices run, and make bench runs all thirteen. Unit
 benches measure the fetch latency of nbr_store and the 4x4 loop latency, and assertions in
 nbr_store, recon4x4 and enc_seq hold both in every run. A four-state simulation (Icarus) checks that
 no control output is unknown after reset.

@@ -3,7 +3,7 @@
 venc is one intra encoder engine of the Guadix-VENC H.264 High 4:2:2 Intra contribution encoder. It takes
 4:2:2 10-bit macroblocks and in-band configuration packets on a 32-bit valid/ready source stream at 75 MHz,
 chooses an intra mode for each macroblock (4x4, 8x8, 16x16, 4:2:2 chroma, or I_PCM), reconstructs it, codes
-it with CAVLC and writes one Annex B slice NAL unit per picture on a 32-bit bitstream port at 50 MHz. Five
+it with CAVLC and writes each picture as Annex B slice NAL units on a 32-bit bitstream port at 50 MHz. Five
 engines at 8 sample lanes carry 1080i60 or 1080p30. The block is hardened as one level on sky130hd with ten
 sky130_sram_1kbyte_1rw1r_32x256_8 macros.
 
