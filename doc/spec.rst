@@ -115,7 +115,7 @@ because stage E then meets its budget of 1,300 cycles. The chip then carries a f
    * - Top-level bench, run slices (a slice header every 1 to 7 macroblocks)
      - 1,248
      - 809
-   * - Stage E unit bench, worst of its six cases (workload)
+   * - Stage E unit bench, worst of its seven cases (workload)
      - 1,255
      - 816
    * - Stage E unit bench, by winner (I4, I8, I16, I_PCM)
@@ -123,8 +123,10 @@ because stage E then meets its budget of 1,300 cycles. The chip then carries a f
      - 643, 800, 815, 816
 
 At 8 lanes the Intra_16x16 winner sets the worst case, 45 cycles under the budget. Stage L takes 173
-cycles a macroblock and stage C at most 735 (the first macroblock of a picture of nearly all escape
-codes, with its slice header, in the make cavlc-units bench; 585 on the workload case there).
+cycles a macroblock and stage C at most 738 (the first macroblock of a picture of nearly all escape
+codes, with its slice header, in the make cavlc-units bench; 585 on the workload case there). Every
+slice's first macroblock carries a slice header, so slices of one macroblock cost stage C that
+header on every macroblock, still far under stage E's time.
 
 Mode decision
 -------------

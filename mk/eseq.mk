@@ -3,7 +3,7 @@
 ESEQ_DIR := build/eseq
 ESEQ_TB := tb/unit/eseq
 ESEQ_THREADS ?= 2
-ESEQ_CASES ?= back_to_back field qp_low qp_high stalls workload
+ESEQ_CASES ?= back_to_back field qp_low qp_high stalls workload slices
 
 ESEQ_RTL := rtl/venc_pkg.sv rtl/clock_gate.sv \
   $(wildcard rtl/intra_pred*.sv rtl/mode_decide*.sv rtl/recon4x4*.sv rtl/recon8x8*.sv) \

@@ -106,11 +106,15 @@ def build():
 
     for number, name in enumerate(('reset_core', 'reset_transport', 'reset_both')):
         stim = Stimulus()
+        slice_mbs = 3 if name == 'reset_transport' else 0
         for k in range(3):
             stim.picture(mixed, 30 + 3 * number + k, width_mbs=4, height_mbs=2, qp=24 + 4 * k,
-                         idr_pic_id=k, poc_lsb=2 * k)
+                         idr_pic_id=k, poc_lsb=2 * k, slice_mbs=slice_mbs)
         stim.notes.append('The reset falls inside picture 1. Only picture 2, sent again from its '
                           'packet after the reset, is compared exactly.')
+        if slice_mbs:
+            stim.notes.append('Slices of 3 macroblocks, so the reset can fall before a slice that is '
+                              'not the first of its picture, whose words must not come out.')
         cases[name] = stim
 
     stim = Stimulus()

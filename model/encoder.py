@@ -92,7 +92,7 @@ class Neighbors:
     """Availability and the reconstructed samples around one macroblock."""
 
     def __init__(self, pic, mb_x, mb_y, first):
-        # A neighbor in an earlier slice is not available (ITU-T H.264, clause 6.4.9)
+        # A neighbor in an earlier slice is not available (ITU-T H.264, clause 6.4)
         since = mb_y * pic.width + mb_x - first
         self.left = mb_x > 0 and since >= 1
         self.top = mb_y > 0 and since >= pic.width

@@ -47,7 +47,7 @@ def read_trace(path):
         elif f[0] == 'record' and f[1] == 'above_tc':
             record['above'] = [int(x) for x in ','.join((f[3], f[5], f[7])).split(',')]
         elif f[0] == 'record' and f[1] == 'info':
-            record['info'] = [int(f[i]) for i in (3, 5, 7, 9, 11)]
+            record['info'] = [int(f[i]) for i in (3, 5, 7, 9, 11, 13, 15)] + [int(f[17][0]), int(f[17][1])]
         elif f[0] == 'ls':
             base = int(f[1], 16)
             for i, word in enumerate(f[2:10]):

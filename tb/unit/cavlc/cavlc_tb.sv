@@ -124,10 +124,10 @@ module cavlc_tb;
     fd = $fopen({case_dir, "/mbs.txt"}, "r");
     for (int m = 0; m < mb_count; m++) begin
       n = 0;
-      for (int i = 0; i < 34; i++) begin
+      for (int i = 0; i < 38; i++) begin
         n += $fscanf(fd, "%d", v[i]);
       end
-      if (n != 34) $fatal(1, "bad macroblock line %0d", m);
+      if (n != 38) $fatal(1, "bad macroblock line %0d", m);
       begin
         for (int i = 0; i < 16; i++) begin
           modes[i] = 4'(v[5 + i]);
@@ -154,10 +154,10 @@ module cavlc_tb;
         r.info.pic_idx = v[31][0];
         r.info.first_mb = v[32][0];
         r.info.last_mb = v[33][0];
-        r.info.slice_first = v[32][0];
-        r.info.slice_last = v[33][0];
-        r.info.avail_left = (v[29] != 0);
-        r.info.avail_above = (v[30] != 0);
+        r.info.slice_first = v[34][0];
+        r.info.slice_last = v[35][0];
+        r.info.avail_left = v[36][0];
+        r.info.avail_above = v[37][0];
         records[m] = r;
       end
     end

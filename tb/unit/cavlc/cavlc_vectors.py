@@ -532,6 +532,7 @@ def main():
             fields = [mb['kind'], mb['i16_mode'], mb['chroma_mode'], mb['cbp_luma'], mb['cbp_chroma']]
             fields += mb['mode_code'] + above_luma + above_cb + above_cr
             fields += [mb['mb_x'], mb['mb_y'], pic.pic_idx, int(n == 0), int(n == total - 1)]
+            fields += [int(n == 0), int(n == total - 1), int(mb['mb_x'] > 0), int(mb['mb_y'] > 0)]
             mb_lines.append(' '.join(str(f) for f in fields))
             level_lines += ['%08x' % w for w in words]
             mb_count += 1

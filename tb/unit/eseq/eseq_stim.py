@@ -96,8 +96,8 @@ def main():
             mb_y = address // width
             assert (mb['x'], mb['y']) == (mb_x, mb_y)
             info = mb['rec'] & ((1 << INFO_BITS) - 1)
-            assert info >> 17 == (mb_x << 8) | mb_y
-            assert (info >> 16) & 1 == number % 2
+            assert info >> 9 == (mb_x << 8) | mb_y
+            assert (info >> 8) & 1 == number % 2
             files['cfg'].append('%x' % cfg)
             files['info'].append('%06x' % info)
             files['src'] += ['%08x' % word for word in words]
