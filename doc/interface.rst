@@ -112,6 +112,9 @@ Every transfer on a stream happens on a rising edge of its clock where valid and
      - south
      - Scan chain outputs; 0 in functional mode
 
+On the source port, src_valid and src_data may change while src_ready is 0, and only the words
+transferred count.
+
 A word presented on bs_data is never withdrawn. Once bs_valid is 1, bs_valid, bs_data and
 bs_last hold until the transfer, whatever the core side does, and even across a core reset.
 
@@ -230,7 +233,7 @@ two's complement. Reserved bits must be 0 and are ignored.
      - -6 to 6
    * - 3
      - 15:0
-     - frame_num, written with log2_max_frame_num bits
+     - frame_num, of which the low log2_max_frame_num bits are written
      -
    * - 4
      - 15:0
@@ -238,7 +241,7 @@ two's complement. Reserved bits must be 0 and are ignored.
      -
    * - 5
      - 15:0
-     - pic_order_cnt_lsb, written with log2_max_pic_order_cnt_lsb bits
+     - pic_order_cnt_lsb, of which the low log2_max_pic_order_cnt_lsb bits are written
      -
 
 A packet is rejected when a field lies outside its accepted values, when a tag-10 or tag-00 word
@@ -253,7 +256,9 @@ no scaling matrices, pic_order_cnt_type 0, max_num_ref_frames 0, mb_adaptive_fra
 direct_8x8_inference_flag 1, the same frame_mbs_only_flag and field lengths as the packet,
 entropy_coding_mode_flag 0, bottom_field_pic_order_in_frame_present_flag 0, one slice group,
 constrained_intra_pred_flag 0, redundant_pic_cnt_present_flag 0, transform_8x8_mode_flag 1,
-pic_init_qp and both chroma offsets as in the packet, and the picture size as in the packet.
+pic_init_qp and both chroma offsets as in the packet, and the picture size as in the packet. Every
+packet must carry idr 1, a nal_ref_idc of 1 to 3 and frame_num 0, because the profile allows only
+IDR pictures (ITU-T H.264, clause A.2.9).
 
 Picture framing
 ---------------
@@ -276,9 +281,10 @@ Configuration records
 The engine holds two picture records, so the next picture's packet can be taken while the previous
 picture is still being coded. An accepted packet takes the free record (record 0 first after a
 core reset). A record is freed when the last word of its picture has been written into the output
-FIFO, or has been dropped after a reset. While both records are in use, the engine holds
-src_ready at 0 from the tag-11 word of the next packet until a record is freed, and accepts that
-word then. src_ready also drops while the engine waits for a free source buffer. The source
+FIFO, or has been dropped after a reset. While both records are in use, the engine takes the
+tag-11 word of the next packet, and the word after it when that comes in the following cycle. It
+holds them and keeps src_ready at 0 until a record is freed. src_ready also drops while the engine
+waits for a free source buffer, and for up to 3 cycles at each macroblock boundary. The source
 stream otherwise flows at one word a cycle.
 
 Bitstream
@@ -299,7 +305,10 @@ when deblocking_filter_control_present_flag is 1 (the offsets only when disable_
 is not 1). mb_qp_delta is always 0.
 
 The macroblock types used are I_NxN (with transform_size_8x8_flag 0 or 1), I_16x16 and I_PCM.
-Frame pictures use the zigzag scans and field pictures the field scans. The choice of type and mode
+Frame pictures use the zigzag scans and field pictures the field scans. The luma part of
+coded_block_pattern has a bit set for each 8x8 luma block that holds a nonzero level (for
+Intra_16x16, 15 when any AC level is nonzero, else 0). Its chroma part is 2 when any chroma AC
+level is nonzero, else 1 when any chroma DC level is nonzero, else 0. The choice of type and mode
 for each macroblock follows the mode decision of the specification, so for a given input and
 configuration the output is exactly defined, and the reference model gives it word for word.
 
@@ -324,13 +333,16 @@ of the slower clock for the other side's handshakes to settle.
    * - core_rst_n asserted
      - src_ready is 0 until the reset has been released; the engine then discards words until a
        tag-11 word
-     - The word presented, if any, stays until taken. If a picture is open on the port (a word of
-       it has been sent and its bs_last has not), one all-zero word with bs_last = 1 follows. Nothing
-       more until a new picture starts.
+     - The word presented, if any, stays until taken. Words already in the FIFO can still be
+       presented in the first 2 transport_clk cycles after the assertion. If a picture is open on
+       the port (a word of it has been sent and its bs_last has not), one all-zero word with
+       bs_last = 1 follows. Nothing more until a new picture starts.
    * - transport_rst_n asserted
      - Unaffected; the engine goes on taking and coding macroblocks
      - bs_valid is 0 at once and while in reset. After the release, nothing is sent until the first
-       word of the next picture that starts coding after the reset.
+       word of the next picture that starts coding after the reset. A picture whose coding began
+       before the release may be dropped. Every picture whose tag-11 word is taken at the source
+       port after the release is sent whole.
    * - Both
      - As for the core reset
      - As for the transport reset; no closing word
@@ -362,4 +374,5 @@ Concurrent requests
    * - A third configuration packet
      - Waits with src_ready at 0 until a record is free.
    * - Core reset during a bitstream transfer
-     - The presented word completes first, then the closing word.
+     - The presented word completes first, then at most 2 words already in the FIFO, then the
+       closing word.

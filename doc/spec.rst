@@ -33,7 +33,7 @@ Three macroblock stages overlap, with a double buffer between each pair:
    * - L (load)
      - src_in, src_buf
      - Parse the source stream and write one macroblock into a free source buffer
-     - 171
+     - 174
    * - E (encode)
      - enc_seq, nbr_store, intra_pred, mode_decide, xform, quant
      - Decide the modes, reconstruct, write the levels into a free level buffer
@@ -119,7 +119,7 @@ because stage E then meets its budget of 1,300 cycles. The chip then carries a f
      - 1,082, 1,239, 1,253, 1,255
      - 643, 800, 815, 816
 
-At 8 lanes the Intra_16x16 winner sets the worst case, 45 cycles under the budget. Stage L takes 173
+At 8 lanes the Intra_16x16 winner sets the worst case, 45 cycles under the budget. Stage L takes 174
 cycles a macroblock and stage C at most 735 (the first macroblock of a picture of nearly all escape
 codes, with its slice header, in the make cavlc-units bench; 585 on the workload case there).
 
@@ -176,6 +176,7 @@ Positions are (row i, column j). QP' is QP + 12 for luma. For chroma, qPI = Clip
 offset), with chroma_qp_index_offset for Cb and second_chroma_qp_index_offset for Cr, is mapped
 through the table of ITU-T H.264, clause 8.5.8, and 12 is added. The 4:2:2 chroma DC uses QP'c + 3.
 
+* Every shift is arithmetic.
 * 4x4 forward transform: W = Cf X Cf^T, Cf = [[1, 1, 1, 1], [2, 1, -1, -2], [1, -1, -1, 1],
   [1, -2, 2, -1]].
 * 4x4 quantization: qbits = 15 + QP'/6, f = 682 << (qbits - 11), level = sign(W) x ((\|W\| x
@@ -204,7 +205,7 @@ through the table of ITU-T H.264, clause 8.5.8, and 12 is added. The 4:2:2 chrom
   Y = (H dc H) >> 1, level = sign(Y) x ((\|Y\| x MF4[QP'%6][0] + 2f) >> (qbits + 1)).
 * 4:2:2 chroma DC, each component: dc[i][j] with i the block row (0 to 3) and j the block column,
   Y = H dc H2 with H2 = [[1, 1], [1, -1]], level = sign(Y) x ((\|Y\| x MF4[q%6][0] + 2f) >> (qbits + 1))
-  with q = QP'c + 3 and qbits = 15 + q/6.
+  with q = QP'c + 3, qbits = 15 + q/6, and f = 682 << (qbits - 11) for this qbits.
 * Every level is saturated to -32,768 to 32,767, and the reconstruction uses the saturated level,
   so the encoder and the decoder stay matched.
 
