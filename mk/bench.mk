@@ -4,7 +4,8 @@ BENCH_DIR := build/bench
 BENCH_THREADS ?= 2
 BENCH_RTL ?= rtl/venc_pkg.sv $(filter-out rtl/venc_pkg.sv,$(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 BENCH_PERIOD_NS := 13.333
-BENCH_RUNS := workload stalls reset_core reset_transport reset_both field qp_low qp_high back_to_back width framing config_reset
+BENCH_RUNS := workload stalls reset_core reset_transport reset_both field qp_low qp_high back_to_back width framing config_reset \
+	reset_long_mid reset_long_idle reset_long_full reset_long_core
 
 BENCH_KIT_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 BENCH_KIT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog

@@ -191,4 +191,13 @@ def build():
     stim.notes.append('The bench resets the core after word k (1 to 5) of the packet of picture 1, '
                       'then restarts at the packet of picture 2, which must come out exactly.')
     cases['config_reset'] = stim
+
+    stim = Stimulus()
+    for k in range(20):
+        stim.picture(mixed, 110 + k, width_mbs=3, height_mbs=1, qp=22 + 3 * (k % 5), idr_pic_id=k,
+                     poc_lsb=(2 * k) % 16)
+    stim.notes.append('Twenty pictures, each with its own idr_pic_id, so that no two slice headers are equal. '
+                      'The bench feeds them back to back once and holds the transport reset for several '
+                      'hundred microseconds. Only pictures that start coding after the release come out.')
+    cases['reset_long'] = stim
     return cases

@@ -20,6 +20,15 @@ module venc_tb;
   localparam int LIMIT_CYCLES = 4000000;
   localparam int QUIET_CYCLES = 300;
   localparam int FIRST_MB_SLACK = 8;
+  localparam int MB_BUDGET = 1000 + 75 * (16 - LANES) / 2;
+  localparam int C_BUDGET = 750;
+  localparam int IN_FLIGHT_MBS = 4;
+  localparam int RECORDS = 2;
+  localparam int ROUND_PICTURES = 5;
+  localparam int IDLE_PICTURES = 2;
+  localparam int STALL_LIMIT = 2 * MB_BUDGET;
+  localparam int FULL_WAIT = 3 * MB_BUDGET;
+  localparam int START_CYCLES = 2 * (MB_BUDGET + C_BUDGET);
 
   localparam int PENDING = 0;
   localparam int COMPLETE = 1;
@@ -31,8 +40,16 @@ module venc_tb;
     RESET_CORE,
     RESET_TRANSPORT,
     RESET_BOTH,
-    RESET_CONFIG
+    RESET_CONFIG,
+    RESET_LONG
   } reset_plan_t;
+
+  typedef enum int {
+    LONG_MID,
+    LONG_IDLE,
+    LONG_FULL,
+    LONG_CORE
+  } long_start_t;
 
   // Design ports
   logic core_clk;
@@ -76,6 +93,7 @@ module venc_tb;
   int src_gap_pct;
   int bs_gap_pct;
   reset_plan_t reset_plan;
+  long_start_t long_start;
   bit measure_throughput;
   real core_period_ns;
 
@@ -95,12 +113,15 @@ module venc_tb;
   int schedule_picture [MAX_SCHEDULE];
   bit schedule_started [MAX_SCHEDULE];
   int schedule_state [MAX_SCHEDULE];
+  int schedule_taken [MAX_SCHEDULE];
+  int schedule_first_mb [MAX_SCHEDULE];
   int range_count;
   int range_first [MAX_RANGES];
   int range_words [MAX_RANGES];
   int range_schedule [MAX_RANGES];
   bit range_reset_after [MAX_RANGES];
   bit range_wait [MAX_RANGES];
+  bit range_gate [MAX_RANGES];
 
   // Random streams, one per process
   logic [31:0] clock_random;
@@ -155,6 +176,18 @@ module venc_tb;
   bit held;
   logic [31:0] held_data;
   logic held_last;
+  bit sink_hold;
+  int sink_release_seen;
+
+  // Long transport reset
+  bit feed_gate_open;
+  int transport_release_serial;
+  int release_floor;
+  int release_must;
+  int stall_run;
+  int stall_max;
+  bit stall_watch;
+  bit round_checked;
 
   function automatic logic [31:0] xorshift(logic [31:0] state);
     logic [31:0] next;
@@ -210,6 +243,7 @@ module venc_tb;
     reset_plan = RESET_NONE;
     measure_throughput = 0;
     resets_planned = 0;
+    long_start = LONG_MID;
     seed = 1;
     case (test_name)
       "workload": measure_throughput = 1;
@@ -239,9 +273,33 @@ module venc_tb;
         reset_plan = RESET_CONFIG;
         seed = 14;
       end
+      "reset_long_mid": begin
+        reset_plan = RESET_LONG;
+        long_start = LONG_MID;
+        seed = 15;
+      end
+      "reset_long_idle": begin
+        reset_plan = RESET_LONG;
+        long_start = LONG_IDLE;
+        seed = 16;
+      end
+      "reset_long_full": begin
+        reset_plan = RESET_LONG;
+        long_start = LONG_FULL;
+        seed = 17;
+      end
+      "reset_long_core": begin
+        reset_plan = RESET_LONG;
+        long_start = LONG_CORE;
+        seed = 18;
+      end
       "field", "qp_low", "qp_high", "back_to_back", "width", "framing": ;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (reset_plan == RESET_LONG) begin
+      case_name = "reset_long";
+      resets_planned = (long_start == LONG_CORE) ? 2 : 1;
+    end
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("src_gap=%d", src_gap_pct));
@@ -250,7 +308,7 @@ module venc_tb;
       resets_planned = 6;
       void'($value$plusargs("resets=%d", resets_planned));
     end
-    passes = resets_planned + 1;
+    passes = (reset_plan == RESET_LONG) ? 1 : resets_planned + 1;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
       core_period_ns = 13.333;
     end
@@ -317,7 +375,7 @@ module venc_tb;
   endtask
 
   // Feed schedule
-  task automatic add_range(int first, int words, int schedule, bit reset_after, bit wait_for_sink);
+  task automatic add_range(int first, int words, int schedule, bit reset_after, bit wait_for_sink, bit gate = 0);
     if (words <= 0) begin
       return;
     end
@@ -329,6 +387,7 @@ module venc_tb;
     range_schedule[range_count] = schedule;
     range_reset_after[range_count] = reset_after;
     range_wait[range_count] = wait_for_sink;
+    range_gate[range_count] = gate;
     range_count++;
   endtask
 
@@ -336,6 +395,8 @@ module venc_tb;
     schedule_picture[schedule_count] = picture;
     schedule_started[schedule_count] = 0;
     schedule_state[schedule_count] = PENDING;
+    schedule_taken[schedule_count] = -1;
+    schedule_first_mb[schedule_count] = -1;
     schedule_count++;
     return schedule_count - 1;
   endfunction
@@ -343,6 +404,7 @@ module venc_tb;
   task automatic plan_feed();
     int position;
     int schedule;
+    int gate_picture;
     schedule_count = 0;
     range_count = 0;
 
@@ -364,7 +426,9 @@ module venc_tb;
     end
 
     // Whole file in order, with the words between pictures fed as they stand. Reset runs feed it
-    // once per reset and once more, so that a picture always follows the last reset.
+    // once per reset and once more, so that a picture always follows the last reset. Long reset runs
+    // feed it once, and with the idle start the feed waits at picture 2 until the reset has begun.
+    gate_picture = (reset_plan == RESET_LONG && long_start == LONG_IDLE) ? IDLE_PICTURES : -1;
     for (int pass = 0; pass < passes; pass++) begin
       position = 0;
       for (int picture = 0; picture < picture_count; picture++) begin
@@ -373,7 +437,7 @@ module venc_tb;
         end
         add_range(position, picture_src_offset[picture] - position, -1, 0, 0);
         schedule = add_schedule(picture);
-        add_range(picture_src_offset[picture], picture_src_words[picture], schedule, 0, 0);
+        add_range(picture_src_offset[picture], picture_src_words[picture], schedule, 0, 0, picture == gate_picture);
         position = picture_src_offset[picture] + picture_src_words[picture];
       end
       add_range(position, src_length - position, -1, 0, 0);
@@ -430,12 +494,18 @@ module venc_tb;
     if (range_schedule[feed_range] >= 0 && feed_position == range_first[feed_range]) begin
       schedule_started[range_schedule[feed_range]] = 1;
     end
+    if (range_schedule[feed_range] >= 0 && feed_position == range_first[feed_range] + PACKET_WORDS + MB_WORDS - 1) begin
+      schedule_first_mb[range_schedule[feed_range]] = core_cycle;
+    end
     count_macroblock(word);
     feed_accepted++;
     feed_force = 0;
     feed_position++;
     feed_left--;
     if (feed_left == 0) begin
+      if (range_schedule[feed_range] >= 0) begin
+        schedule_taken[range_schedule[feed_range]] = core_cycle;
+      end
       if (range_reset_after[feed_range]) begin
         feed_hold = 1;
         reset_request_count++;
@@ -446,6 +516,9 @@ module venc_tb;
 
   function automatic bit range_blocked();
     if (feed_done || feed_hold) begin
+      return 1;
+    end
+    if (range_gate[feed_range] && !feed_gate_open && feed_position == range_first[feed_range]) begin
       return 1;
     end
     if (range_wait[feed_range] && feed_position == range_first[feed_range]) begin
@@ -571,19 +644,37 @@ module venc_tb;
     end
   endtask
 
+  // In a long reset run the release decides which pictures may and must come out, so the notices at
+  // the assertions only close the open picture.
   task automatic take_reset_notices();
     if (sink_transport_seen != transport_reset_serial) begin
       sink_transport_seen = transport_reset_serial;
       if (sink_open) begin
         abandon_picture();
       end
-      raise_must(transport_restart_schedule);
+      if (reset_plan != RESET_LONG) begin
+        raise_must(transport_restart_schedule);
+      end
       sink_ready_force = 4;
     end
     if (sink_core_seen != core_reset_serial) begin
       sink_core_seen = core_reset_serial;
-      raise_must(core_restart_schedule);
-      sink_cut_limit = core_restart_schedule;
+      if (reset_plan != RESET_LONG) begin
+        raise_must(core_restart_schedule);
+        sink_cut_limit = core_restart_schedule;
+      end
+    end
+    if (sink_release_seen != transport_release_serial) begin
+      sink_release_seen = transport_release_serial;
+      for (int skipped = sink_next; skipped < release_floor; skipped++) begin
+        if (schedule_state[skipped] == PENDING) begin
+          schedule_state[skipped] = DROPPED;
+        end
+      end
+      if (sink_next < release_floor) begin
+        sink_next = release_floor;
+      end
+      sink_must = release_must;
     end
   endtask
 
@@ -616,6 +707,8 @@ module venc_tb;
       if (sink_ready_force > 0) begin
         sink_ready_force--;
         bs_ready <= 1'b1;
+      end else if (sink_hold) begin
+        bs_ready <= 1'b0;
       end else begin
         bs_ready <= (sink_random % 100) >= bs_gap_pct;
       end
@@ -637,6 +730,23 @@ module venc_tb;
       #1;
       if (bs_valid !== 1'b0) begin
         fail("bs_valid did not drop when transport_rst_n was asserted");
+      end
+    end
+  end
+
+  // Source port stalls, which find the full start state and bound the rate in a long reset
+  always @(posedge core_clk) begin
+    if (bench_running && !bench_finished && reset_plan == RESET_LONG) begin
+      if (core_rst_n && src_valid && src_ready !== 1'b1) begin
+        stall_run++;
+      end else begin
+        stall_run = 0;
+      end
+      if (stall_watch && stall_run > stall_max) begin
+        stall_max = stall_run;
+      end
+      if (stall_watch && stall_run > STALL_LIMIT) begin
+        fail($sformatf("src_ready held at 0 for %0d core cycles in the transport reset", stall_run));
       end
     end
   end
@@ -703,8 +813,12 @@ module venc_tb;
       repeat (RESET_TRANSPORT_CYCLES) @(posedge transport_clk);
       #(RESET_TRANSPORT_CYCLES * TRANSPORT_PERIOD_NS * 1ns);
     join
-    core_rst_n = 1'b1;
-    transport_rst_n = 1'b1;
+    if (core) begin
+      core_rst_n = 1'b1;
+    end
+    if (transport) begin
+      transport_rst_n = 1'b1;
+    end
     resets_applied++;
   endtask
 
@@ -758,6 +872,164 @@ module venc_tb;
     end
   endtask
 
+  function automatic int picture_mbs(int picture);
+    return (picture_src_words[picture] - PACKET_WORDS - 1 + MB_WORDS - 1) / MB_WORDS;
+  endfunction
+
+  // Core cycles in which the source port must take a round of pictures. Each macroblock may wait one
+  // stage E budget for a source buffer, and each picture may wait once for stage C to free a record.
+  // A loaded engine first works off what its source buffers, level buffers and records hold.
+  function automatic int round_bound(int first, bit loaded);
+    int bound;
+    bound = loaded ? IN_FLIGHT_MBS * MB_BUDGET + RECORDS * C_BUDGET : 0;
+    for (int schedule = first; schedule < first + ROUND_PICTURES; schedule++) begin
+      bound += picture_mbs(schedule_picture[schedule]) * MB_BUDGET + C_BUDGET;
+    end
+    return bound;
+  endfunction
+
+  // First picture that may not have started coding at the release. A picture whose first macroblock
+  // went in START_CYCLES earlier is in stage C by then, because stage E and stage C each finish at most
+  // one macroblock ahead of it and neither waits on the FIFO during the reset.
+  function automatic int first_uncoded(int from);
+    int schedule;
+    schedule = from;
+    while (schedule < schedule_count && schedule_first_mb[schedule] >= 0 && core_cycle - schedule_first_mb[schedule] >= START_CYCLES) begin
+      schedule++;
+    end
+    return schedule;
+  endfunction
+
+  // One transport reset of several hundred microseconds from the run's start state. While it lasts the
+  // source port must take a round of pictures within round_bound and never stall past STALL_LIMIT.
+  task automatic reset_long();
+    int words;
+    int reset_cycle;
+    int round_cycle;
+    int round_first;
+    int round_last;
+    int bound;
+    int taken;
+    int core_floor;
+    bit loaded;
+
+    // Start state
+    case (long_start)
+      LONG_IDLE: begin
+        forever begin
+          @(posedge transport_clk);
+          if (sink_next >= IDLE_PICTURES && !sink_open && !bs_valid && range_gate[feed_range] && feed_position == range_first[feed_range]) begin
+            break;
+          end
+        end
+        repeat (QUIET_CYCLES) @(posedge transport_clk);
+      end
+      LONG_FULL: begin
+        forever begin
+          @(posedge core_clk);
+          if (stall_run >= FULL_WAIT && bs_valid) begin
+            break;
+          end
+        end
+      end
+      default: begin
+        reset_random = xorshift(reset_random);
+        words = 1 + reset_random % (picture_bs_words[schedule_picture[0]] - 2);
+        forever begin
+          @(posedge transport_clk);
+          if (sink_open && sink_position >= words) begin
+            break;
+          end
+        end
+      end
+    endcase
+    reset_random = xorshift(reset_random);
+    #((1 + reset_random % 19998) * 1ps);
+
+    transport_rst_n = 1'b0;
+    transport_reset_serial++;
+    reset_cycle = core_cycle;
+    taken = feed_accepted;
+    stall_run = 0;
+    stall_max = 0;
+    stall_watch = 1;
+    sink_hold = 0;
+    $display("long transport reset at %0t ps", $time);
+
+    // Round of pictures to take, and the state it starts from
+    core_floor = 0;
+    loaded = 0;
+    case (long_start)
+      LONG_MID: begin
+        round_cycle = run_start_cycle;
+        round_first = 0;
+      end
+      LONG_IDLE: begin
+        reset_random = xorshift(reset_random);
+        repeat (reset_random % MB_WORDS) @(posedge core_clk);
+        feed_gate_open = 1;
+        round_cycle = core_cycle;
+        round_first = IDLE_PICTURES;
+      end
+      LONG_FULL: begin
+        round_cycle = reset_cycle;
+        round_first = 0;
+        while (round_first < schedule_count && schedule_taken[round_first] >= 0) begin
+          round_first++;
+        end
+        loaded = 1;
+      end
+      default: begin
+        reset_random = xorshift(reset_random);
+        repeat (MB_BUDGET + reset_random % (5 * MB_BUDGET)) @(posedge core_clk);
+        reset_random = xorshift(reset_random);
+        #((1 + reset_random % 13332) * 1ps);
+        pulse_reset(1, 0);
+        round_cycle = core_cycle;
+        round_first = core_restart_schedule;
+        core_floor = core_restart_schedule;
+      end
+    endcase
+    round_last = round_first + ROUND_PICTURES - 1;
+    if (round_last >= schedule_count) begin
+      fail("the case is too short for a round of pictures in the reset");
+    end
+
+    // Rate check, still inside the reset
+    bound = round_bound(round_first, loaded);
+    while (core_cycle < round_cycle + bound) begin
+      @(posedge core_clk);
+    end
+    for (int schedule = round_first; schedule <= round_last; schedule++) begin
+      if (schedule_taken[schedule] < 0) begin
+        fail($sformatf("picture %0d was not taken within %0d core cycles in the transport reset; %0d source words taken since it began",
+                       schedule, bound, feed_accepted - taken));
+        return;
+      end
+    end
+    $display("pictures %0d to %0d taken %0d core cycles after the round began, bound %0d",
+             round_first, round_last, schedule_taken[round_last] - round_cycle, bound);
+    round_checked = 1;
+
+    // Release
+    reset_random = xorshift(reset_random);
+    repeat (MB_BUDGET + reset_random % (8 * MB_BUDGET)) @(posedge core_clk);
+    reset_random = xorshift(reset_random);
+    #((1 + reset_random % 19998) * 1ps);
+    release_must = first_unstarted();
+    release_floor = first_uncoded(core_floor > sink_next ? core_floor : sink_next);
+    if (release_floor > release_must) begin
+      release_floor = release_must;
+    end
+    transport_rst_n = 1'b1;
+    transport_release_serial++;
+    stall_watch = 0;
+    resets_applied++;
+    $display("transport reset released at %0t ps after %0d core cycles, %0d source words taken in it, longest source stall %0d cycles (limit %0d)",
+             $time, core_cycle - reset_cycle, feed_accepted - taken, stall_max, STALL_LIMIT);
+    $display("pictures %0d to %0d may come out, and every one from %0d on must", release_floor, release_must - 1, release_must);
+  endtask
+
   function automatic bit run_done();
     if (!feed_done || sink_open || src_valid) begin
       return 0;
@@ -777,6 +1049,12 @@ module venc_tb;
     end
     if (resets_applied < resets_planned) begin
       fail($sformatf("only %0d of %0d resets were applied; the case is too short", resets_applied, resets_planned));
+    end
+    if (reset_plan == RESET_LONG && !round_checked) begin
+      fail("the source rate was not checked in the reset");
+    end
+    if (reset_plan == RESET_LONG && release_must >= schedule_count) begin
+      fail("no picture was offered after the release; the case is too short");
     end
 
     complete = 0;
@@ -860,8 +1138,19 @@ module venc_tb;
     held = 0;
     held_data = '0;
     held_last = 1'b0;
+    sink_hold = 0;
+    sink_release_seen = 0;
+    feed_gate_open = 0;
+    transport_release_serial = 0;
+    release_floor = 0;
+    release_must = 0;
+    stall_run = 0;
+    stall_max = 0;
+    stall_watch = 0;
+    round_checked = 0;
 
     choose_run();
+    sink_hold = reset_plan == RESET_LONG && long_start == LONG_FULL;
     load_case();
     plan_feed();
     open_range(0);
@@ -885,6 +1174,8 @@ module venc_tb;
       begin
         if (reset_plan == RESET_CONFIG) begin
           reset_on_request();
+        end else if (reset_plan == RESET_LONG) begin
+          reset_long();
         end else if (resets_planned > 0) begin
           reset_in_traffic();
         end
