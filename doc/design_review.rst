@@ -52,7 +52,9 @@ README's results table and in signoff/pending.
        slice; presented words are never withdrawn; an open picture is closed by an all-zero word
        with bs_last; src_in discards until a packet; minimum reset lengths in the specification.
      - Bench runs reset_core, reset_transport and reset_both at the minimum length, with a
-       transfer in the first cycle after each release; bs_out unit bench.
+       transfer in the first cycle after each release; bench runs reset_long_mid, reset_long_idle,
+       reset_long_full and reset_long_core, with a transport reset of several hundred microseconds
+       that starts mid-picture, idle or with the FIFO full, or holds a core reset; bs_out unit bench.
    * - R5
      - The stage rule of 12.6 ns and ten logic levels left out clock-to-Q, setup and the 5%
        derate, so ten levels needed 14.2 ns. At 8 lanes an 8-sample predictor took two cycles

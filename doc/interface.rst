@@ -281,7 +281,7 @@ Configuration records
 The engine holds two picture records, so the next picture's packet can be taken while the previous
 picture is still being coded. An accepted packet takes the free record (record 0 first after a
 core reset). A record is freed when the last word of its picture has been written into the output
-FIFO, or has been dropped after a reset. While both records are in use, the engine takes the
+FIFO, or has been dropped because of a reset. While both records are in use, the engine takes the
 tag-11 word of the next packet, and the word after it when that comes in the following cycle. It
 holds them and keeps src_ready at 0 until a record is freed. src_ready also drops while the engine
 waits for a free source buffer, and for up to 3 cycles at each macroblock boundary. The source

@@ -55,7 +55,7 @@ its macroblock header from that copy and not through the buffer select.
 Because L, E and C can work on three macroblocks of two pictures, the configuration lives in a
 two-entry picture record file in src_in. Each source buffer carries the index of its macroblock's
 record, and the macroblock record carries it on to C. E and C read only their own macroblock's
-record. A record is freed when C has written the last word of its picture.
+record. A record is freed when C has written or dropped the last word of its picture.
 
 Stage E
 -------

@@ -78,8 +78,10 @@ module bs_out (
   logic [3:0]  write_gray_next;
   logic        full_q;
 
-  assign fifo_full = transport_in_reset | full_q;
-  assign fifo_write = fifo_wr_en & ~fifo_full;
+  // While the transport side is in reset, words are dropped rather than held back, so stage C and the
+  // source port keep their pace however long the reset lasts.
+  assign fifo_full = full_q;
+  assign fifo_write = fifo_wr_en & ~full_q & ~transport_in_reset;
   assign write_ptr_next = write_ptr + 4'd1;
 
   always_comb begin
@@ -133,16 +135,14 @@ module bs_out (
     assign entry[i] = stored;
   end
 
-  // Flush request to stage C, once per transport reset
-  logic transport_in_reset_seen;
-
+  // Flush request to stage C
+  // We hold it for the whole transport reset. The packer then drops every item until the first start
+  // code after the release, so the picture in stage C at the release is dropped whole.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      transport_in_reset_seen <= 1'b1;
-      bs_flush <= 1'b0;
+      bs_flush <= 1'b1;
     end else begin
-      transport_in_reset_seen <= transport_in_reset;
-      bs_flush <= transport_in_reset & ~transport_in_reset_seen;
+      bs_flush <= transport_in_reset;
     end
   end
 
