@@ -33,7 +33,7 @@ Three macroblock stages overlap, with a double buffer between each pair:
    * - L (load)
      - src_in, src_buf
      - Parse the source stream and write one macroblock into a free source buffer
-     - 171
+     - 174
    * - E (encode)
      - enc_seq, nbr_store, intra_pred, mode_decide, xform, quant
      - Decide the modes, reconstruct, write the levels into a free level buffer
@@ -55,7 +55,7 @@ its macroblock header from that copy and not through the buffer select.
 Because L, E and C can work on three macroblocks of two pictures, the configuration lives in a
 two-entry picture record file in src_in. Each source buffer carries the index of its macroblock's
 record, and the macroblock record carries it on to C. E and C read only their own macroblock's
-record. A record is freed when C has written the last word of its picture.
+record. A record is freed when C has written or dropped the last word of its picture.
 
 Stage E
 -------
@@ -122,7 +122,7 @@ because stage E then meets its budget of 1,300 cycles. The chip then carries a f
      - 1,082, 1,239, 1,253, 1,255
      - 643, 800, 815, 816
 
-At 8 lanes the Intra_16x16 winner sets the worst case, 45 cycles under the budget. Stage L takes 173
+At 8 lanes the Intra_16x16 winner sets the worst case, 45 cycles under the budget. Stage L takes 174
 cycles a macroblock and stage C at most 738 (the first macroblock of a picture of nearly all escape
 codes, with its slice header, in the make cavlc-units bench; 585 on the workload case there). Every
 slice's first macroblock carries a slice header, so slices of one macroblock cost stage C that
@@ -191,6 +191,7 @@ Positions are (row i, column j). QP' is QP + 12 for luma. For chroma, qPI = Clip
 offset), with chroma_qp_index_offset for Cb and second_chroma_qp_index_offset for Cr, is mapped
 through the table of ITU-T H.264, clause 8.5.8, and 12 is added. The 4:2:2 chroma DC uses QP'c + 3.
 
+* Every shift is arithmetic.
 * 4x4 forward transform: W = Cf X Cf^T, Cf = [[1, 1, 1, 1], [2, 1, -1, -2], [1, -1, -1, 1],
   [1, -2, 2, -1]].
 * 4x4 quantization: qbits = 15 + QP'/6, f = 682 << (qbits - 11), level = sign(W) x ((\|W\| x
@@ -219,7 +220,7 @@ through the table of ITU-T H.264, clause 8.5.8, and 12 is added. The 4:2:2 chrom
   Y = (H dc H) >> 1, level = sign(Y) x ((\|Y\| x MF4[QP'%6][0] + 2f) >> (qbits + 1)).
 * 4:2:2 chroma DC, each component: dc[i][j] with i the block row (0 to 3) and j the block column,
   Y = H dc H2 with H2 = [[1, 1], [1, -1]], level = sign(Y) x ((\|Y\| x MF4[q%6][0] + 2f) >> (qbits + 1))
-  with q = QP'c + 3 and qbits = 15 + q/6.
+  with q = QP'c + 3, qbits = 15 + q/6, and f = 682 << (qbits - 11) for this qbits.
 * Every level is saturated to -32,768 to 32,767, and the reconstruction uses the saturated level,
   so the encoder and the decoder stay matched.
 
@@ -519,15 +520,15 @@ Verification
 
 The reference model (model/) is written from this specification and its streams are decoded by
 ffmpeg, which must reproduce the model's reconstruction sample for sample. The top-level testbench
-(tb/venc_tb.sv) compares every bitstream word with the model's on thirteen runs: the sustained
+(tb/venc_tb.sv) compares every bitstream word with the model's on seventeen runs: the sustained
 workload (120 by 2 macroblocks, mostly Intra_16x16 with some I_PCM), back-pressure on both ports,
 each reset alone and both together at the minimum length, field pictures of both parities, QP -12 and
 51, back-to-back pictures that change QP, parity and size, rejected packets and width 3, early and
-late picture ends, a core reset after each word of a packet, and slices of 1 to 7 macroblocks. The
-workload and slices runs report mb_cycles, the longest interval between the first source words of
-consecutive macroblocks. The sign-off command takes twelve runs of a bench at most, so design.json
-leaves out the slices run, and make bench runs all thirteen. Unit
-benches measure the fetch latency of nbr_store and the 4x4 loop latency, and assertions in
+late picture ends, a core reset after each word of a packet, a transport reset of several hundred
+microseconds in four settings, and slices of 1 to 7 macroblocks. The workload and slices runs report
+mb_cycles, the longest interval between the first source words of consecutive macroblocks. The
+sign-off command takes twelve runs of a bench at most, so design.json leaves out the four long-reset
+runs and the slices run, and make bench runs all seventeen. Unit benches measure the fetch latency of nbr_store and the 4x4 loop latency, and assertions in
 nbr_store, recon4x4 and enc_seq hold both in every run. A four-state simulation (Icarus) checks that
 no control output is unknown after reset.
 

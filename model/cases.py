@@ -212,6 +212,15 @@ def build():
     cases['config_reset'] = stim
 
     stim = Stimulus()
+    for k in range(20):
+        stim.picture(mixed, 110 + k, width_mbs=3, height_mbs=1, qp=22 + 3 * (k % 5), idr_pic_id=k,
+                     poc_lsb=(2 * k) % 16)
+    stim.notes.append('Twenty pictures, each with its own idr_pic_id, so that no two slice headers are equal. '
+                      'The bench feeds them back to back once and holds the transport reset for several '
+                      'hundred microseconds. Only pictures that start coding after the release come out.')
+    cases['reset_long'] = stim
+
+    stim = Stimulus()
     stim.picture(mixed, 110, width_mbs=3, height_mbs=2, qp=28, slice_mbs=1)
     for k, size in enumerate((2, 4, 5, 6, 7)):
         stim.picture(mixed, 111 + k, width_mbs=5, height_mbs=3, qp=28, slice_mbs=size, idr_pic_id=1 + k,
