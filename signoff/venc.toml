@@ -66,31 +66,3 @@ scheme = "synchroniser"
 from = ["u_core_reset_sync.stage[1]", "u_transport_reset_sync.stage[1]"]
 to = ["u_bs_out.u_core_reset_copy.chain*", "u_bs_out.u_transport_reset_copy.chain*"]
 reason = "each domain's released reset is copied into the other domain through a two-flop synchronizer, so that the FIFO pointers there are cleared on their own clock"
-
-# Register bits that synthesis replaced by constants. The 8x8 loop loads its factor tables from
-# functions of qp_mod6 (quant_factor8, scale_factor8); bit 7 of quantizer class 4, bit 13 of class 5
-# and bit 5 of scaling class 2 are 1 for all six values of qp_mod6 (read from the two functions'
-# tables), so Yosys gave these table bits no flop, nor the lane registers that only copy them. The
-# proof against the RTL finds no partner for them (run R17's probe on the synthesized netlist of
-# commit 9aa2e9c, which also left 80 bits of above_y that feed nothing without one), and the
-# registers that read them then rest on the command's random runs.
-[[retimed]]
-registers = [
-    "u_enc_seq.u_r8.g_lane[14].u_quant.mf_1[13]",
-    "u_enc_seq.u_r8.g_lane[10].u_quant.mf_1[13]",
-    "u_enc_seq.u_r8.g_lane[5].u_quant.mf_1[13]",
-    "u_enc_seq.u_r8.g_lane[3].u_quant.mf_1[13]",
-    "u_enc_seq.u_r8.g_lane[2].u_quant.mf_1[7]",
-    "u_enc_seq.u_r8.g_lane[1].u_quant.mf_1[13]",
-    "u_enc_seq.u_r8.g_lane[0].u_quant.mf_1[7]",
-    "u_enc_seq.u_r8.g_lane[5].g_even_row.mf_next[13]",
-    "u_enc_seq.u_r8.g_lane[3].g_even_row.mf_next[13]",
-    "u_enc_seq.u_r8.g_lane[2].g_even_row.mf_next[7]",
-    "u_enc_seq.u_r8.g_lane[1].g_even_row.mf_next[13]",
-    "u_enc_seq.u_r8.g_lane[0].g_even_row.mf_next[7]",
-    "u_enc_seq.u_r8.g_lane[10].mf[13]",
-    "u_enc_seq.u_r8.mf_table[67]",
-    "u_enc_seq.u_r8.g_lane[2].g_even_row.scale_next[5]",
-    "u_enc_seq.u_r8.scale_table[17]"
-]
-reason = "synthesis replaced by constants the factor-table bits that are 1 for every QP, and the lane registers that copy them"
