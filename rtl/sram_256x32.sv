@@ -22,8 +22,6 @@ module sram_256x32 #(
   logic        ram_csb1;
   logic [7:0]  ram_addr1;
 
-  // An unused port 1 is tied off at the macro edge, clock included, so that
-  // no clock or address net has to reach that side of the macro.
   // An unused port keeps its clock, so that its input registers are timed like the others;
   // csb1 held high keeps it idle.
   assign ram_clk1 = clk;

@@ -20,6 +20,11 @@ proc read_views {} {
     read_liberty -corner fast $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
     read_liberty -corner fast $sram_lib
     read_db $odb_file
+    # OPEN_PIN (INSTANCE/PIN) takes that pin off its net in every session, which must fail the check
+    if {[info exists ::env(OPEN_PIN)] && $::env(OPEN_PIN) ne ""} {
+        regexp {^(.*)/([^/]+)$} $::env(OPEN_PIN) -> instance pin
+        [[[ord::get_db_block] findInst $instance] findITerm $pin] disconnect
+    }
 }
 
 # One mode, in a session of its own
@@ -41,22 +46,19 @@ foreach mode {func shift} {
     set ::env(CHECK_MODE) $mode
     set status [catch {exec openroad -no_init -exit [info script] 2>@1} output]
     unset ::env(CHECK_MODE)
-    # The SRAMs that leave port 1 unused have its clock tied low, which check_setup lists as unclocked.
-    # Only those pins are let pass.
     set complete 0
-    set unclocked ""
+    set unclocked 0
     foreach line [split $output "\n"] {
-        if {$unclocked ne "" && [regexp {^\s+(\S+)$} $line -> pin]} {
-            if {![string match */u_ram/clk1 $pin]} {
-                lappend failures "$mode: $unclocked $pin"
-            }
+        if {$unclocked && [regexp {^\s+(\S+)$} $line -> pin]} {
+            lappend failures "$mode: unclocked pin $pin"
             continue
         }
-        set unclocked ""
+        set unclocked 0
         if {[regexp {^CHECK done} $line]} {
             set complete 1
-        } elseif {[regexp {unclocked register/latch pins} $line]} {
-            set unclocked $line
+        } elseif {[regexp {unclocked register/latch pins?\.} $line]} {
+            lappend failures "$mode: $line"
+            set unclocked 1
         } elseif {[regexp {WARNING|ERROR|^Warning|^Error} $line] && ![regexp {STA-1140} $line]} {
             lappend failures "$mode: $line"
         }
