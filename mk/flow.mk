@@ -132,6 +132,8 @@ pictures:
 	    QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(FLOW_WORK)/runtime $(OPENROAD_CHECK) flow/picture.tcl
 
 # Checks
+# Bad inputs that must fail: OPEN_PIN=u_nbr_store.u_rb2.u_ram/clk1 takes that SRAM clock pin off its
+# net for check-place, and CELL_AREA_SCALE=1.35 counts check-floorplan's netlist cells 35% larger.
 check-withdrawn:
 	scripts/check_withdrawn.sh
 

@@ -1,11 +1,11 @@
 # Placed design and flow settings against the floorplan targets
 #
 # Usage: openroad -exit scripts/check_floorplan.tcl, with PLACED_ODB, FLOW_OUTLINE and FLOW_CONFIG in the environment.
-# UTILIZATION_WAIVER, when set, turns a utilization off the target into a printed WAIVED line with its reason.
+# UTILIZATION_WAIVER, when set, turns an outline sized off the target into a printed WAIVED line with its reason.
 
 set target_utilization 46.0
 set utilization_tolerance 1.0
-set placed_ceiling 65.0
+set buffer_allowance 0.103
 set target_aspect 1.4
 set aspect_tolerance 0.01
 set min_halo 5.0
@@ -29,14 +29,17 @@ proc um {value} {
 # Instances by kind
 set macros {}
 set cell_area 0.0
-set cells {}
+set buffer_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         lappend macros $inst
     } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER} && ![string match *fill* [$master getName]]} {
-        set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-        lappend cells $inst
+        set cell_area [expr {$cell_area + $area}]
+        if {[regexp {__(buf|bufbuf|clkbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$} [$master getName]]} {
+            set buffer_area [expr {$buffer_area + $area}]
+        }
     }
 }
 
@@ -49,9 +52,23 @@ foreach inst $macros {
 set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
 set placed_utilization [expr {100.0 * $cell_area / $free_area}]
 puts [format "utilization: placed cells %.0f um2 over a free core of %.0f um2 = %.1f%%" $cell_area $free_area $placed_utilization]
-if {$placed_utilization > $placed_ceiling} {
-    fail [format "placed utilization %.1f%% is over %.0f%%" $placed_utilization $placed_ceiling]
+
+# The floorplan stage removes the synthesized netlist's buffers (REMOVE_ABC_BUFFERS), so every buffer and
+# delay cell here is the flow's own. They are left out, and the other cells get the share that placement
+# buffering added on the placement of commit 33dbba9 instead (201,134 um2 on 1,954,022 um2, 10.3%). Tree,
+# hold and routing buffers then do not count. A database before repair reads lower by the cells that
+# repair sizes up, 2.4% of the area on that placement.
+# CELL_AREA_SCALE=1.35 counts those cells 35% larger, which must fail.
+set area_scale [expr {[info exists ::env(CELL_AREA_SCALE)] && $::env(CELL_AREA_SCALE) ne "" ? $::env(CELL_AREA_SCALE) : 1.0}]
+set netlist_area [expr {($cell_area - $buffer_area) * $area_scale}]
+set buffered_utilization [expr {100.0 * $netlist_area * (1.0 + $buffer_allowance) / $free_area}]
+puts [format "utilization: netlist cells %.0f um2 and %.1f%% for placement buffers = %.1f%% (target %.0f%%)" \
+    $netlist_area [expr {100.0 * $buffer_allowance}] $buffered_utilization $target_utilization]
+if {$buffered_utilization > $target_utilization + $utilization_tolerance} {
+    fail [format "utilization of the netlist cells with placement buffers %.1f%% is over %.0f%%" $buffered_utilization $target_utilization]
 }
+
+# Outline sizing
 set synth_area ""
 if {[file exists $::env(FLOW_OUTLINE)]} {
     set channel [open $::env(FLOW_OUTLINE) r]
