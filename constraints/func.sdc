@@ -23,8 +23,9 @@ set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(VENC_SCAN_FREE)] || !$::env(VENC_SCAN_FREE)} {
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    # The flow leaves scan_en free for hold repair only. Its setup belongs to shift mode, where it has
-    # half of a 40 ns cycle, so the flow does not hold its 30,000 loads to half a core_clk cycle.
+    # The flow leaves scan_en free for hold repair only, against a smaller minimum input delay than
+    # shift mode's 1.6 ns. Its setup is timed at sign-off in shift mode, where scan_en is a timed input
+    # with half of the 40 ns cycle, so the flow does not hold its 30,000 loads to half a core_clk cycle.
     set_false_path -setup -from [get_ports scan_en]
 }
 

@@ -17,8 +17,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
-# Shift holds scan_en and test_mode high, so every flop takes its scan input and every reset comes from its port.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode is held high, so that every reset comes from its port. scan_en is left to the timer: it
+# switches between shift and capture and must reach every scan flop and clock gate within a shift
+# cycle, and the capture paths are timed at the shift clock too.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
@@ -77,6 +78,14 @@ set_input_delay {*}$core -min $early [get_ports {scan_en test_mode}]
 set_input_delay {*}$transport -max $half -add_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$transport -min $early -add_delay [get_ports {scan_en test_mode}]
 
+# scan_en reaches the flops and clock gates of both clocks, and each is timed against the delay on its
+# own clock. The clocks come from separate sources, so the delay on the other clock bounds the path to
+# one shift cycle without clock latency and has no hold check.
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks transport_clk]
+set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks transport_clk]
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks transport_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks transport_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+
 # Resets
 # In test mode each reset port drives the flops of its domain directly, past the synchronizer.
 set_input_delay {*}$core -max $half [get_ports core_rst_n]
@@ -93,9 +102,13 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports transport_rst_n]
 
 # Clock-domain crossings
-# No chain crosses between the clocks. The functional crossing paths stay bounded as in functional mode
-# (one core_clk period of 13.333 ns) and have no hold check, since the two clocks are unrelated.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks transport_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks transport_clk]
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks transport_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks transport_clk] -to [get_clocks core_clk]
+# No chain crosses between the clocks, but the functional paths are timed in this mode too. The clocks
+# are unrelated, so the bitstream FIFO's crossings keep their functional bound of one core_clk period
+# (13.333 ns) and no hold check, from the same pointer, word and reset registers as in functional mode.
+# Any other path between the clocks is timed as a synchronous path.
+set core_to_transport [get_cells {u_bs_out.write_gray* u_bs_out.write_ptr* u_bs_out.g_entry*.stored* u_core_reset_sync.stage*}]
+set transport_to_core [get_cells {u_bs_out.read_gray* u_bs_out.read_ptr* u_transport_reset_sync.stage*}]
+set_max_delay 13.333 -ignore_clock_latency -from $core_to_transport -to [get_clocks transport_clk]
+set_false_path -hold -from $core_to_transport -to [get_clocks transport_clk]
+set_max_delay 13.333 -ignore_clock_latency -from $transport_to_core -to [get_clocks core_clk]
+set_false_path -hold -from $transport_to_core -to [get_clocks core_clk]

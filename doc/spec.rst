@@ -445,9 +445,11 @@ Clocks and modes
    * - shift
      - 40 ns
      - 40 ns
-     - scan_en = 1, test_mode = 1
+     - test_mode = 1
 
-Capture uses the func timing. Setup uncertainty is 3% of the period and hold uncertainty 50 ps.
+Capture uses the func timing. In shift, scan_en is a timed input with half of the 40 ns cycle, so
+its paths to every scan flop and clock-gate test enable, and the capture paths, are timed at the
+shift clock as well. Setup uncertainty is 3% of the period and hold uncertainty 50 ps.
 The source port leaves the engine 35% of the cycle: 13.333 - 8.7 - 0.4 = 4.2 ns, so the input
 register sits at the west edge with no logic ahead of it, and src_ready comes straight from a
 register. The bitstream port leaves 20 - 9 - 0.6 = 10.4 ns inside. An SRAM's read data arrives
