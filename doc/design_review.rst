@@ -191,8 +191,8 @@ README's results table and in signoff/pending.
        adjustments lowered to 0.40, 0.30 and 0.05 (R13c). The chain order by distance took it to
        242 (R13d), nearly all from the layer assignment on met3 to met5, the only layers open to
        the clock nets; with the clock nets on met1 to met5 and all met3 tracks, global routing
-       ends without overflow (R13h). The 46% outline remains out of reach, and the lasting fix, a
-       smaller datapath, is open under venc:size.
+       ends without overflow (R13h). The 46% outline remained out of reach on that RTL. The
+       revised datapath and floorplan that followed are covered by rows R37 and R43.
      - Runs R09, R10 and R11 (quick global routing); R12, R13b and R13c (the flow's global
        routing at 30% and 25%); R13d to R13h (chain order, clock-net layers, met3).
    * - R22
@@ -272,9 +272,9 @@ README's results table and in signoff/pending.
        hook (flow/synth_canonicalize.tcl, commit f2400ee) maps every such array one register a word
        before those passes; on the 8x8 loop alone the registers then read coef[0][0] to coef[7][135].
        The RTL is not changed. In the synthesized netlist of R17 no flop has a name of the form
-       _NNN_. Sixteen factor-table bits that are 1 for every QP have no flop after synthesis and are
-       listed under [[retimed]] (commit 5b60f4c). With both, the command's rtl check passes on the
-       synthesized netlist. Open under venc:rtl until a sign-off run on a final layout built with
+       _NNN_. Sixteen factor-table bits that were 1 for every QP had no flop after synthesis and were
+       listed under [[retimed]] (commit 5b60f4c). With both, the command's rtl check passed on the
+       synthesized netlist. The shared quantizer removed those registers, and the list with them. Open under venc:rtl until a sign-off run on a final layout built with
        the hook.
      - Run R16 (sign-off command, rtl check on R14's layout); run R17 (the same check on the
        synthesized netlist, without and with the retimed list).

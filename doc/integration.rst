@@ -239,8 +239,9 @@ A full load took 4,408 shift cycles on R19's layout (176 us at 40 ns), and the p
 simulation found no mismatch on any chain there. R19 is the first full pass, on the RTL frozen at
 commit 4ba6e25. The chains of the revised RTL have not been counted on a layout yet.
 
-In shift, scan_en and test_mode are 1 and both clocks run at 40 ns. Capture is timed by the
-functional constraints. scan_out is 0 in functional mode.
+The tester holds test_mode at 1 and both clocks run at 40 ns. scan_en is 1 while the chains
+shift and 0 for a capture cycle, and the shift constraints time it and the capture paths at that
+period. scan_out is 0 in functional mode.
 
 SRAMs
 -----
