@@ -99,13 +99,12 @@
       "+test=reset_core",
       "+test=reset_transport",
       "+test=reset_both",
-      "+test=field",
-      "+test=qp_low",
-      "+test=qp_high",
-      "+test=back_to_back",
-      "+test=width",
-      "+test=framing",
-      "+test=config_reset"
+      "+test=structure",
+      "+test=qp",
+      "+test=packets",
+      "+test=config_reset",
+      "+test=reset_long",
+      "+test=slices"
     ]
   },
   "spec": "doc/spec.rst",

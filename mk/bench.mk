@@ -3,9 +3,9 @@
 BENCH_DIR := build/bench
 BENCH_THREADS ?= 2
 BENCH_RTL ?= rtl/venc_pkg.sv $(filter-out rtl/venc_pkg.sv,$(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
-BENCH_PERIOD_NS := 13.333
-BENCH_RUNS := workload stalls reset_core reset_transport reset_both field qp_low qp_high back_to_back width framing config_reset \
-	reset_long_mid reset_long_idle reset_long_full reset_long_core slices
+
+# The runs and the clock period come from design.json, which the sign-off command reads
+BENCH_PERIOD_NS = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 BENCH_KIT_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 BENCH_KIT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -36,16 +36,19 @@ $(BENCH_DIR)/obj/venc_tb: tb/venc_tb.sv $(BENCH_RTL) $(BENCH_MODELS)
 	  $(BENCH_RTL) $(BENCH_MODELS) tb/venc_tb.sv > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -30 $(BENCH_DIR)/build.log; false)
 
-# Every run, from the project root as the sign-off tool runs them
+# Every run of design.json, from the project root as the sign-off tool runs them, each named after its plusargs
 bench: $(BENCH_DIR)/obj/venc_tb
 	@mkdir -p $(BENCH_DIR)/runs
-	@status=0; for run in $(BENCH_RUNS); do \
-	  $(BENCH_DIR)/obj/venc_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/runs/$$run.log 2>&1; \
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	@test -s $(BENCH_DIR)/runs.txt
+	@status=0; while IFS= read -r plusargs; do \
+	  run=$$(printf '%s' "$$plusargs" | sed -e 's/^+//' -e 's/ +/,/g'); \
+	  $(BENCH_DIR)/obj/venc_tb $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/runs/$$run.log 2>&1 < /dev/null; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/runs/$$run.log | tail -1); \
 	  first=$$(grep -m1 -E '^ERROR|%Error' $(BENCH_DIR)/runs/$$run.log); \
-	  printf '%-16s %s  %s\n' $$run "$${verdict:-no verdict}" "$$first"; \
+	  printf '%-20s %s  %s\n' "$$run" "$${verdict:-no verdict}" "$$first"; \
 	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
-	done; exit $$status
+	done < $(BENCH_DIR)/runs.txt; exit $$status
 
 bench-run: $(BENCH_DIR)/obj/venc_tb
 	$(BENCH_DIR)/obj/venc_tb +test=$(RUN) +period_ns=$(BENCH_PERIOD_NS)

@@ -10,6 +10,7 @@ module venc_tb;
   localparam int MAX_PICTURES = 256;
   localparam int MAX_SCHEDULE = 256;
   localparam int MAX_RANGES = 512;
+  localparam int MAX_PARTS = 8;
   localparam int CANDIDATES = 8;
   localparam int MB_WORDS = 171;
   localparam int PACKET_WORDS = 6;
@@ -86,8 +87,11 @@ module venc_tb;
     .scan_out(scan_out)
   );
 
-  // Run settings
+  // Run settings. A run plays one or more parts, each one case with its own reset plan and seed.
   string test_name;
+  string part_names [MAX_PARTS];
+  int part_count;
+  string part_name;
   string case_name;
   int seed;
   int src_gap_pct;
@@ -132,7 +136,9 @@ module venc_tb;
   // Bench state shared between processes
   bit bench_running;
   bit bench_finished;
+  bit part_open;
   int core_cycle;
+  int cycles_total;
   int run_start_cycle;
   int run_end_cycle;
   int core_reset_serial;
@@ -227,17 +233,52 @@ module venc_tb;
 
   task automatic fail(string message);
     $display("ERROR at %0t ps: %s", $time, message);
-    $display("BENCH FAIL test=%s case=%s seed=%0d", test_name, case_name, seed);
+    $display("BENCH FAIL test=%s part=%s case=%s seed=%0d", test_name, part_name, case_name, seed);
     bench_finished = 1;
     $finish;
   endtask
 
   // Run selection
+  task automatic add_part(string name);
+    part_names[part_count] = name;
+    part_count++;
+  endtask
+
+  // Runs that differ only by their case, and the long transport resets, share a run
   task automatic choose_run();
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
-    case_name = test_name;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 13.333;
+    end
+    part_count = 0;
+    case (test_name)
+      "qp": begin
+        add_part("qp_low");
+        add_part("qp_high");
+      end
+      "structure": begin
+        add_part("field");
+        add_part("back_to_back");
+      end
+      "packets": begin
+        add_part("width");
+        add_part("framing");
+      end
+      "reset_long": begin
+        add_part("reset_long_mid");
+        add_part("reset_long_idle");
+        add_part("reset_long_full");
+        add_part("reset_long_core");
+      end
+      default: add_part(test_name);
+    endcase
+  endtask
+
+  task automatic choose_part(string name);
+    part_name = name;
+    case_name = name;
     src_gap_pct = 0;
     bs_gap_pct = 0;
     reset_plan = RESET_NONE;
@@ -245,7 +286,7 @@ module venc_tb;
     resets_planned = 0;
     long_start = LONG_MID;
     seed = 1;
-    case (test_name)
+    case (name)
       "workload", "slices": measure_throughput = 1;
       "stalls": begin
         src_gap_pct = 35;
@@ -294,7 +335,7 @@ module venc_tb;
         seed = 18;
       end
       "field", "qp_low", "qp_high", "back_to_back", "width", "framing": ;
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
     if (reset_plan == RESET_LONG) begin
       case_name = "reset_long";
@@ -309,9 +350,6 @@ module venc_tb;
       void'($value$plusargs("resets=%d", resets_planned));
     end
     passes = (reset_plan == RESET_LONG) ? 1 : resets_planned + 1;
-    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
-      core_period_ns = 13.333;
-    end
   endtask
 
   // Case files
@@ -861,7 +899,7 @@ module venc_tb;
   task automatic reset_on_request();
     int handled;
     handled = 0;
-    forever begin
+    while (part_open) begin
       @(posedge core_clk);
       if (reset_request_count > handled) begin
         handled++;
@@ -1037,13 +1075,14 @@ module venc_tb;
     return sink_next >= schedule_count || sink_must >= schedule_count;
   endfunction
 
-  task automatic finish_run();
+  task automatic finish_part();
     int complete;
     int cut;
     int dropped;
 
     // Nothing more may come out
     repeat (QUIET_CYCLES) @(posedge transport_clk);
+    part_open = 0;
     if (sink_open) begin
       fail("a picture was left open at the end of the run");
     end
@@ -1077,32 +1116,15 @@ module venc_tb;
     end
     $display("%0d pictures whole, %0d cut, %0d lost to resets; %0d source words and %0d bitstream words",
              complete, cut, dropped, feed_accepted, sink_received);
-
-    bench_finished = 1;
     if (measure_throughput) begin
       $display("FIGURE mb_cycles %0d", mb_cycles_max);
     end
-    $display("FIGURE lanes %0d", LANES);
-    $display("FIGURE cycles %0d", run_end_cycle - run_start_cycle);
-    $display("BENCH PASS");
-    $finish;
+    cycles_total += run_end_cycle - run_start_cycle;
   endtask
 
-  initial begin
-    // Every bench variable is set here, because gate-level runs start them at random
-    bench_running = 0;
-    bench_finished = 0;
-    core_rst_n = 1'b0;
-    transport_rst_n = 1'b0;
-    src_valid = 1'b0;
-    src_data = '0;
-    bs_ready = 1'b0;
-    scan_en = 1'b0;
-    test_mode = 1'b0;
-    scan_in = '0;
-    core_cycle = 0;
-    run_start_cycle = 0;
-    run_end_cycle = 0;
+  task automatic clear_part();
+    run_start_cycle = core_cycle;
+    run_end_cycle = core_cycle;
     core_reset_serial = 0;
     core_restart_schedule = 0;
     transport_reset_serial = 0;
@@ -1148,8 +1170,17 @@ module venc_tb;
     stall_max = 0;
     stall_watch = 0;
     round_checked = 0;
+  endtask
 
-    choose_run();
+  // Every part starts from both resets, as the first one does at time zero
+  task automatic start_part(string name);
+    bench_running = 0;
+    core_rst_n = 1'b0;
+    transport_rst_n = 1'b0;
+    src_valid = 1'b0;
+    bs_ready = 1'b0;
+    clear_part();
+    choose_part(name);
     sink_hold = reset_plan == RESET_LONG && long_start == LONG_FULL;
     load_case();
     plan_feed();
@@ -1158,10 +1189,10 @@ module venc_tb;
     sink_random = xorshift(32'h85eb_ca6b ^ (seed << 1));
     reset_random = xorshift(32'hc2b2_ae35 ^ (seed << 2));
     clock_random = xorshift(32'h27d4_eb2f ^ (seed << 3));
-    $display("test %s, case %s, seed %0d: %0d pictures, %0d source words, %0d bitstream words, %0d fed pictures",
-             test_name, case_name, seed, picture_count, src_length, bs_length, schedule_count);
+    $display("test %s, part %s, case %s, seed %0d: %0d pictures, %0d source words, %0d bitstream words, %0d fed pictures",
+             test_name, part_name, case_name, seed, picture_count, src_length, bs_length, schedule_count);
 
-    // Both resets from the start; checking begins once they have acted
+    // Checking begins once both resets have acted
     repeat (2) @(posedge transport_clk);
     bench_running = 1;
     repeat (INITIAL_RESET_CYCLES - 2) @(posedge transport_clk);
@@ -1169,26 +1200,58 @@ module venc_tb;
     core_rst_n = 1'b1;
     transport_rst_n = 1'b1;
     run_start_cycle = core_cycle;
+    run_end_cycle = core_cycle;
+    part_open = 1;
+  endtask
 
-    fork
-      begin
-        if (reset_plan == RESET_CONFIG) begin
-          reset_on_request();
-        end else if (reset_plan == RESET_LONG) begin
-          reset_long();
-        end else if (resets_planned > 0) begin
-          reset_in_traffic();
+  initial begin
+    // Every bench variable is set here, because gate-level runs start them at random
+    bench_running = 0;
+    bench_finished = 0;
+    part_open = 0;
+    core_rst_n = 1'b0;
+    transport_rst_n = 1'b0;
+    src_valid = 1'b0;
+    src_data = '0;
+    bs_ready = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    core_cycle = 0;
+    cycles_total = 0;
+    part_name = "";
+    case_name = "";
+    seed = 0;
+
+    choose_run();
+    for (int part = 0; part < part_count; part++) begin
+      start_part(part_names[part]);
+      fork
+        begin
+          if (reset_plan == RESET_CONFIG) begin
+            reset_on_request();
+          end else if (reset_plan == RESET_LONG) begin
+            reset_long();
+          end else if (resets_planned > 0) begin
+            reset_in_traffic();
+          end
+        end
+      join_none
+
+      forever begin
+        @(posedge core_clk);
+        if (run_done()) begin
+          break;
         end
       end
-    join_none
-
-    forever begin
-      @(posedge core_clk);
-      if (run_done()) begin
-        break;
-      end
+      finish_part();
     end
-    finish_run();
+
+    bench_finished = 1;
+    $display("FIGURE lanes %0d", LANES);
+    $display("FIGURE cycles %0d", cycles_total);
+    $display("BENCH PASS");
+    $finish;
   end
 
 endmodule
