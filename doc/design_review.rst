@@ -23,8 +23,8 @@ README's results table and in signoff/pending.
      - serious
      - Two-entry picture record file in src_in. Each source buffer and level buffer record
        carries its picture's index. A third packet waits with src_ready low.
-     - Bench run back_to_back (pictures that change QP, parity and size while the previous one is
-       in E and C), compared word for word with the model.
+     - Bench run structure, part back_to_back (pictures that change QP, parity and size while the
+       previous one is in E and C), compared word for word with the model.
    * - R2
      - The slice header needs SPS and PPS fields that the engine never received
        (frame_mbs_only_flag, the lengths of frame_num and pic_order_cnt_lsb, pic_init_qp,
@@ -32,15 +32,15 @@ README's results table and in signoff/pending.
      - serious
      - The configuration packet carries them. transform_8x8_mode_flag is 1 and the scaling lists
        are flat. The host's SPS and PPS must match (see the interface).
-     - make model: model streams decoded by ffmpeg, frame-only and field sequences; bench runs
-       field and back_to_back.
+     - make model: model streams decoded by ffmpeg, frame-only and field sequences; bench run
+       structure (parts field and back_to_back).
    * - R3
      - No I_PCM. At QP -12 on a noisy residual a macroblock needs about 6,000 bits against the
        5,248-bit limit, and stage C cannot change the type after E has written the neighbors.
      - serious
      - Stage E bounds the coded length while quantizing and codes I_PCM above 5,248 bits, with
        the source as the reconstruction and the samples in the level buffer.
-     - Bench run qp_low; make model checks the actual length of every macroblock against the
+     - Bench run qp, part qp_low; make model checks the actual length of every macroblock against the
        bound and the limit, and decodes I_PCM macroblocks.
    * - R4
      - A reset of one domain alone broke the bitstream: an asynchronous reset copy cleared a FIFO
@@ -52,9 +52,9 @@ README's results table and in signoff/pending.
        slice; presented words are never withdrawn; an open picture is closed by an all-zero word
        with bs_last; src_in discards until a packet; minimum reset lengths in the specification.
      - Bench runs reset_core, reset_transport and reset_both at the minimum length, with a
-       transfer in the first cycle after each release; bench runs reset_long_mid, reset_long_idle,
-       reset_long_full and reset_long_core, with a transport reset of several hundred microseconds
-       that starts mid-picture, idle or with the FIFO full, or holds a core reset; bs_out unit bench.
+       transfer in the first cycle after each release; bench run reset_long, whose four parts hold a
+       transport reset of several hundred microseconds that starts mid-picture, idle or with the
+       FIFO full, or holds a core reset; bs_out unit bench.
    * - R5
      - The stage rule of 12.6 ns and ten logic levels left out clock-to-Q, setup and the 5%
        derate, so ten levels needed 14.2 ns. At 8 lanes an 8-sample predictor took two cycles
@@ -89,13 +89,13 @@ README's results table and in signoff/pending.
        from 128 the 8-bit row address wraps.
      - minor
      - Widths of 3 to 120 macroblocks; other packets are rejected.
-     - Bench run width (widths 2 and 121 rejected, width 3 coded); nbr_store assertion that no
+     - Bench run packets, part width (widths 2 and 121 rejected, width 3 coded); nbr_store assertion that no
        write-back targets the column being fetched.
    * - R10
      - A saturated level needs a 36-bit codeword, more than a 32-bit packer cycle.
      - minor
      - The packer takes up to 48 bits a cycle.
-     - Bench run qp_low (largest levels).
+     - Bench run qp, part qp_low (largest levels).
    * - R11
      - Sign-off's utilisation_pct counts the macros and reads about 79% for 46% of standard cells
        over the free area.
@@ -126,14 +126,14 @@ README's results table and in signoff/pending.
      - serious
      - The packet and the picture record carry it, and Cr uses it in the quantizer, the
        dequantizer and the model.
-     - make model decodes a stream with unequal offsets; bench run back_to_back.
+     - make model decodes a stream with unequal offsets; bench run structure, part back_to_back.
    * - R15
      - The I_PCM test summed only the levels' lengths. A noisy macroblock with 5,200 bits of
        levels also needs a coeff_token a block, so an illegal macroblock could be sent.
      - serious
      - The bound adds coeff_token, total_zeros, run_before and a 128-bit header allowance before
        the comparison.
-     - make model checks every macroblock's actual length against the bound; bench run qp_low.
+     - make model checks every macroblock's actual length against the bound; bench run qp, part qp_low.
    * - R16
      - I_PCM after the final pass wrote 256 more words through the level buffer port, 1,082
        cycles at 16 lanes against 1,000.
@@ -154,7 +154,7 @@ README's results table and in signoff/pending.
      - serious
      - The configured count governs. A short picture is padded with samples of 512, and excess
        samples are discarded.
-     - Bench run framing (early end and excess samples).
+     - Bench run packets, part framing (early end and excess samples).
    * - R19
      - The stage budget (nine adder or mux4 levels in 11.2 ns) leaves out wires and clock skew.
        At the measured size (about 300,000 cells on a 3.0 by 2.2 mm die) a placed and repaired
@@ -373,15 +373,15 @@ README's results table and in signoff/pending.
        parking their operands outside the loop, and every issue carries its own QP and kind.
      - Assertions loop_issue and loop_scale in quant; quant unit bench with the directed case of
        every user requesting in one cycle and a check that each loop issue returns exactly three and
-       five cycles later (run R22); loop-latency bench (12 cycles); bench run back_to_back, whose
-       pictures use unequal chroma offsets.
+       five cycles later (run R22); loop-latency bench (12 cycles); bench run structure, whose
+       back_to_back pictures use unequal chroma offsets.
    * - R34
      - If the Intra_16x16 candidate's levels first appeared in the final pass, the I_PCM bound would
        pass 5,248 after up to 128 words and the 512 samples would follow, about 396 cycles more.
      - serious (held in the design)
      - The Intra_16x16 bound is taken during the decision in free quantizer slots (17 issues), so the
        I_PCM choice precedes the final pass, which copies 171 packed words.
-     - Bench runs qp_low (I_PCM and Intra_16x16 winners) and workload (mb_cycles with I_PCM
+     - Bench runs qp (part qp_low, I_PCM and Intra_16x16 winners) and workload (mb_cycles with I_PCM
        macroblocks, 1,257 at 8 lanes); stage E unit bench, I_PCM winner 1,255 (run R22).
    * - R35
      - Halving the cells at the 46% outline does not lower the track demand, because the free core

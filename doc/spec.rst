@@ -522,15 +522,17 @@ Verification
 
 The reference model (model/) is written from this specification and its streams are decoded by
 ffmpeg, which must reproduce the model's reconstruction sample for sample. The top-level testbench
-(tb/venc_tb.sv) compares every bitstream word with the model's on seventeen runs: the sustained
+(tb/venc_tb.sv) compares every bitstream word with the model's in seventeen parts: the sustained
 workload (120 by 2 macroblocks, mostly Intra_16x16 with some I_PCM), back-pressure on both ports,
 each reset alone and both together at the minimum length, field pictures of both parities, QP -12 and
 51, back-to-back pictures that change QP, parity and size, rejected packets and width 3, early and
 late picture ends, a core reset after each word of a packet, a transport reset of several hundred
-microseconds in four settings, and slices of 1 to 7 macroblocks. The workload and slices runs report
+microseconds in four settings, and slices of 1 to 7 macroblocks. The workload and slices parts report
 mb_cycles, the longest interval between the first source words of consecutive macroblocks. The
-sign-off command takes twelve runs of a bench at most, so design.json leaves out the four long-reset
-runs and the slices run, and make bench runs all seventeen. Unit benches measure the fetch latency of nbr_store and the 4x4 loop latency, and assertions in
+sign-off command takes twelve runs of a bench at most, so a run may play several parts in turn, each
+after a reset of both domains. The parts that differ only in their case share the runs structure, qp
+and packets, and the four long resets share the run reset_long. design.json lists the eleven runs,
+and make bench runs exactly those. Unit benches measure the fetch latency of nbr_store and the 4x4 loop latency, and assertions in
 nbr_store, recon4x4 and enc_seq hold both in every run. A four-state simulation (Icarus) checks that
 no control output is unknown after reset.
 

@@ -133,7 +133,7 @@ decoder of the model's streams), and the sky130A PDK with its SRAM macros under 
 | `make ci` | Withdrawn-macro check, `signoff run --only lock,design,bench,mutants`, four-state reset check, flow through global placement, `signoff run --early` on the placed database, floorplan check |
 | `make model` | Reference model streams decoded by ffmpeg and compared with the model's reconstruction |
 | `make cases` | Regenerates the bench cases in tests/cases from the model |
-| `make bench` | The twelve top-level bench runs on the RTL (Verilator) |
+| `make bench` | The top-level bench runs that design.json lists, on the RTL (Verilator) |
 | `make units` | Unit benches, including the fetch latency (at most 3) and loop latency (at most 13) |
 | `make place` | Synthesis, floorplan and placement by wire length with repair (ORFS); `make check-floorplan` checks the result |
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish` | The clock tree, global and detailed routing, the timing and antenna repair on the routed layout at extracted parasitics (flow/eco.tcl), fill and GDS |
