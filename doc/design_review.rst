@@ -414,7 +414,11 @@ README's results table and in signoff/pending.
        0.795 ns against 1.5. The tree is later than the derivation by up to 3.1 ns and spreads 2.9 ns,
        so it is not balanced yet (R25's trial on c2f: 4.905 to 7.319 ns). Run R27, tree on f1 with
        the split buffers sized by load: 4.840 to 7.501 ns at ss; the registers behind the clock
-       gates make the spread (the ungated ones arrive within 6.03 to 6.74 ns on R26's tree).
+       gates make the spread (the ungated ones arrive within 6.03 to 6.74 ns on R26's tree). Run
+       R28: a tree step that moved late gate branches to earlier taps and gave early ones delay
+       chains brought the branch means from 5.03 to 7.59 ns to 5.85 to 6.47 ns at ss, but more than
+       doubled the hold buffers on scan links between branches (2,921 against 1,319), so it is not
+       in the flow.
    * - R38
      - The reset ports' input delays counted from the mean clock arrival at the registers, so the
        one-period bound on the assertion was spent before the pin: R19 missed recovery by 0.462 ns

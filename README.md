@@ -48,7 +48,17 @@ now spreads the cells evenly, soft blockages keep the deep halves of the opening
 split buffers are sized by load: the freeze outline places at -0.575 ns, the tree stage ends at
 -0.396 ns, and global routing of the tree database leaves 208 gcell-layers over at 64% of the tracks,
 about half of them over the level buffers' port 1 edge (R27, f3). The tree is not balanced yet
-(4.8 to 7.5 ns at ss). The RTL is not frozen again yet, because global routing still overflows.
+(4.8 to 7.5 ns at ss).
+
+Three faults were then mended in the RTL (510583d), each with a bench run that fails on the RTL
+before it: packets with out-of-range fields in words 1 and 2 are rejected, the source port keeps its
+rate through a long transport reset, and a picture is cut into slices of slice_mbs macroblocks
+(packet word 2), so that 1080 pictures can meet the slice-size limit of ITU-T H.264, clause A.3.3.
+Shift mode now times scan_en, and the floorplan check holds the placed netlist to the 46% target.
+R28 places that RTL on the freeze outline at -0.516 ns, and global routing of the placement leaves
+701 gcell-layers over. A tree step that balanced the clock gates' branches doubled the hold buffers
+and was dropped, and corridors beside the level buffers cleared the east edge but not the total
+(R28). The RTL is not frozen again yet, because global routing still overflows.
 
 The figures of the first full pass below stay as the record of that layout (runs/r19_release_build.rst,
 runs/r20_eco_trial.rst); the repair stage on the routed layout (`make eco`, flow/eco.tcl) was tried on
@@ -63,17 +73,17 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Bitstream equal to the reference model | every bench run | 12 of 12 runs pass | `signoff run --only lock,design,bench,coverage,mutants` on d9dac75's sources (R26) |
+| Bitstream equal to the reference model | every bench run | 11 of 11 runs (17 parts) pass | `make ci` (`signoff run --only lock,design,bench,coverage,mutants`) on 75bafc6's sources |
 | Decoder cross-check of the model | decoded pictures equal the model's reconstruction | 39 pictures and field pairs equal, every macroblock type and chroma mode used | `make model`, 76daec2 |
 | Cycles a macroblock | at most 1,000 at 16 lanes, 1,300 at 8 | 1,257 at 8 lanes (`FIGURE mb_cycles`, workload); stage E unit bench worst 1,255 at 8 lanes and 816 at 16 (R22); 806 at 16 lanes on the frozen RTL | bench run workload and make eseq-units, b17a7d2 (R22); 4ba6e25 |
 | Sample lanes | 8 to 16, nearest the planned size while stage E meets its budget | 8 (the chip carries a fifth engine) | R22, b17a7d2 |
 | Row store fetch | at most 3 cycles | 3 | `make fetch-latency`, a2df48e |
 | 4x4 loop | at most 13 cycles | 12 | `make loop-latency`, a2df48e |
-| Coverage | 90% of lines and branches | 98.0% of lines, 95.6% of branches | `signoff run --only ...,coverage` on d9dac75's sources (R26) |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%); of the six survivors (5, 13, 25, 28, 103, 105), five are killed by unit benches that pass on the RTL and fail on the same change made in a copy, and 28 is proven equivalent at stage C's ports by an unbounded proof (`make mutant-survivors`; rows in signoff/pending) | `signoff run --only ...,mutants` on d9dac75's sources; `make mutant-survivors`, d9dac75 |
-| Four-state reset check | no unknown control output | pass | `make four-state`, a2df48e |
-| Cells | at most 330,000 (twice the corrected plan of 165,000) | 263,700 synthesized flat (1.75 mm2), 269,887 placed (2.18 mm2); 308,429 in hierarchical synthesis of 09820fe; frozen RTL: 337,711 synthesized, 385,825 placed | R26, d9dac75; R25; R19, R21 |
-| Utilization | 46% of the free core at RTL freeze, no other value at any stage | R27 (f3) placed at 45.4% and f0 at 45.9% of the outline sized from R26's measured area; R26 placed at 45.6% of an outline sized from an estimate 0.9% above its measured area; the flow now sizes the outline from that measured area (mk/flow.mk, no waiver); the revised RTL is not frozen yet | R27, d9dac75; R26, d9dac75 with 6e09e2a's flow |
+| Coverage | 90% of lines and branches | 98.2% of lines, 95.9% of branches | `make ci` (`signoff run --only ...,coverage`) on 75bafc6's sources |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%); of the six survivors (5, 13, 25, 28, 103, 105), five are killed by unit benches that pass on the RTL and fail on the same change made in a copy, and 28 is proven equivalent at stage C's ports by an unbounded proof (`make mutant-survivors`; rows in signoff/pending) | `make ci` (`signoff run --only ...,mutants`) on 75bafc6's sources; `make mutant-survivors`, d9dac75 |
+| Four-state reset check | no unknown control output | pass | `make ci` (`make four-state`), 75bafc6 |
+| Cells | at most 330,000 (twice the corrected plan of 165,000) | 263,853 synthesized flat on 510583d (R28); 263,700 synthesized flat (1.75 mm2), 269,887 placed (2.18 mm2) on d9dac75; 308,429 in hierarchical synthesis of 09820fe; frozen RTL: 337,711 synthesized, 385,825 placed | R28, 510583d; R26, d9dac75; R25; R19, R21 |
+| Utilization | 46% of the free core at RTL freeze, no other value at any stage | R28 (v2, 510583d) placed at 45.5%, and the floorplan check reads the netlist's cells with its placement-buffer allowance at 45.5%; R27 (f3) placed at 45.4% and f0 at 45.9% of the outline sized from R26's measured area; R26 placed at 45.6% of an outline sized from an estimate 0.9% above its measured area; the flow now sizes the outline from that measured area (mk/flow.mk, no waiver); the revised RTL is not frozen yet | R28, 510583d; R27, d9dac75; R26, d9dac75 with 6e09e2a's flow |
 | Outline | 1.4:1 rectangle, die at most 7,750,000 um2 | 3,062.68 x 2,189.60 um (1.399:1), 6,706,044 um2, from R26's placed area; R26 itself ran on 3,072.34 x 2,195.04 um; R19's layout used 4,202.10 x 3,002.88 um at 25% | R26, d9dac75; R13 |
 | Macro arrangement, pins, grid layers, scan chains | the plan's first arrangement, met1 to met5, grid on met4 and met5, eight chains | pass | R07, check-floorplan and check-place, 4ba6e25 |
 | Constraints | both modes constrained, every exception with a reason | early check pass | R03, `signoff run --early` |
@@ -81,7 +91,7 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 | Gate-level bench | the bench on the synthesized and final netlists | pass, 24 of 24 items | R19, sign-off command, cf90bc7 at 959ecad; R17 |
 | Final netlist equal to the synthesized one | proved | pass with scan_en and test_mode at 0 (scan outputs not compared): 30,911 of 30,911 registers' next states, 35 outputs and 570 macro inputs | R19, sign-off command, cf90bc7 at 959ecad; R17 |
 | Final netlist equal to the RTL | proved, or random cycles where the proof is incomplete | pass on R19's final layout: 28,374 of 32,281 register next states proved, the other 3,907 of 96,890 compare points on 64 random runs of 20,000 cycles without a difference (not a full proof); R17's final layout had left 8,588 next states not shown equal | R19, sign-off command, cf90bc7 at 959ecad; R17 |
-| Core clock | 75 MHz at ss 1.60 V 100 C, placed within 5% (-0.67 ns) | -0.575 ns placed and repaired on the freeze outline without the placer's routability mode and with the openings' deep halves blocked (R27, f3; TNS -155.5 ns; the committed flow before that change, f0: -0.662 ns); R26: -0.635 ns placed and repaired on its 46% outline (ideal clocks, TNS -363.8 ns; every datapath unit between -0.52 and -0.64 ns); -2.530 ns on 09820fe with the earlier synthesis (R25, c1o); R17 (first pass): -1.397 ns | R27, d9dac75; R26, d9dac75 with 6e09e2a's flow; R25; R17 |
+| Core clock | 75 MHz at ss 1.60 V 100 C, placed within 5% (-0.67 ns) | R28 (v2, 510583d): -0.516 ns placed and repaired on the freeze outline with the committed flow (TNS -140.9 ns); -0.575 ns placed and repaired on the freeze outline without the placer's routability mode and with the openings' deep halves blocked (R27, f3; TNS -155.5 ns; the committed flow before that change, f0: -0.662 ns); R26: -0.635 ns placed and repaired on its 46% outline (ideal clocks, TNS -363.8 ns; every datapath unit between -0.52 and -0.64 ns); -2.530 ns on 09820fe with the earlier synthesis (R25, c1o); R17 (first pass): -1.397 ns | R28, 510583d; R27, d9dac75; R26, d9dac75 with 6e09e2a's flow; R25; R17 |
 | Core clock after the clock tree | 75 MHz | R27 tree stage on f3 (d9dac75): -0.396 ns after the stage's repair at placement parasitics, TNS -68.3 ns, hold repaired. R26 trial tree: -0.752 ns after the tree stage's repair at placement parasitics, TNS -165.6 ns, hold repaired. First pass, R19 (cf90bc7): -3.929 ns worst setup at ss in func mode on the routed layout, 2,480 of 62,430 endpoints, by 2,111 ns in all, worst u_enc_seq.req_nxn_8x8 to u_enc_seq.u_pred.pred[136] (sign-off command); -3.918 ns at the flow's own extraction with the kit's max rules (run R20); -1.740 ns after the tree at placement parasitics, about 3,000 endpoints in every major unit between -1.3 and -1.76 ns; -4.316 ns at global routing before the repair there, -2.162 ns after it; recovery -0.462 ns at ss from core_rst_n to the first reset synchronizer stage (2 endpoints; the reset port's input delay counts from the mean clock arrival). SRAM paths are estimates. R17: -4.224 ns (sign-off command) | R27, d9dac75; R26; R19, cf90bc7 at 959ecad; R20; R17, c86aea2 |
 | Transport clock | 50 MHz | +6.577 ns (placed, ideal clocks) | R07 |
 | Hold | at ff with 50 ps | -0.0077 ns at ss on one endpoint in both modes, +0.0012 ns at tt, +0.0084 ns at ff (sign-off command on R19's layout); R17: -0.109, -0.041 and -0.004 ns | R19, cf90bc7 at 959ecad; R17, c86aea2 |
