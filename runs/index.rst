@@ -371,8 +371,8 @@ standard cells only.
      - 510583d's RTL on the freeze outline with the committed flow (v2) and with level-buffer corridors (v2c); d9dac75's f3 placement with a tree step that balanced the gate branches (t1, t2); placement, the tree stage and global routing of each
      - 263,853 synthesized (510583d)
      - v2: 2,159,240 placed (45.5%)
-     - v2: -0.516 placed; v2c: -0.570 placed, -0.655 after the tree; t1: -0.444 after the tree (placement parasitics, estimates)
-     - v2: -140.9 placed; v2c: -248.8, -123.4; t1: -82.6
-     - hold repaired after each tree (t1: 2,921 hold buffers, v2c: 684)
-     - v2: 701 on the placement (64.48%); v2c: 2,352 on the placement, 5,816 on the tree database; t1: 246 on the tree database (63.43%), 192 with met1 at 0.35
+     - v2: -0.516 placed, -0.567 after the tree; v2c: -0.570 placed, -0.655 after the tree; t1: -0.444 after the tree (placement parasitics, estimates)
+     - v2: -140.9 placed, -97.2 after the tree; v2c: -248.8, -123.4; t1: -82.6
+     - hold repaired after each tree (v2: 234 hold buffers, t1: 2,921, v2c: 684)
+     - v2: 701 on the placement (64.48%), 930 on the tree database (64.94%), 370 with met1 at 0.35; v2c: 2,352 on the placement, 5,816 on the tree database; t1: 246 on the tree database (63.43%), 192 with met1 at 0.35
      - not run

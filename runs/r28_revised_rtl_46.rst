@@ -46,6 +46,18 @@ Results
      - -0.516, -140.9
      -
      - 701, 64.48%, 20.08 m
+   * - v2, tree
+     - 510583d
+     - none
+     - -0.567, -97.2
+     - 234
+     - 930, 64.94%, 20.51 m
+   * - v2, tree
+     - 510583d
+     - met1 adjustment 0.35 instead of 0.40
+     - as above
+     - as above
+     - 370, 62.93%, 20.15 m
    * - v2c, placement
      - 510583d
      - level buffers 30 um in from the long and the east core edge
@@ -117,9 +129,31 @@ the placement merely came out differently is not known from one trial, so the ch
 .. image:: r28_v2c_tree_congestion.png
    :width: 450
 
+The revised RTL's tree
+----------------------
+
+On the committed flow the tree step takes the revised RTL from -0.516 ns to -0.567 ns (TNS -97.2
+ns, worst u_enc_seq.u_r8.inverse_rows[7][118]) and repairs hold with 234 buffers. Global routing
+of its tree database leaves 930 gcell-layers over: 628 in the band between the openings, 97 and 65
+over the south row east and west of the south opening, and 100 over the level buffers' port 1
+pins. With met1 at 0.35 it leaves 370, 192 of them in that band.
+
+.. image:: r28_v2_tree_congestion.png
+   :width: 450
+
+More passes
+-----------
+
+On t1's tree database, a trial with 100 extra passes wrote the router's congestion report every ten
+passes. Its totals (summed per gcell, so not the same count as the final report's 246 after 30)
+went 849, 604, 307, 110 and 47 after 10 to 50 passes, then back up to 186 and 168 after 60 and 70,
+where the trial was stopped. More passes alone do not settle it.
+
 What is not done
 ----------------
 
-Global routing of the revised RTL's tree database on the committed flow is in the table below
-(v2 tree) where it ran. No variant has reached zero overflow, so no detailed routing ran, the RTL is
-not frozen, and signoff/pending's flow rows still describe R19's layout.
+No variant has reached zero overflow, so no detailed routing ran, the RTL is not frozen, and
+signoff/pending's flow rows still describe R19's layout. The overflow at this outline follows the
+placement closely: the same flow gave 398 on d9dac75's placement and 701 on 510583d's, and the
+corridor change moved it to 2,352. It lies mostly where the openings' cells meet the band, over the
+level buffers' port 1 pins, and wherever the source block register lands.
