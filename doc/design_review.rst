@@ -490,7 +490,9 @@ README's results table and in signoff/pending.
      - Run R27: f0 against f1 at placement (704 against 1,610 over after 30 passes, the latter at
        the openings' corners) and after the tree (10,474 against 5,063 after five passes; -0.641
        against -0.451 ns); f3 with the blockages: 398 on the placement and 208 on the tree database,
-       -0.396 ns after the tree. Global routing of the tree database is not yet free of overflow.
+       -0.396 ns after the tree. Run R29: with met1 and met2 adjusted by 0.25 and 0.20 and the level
+       buffers' corridors (row R46), global routing of the tree database ends without overflow
+       (lsc20 and lsc30).
    * - R44
      - The clock split gave every group of registers on a clock-tree net a clkbuf_8. The source
        block register's gated groups are spread, so two thirds of the 6,151 groups held one or two
@@ -514,3 +516,13 @@ README's results table and in signoff/pending.
      - Bench run slices (slices of 1 to 7 macroblocks at widths 3 and 5, and a field) and
        reset_transport (slices of 3), compared word for word with the model; make model decodes
        them and a 120 by 14 frame in slices of 1,000.
+   * - R46
+     - The level buffers stood flush with the core's east edge, where port 1's three east-edge
+       address pins and its chip select face the die edge with 5 um between core and die. Once the
+       band was clear, all of the last 23 gcell-layers over in global routing of the tree database
+       lay over those two macros, in gcells with no free track (run R29, trial g3).
+     - moderate
+     - The level buffers stand 20 um in from the east core edge, the opening is 20 um narrower, and
+       a soft blockage keeps the strip free of cells (flow/floorplan.tcl).
+     - Run R29: with 20 um (lsc20) and 30 um (lsc30) global routing of the tree database ends
+       without overflow after 18 extra passes.

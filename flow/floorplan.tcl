@@ -44,8 +44,9 @@ set height [ord::dbu_to_microns [$master getHeight]]
 set columns 5
 set channel 40.0
 set source_corridor 30.0
+set level_corridor 20.0
 set opening_after 1
-set opening [expr {floor(($core_urx - $core_llx - $columns * $width - ($columns - 2) * $channel) / $site_width) * $site_width}]
+set opening [expr {floor(($core_urx - $core_llx - $columns * $width - ($columns - 2) * $channel - $level_corridor) / $site_width) * $site_width}]
 if {$opening < $channel} {
     utl::error FLW 903 "the opening of $opening um is narrower than a channel: the core is too small"
 }
@@ -97,6 +98,17 @@ set left [lindex $column_x 0]
 set right [expr {$left + $width + $channel}]
 create_blockage -region [list $left [expr {$core_ury - $source_corridor}] $right $core_ury] -soft
 create_blockage -region [list $left $core_lly $right [expr {$core_lly + $source_corridor}]] -soft
+
+# Level buffer corridors
+# Port 1 of a level buffer has three address pins and its chip select on the east edge (R0 and MX).
+# Flush with the core's east edge, their nets had only the 5 um between core and die, and global
+# routing put them over the macro, where no track is free: with the band's overflow gone, all that was
+# left lay there (run R29, all 23 gcell-layers). The level buffers now stand 20 um in from the east
+# edge, which the opening gives up, and a soft blockage keeps the strip for those nets. Global routing
+# of the tree database then ended without overflow (R29).
+set left [expr {[lindex $column_x [expr {$columns - 1}]] + $width}]
+create_blockage -region [list $left $north_y $core_urx $core_ury] -soft
+create_blockage -region [list $left $core_lly $core_urx $band_lly] -soft
 
 # Channels
 # In R25's trial with 40 um channels the placer still filled their far ends, and the nets between

@@ -11,8 +11,14 @@ source [file join [file dirname [info script]] dead_buffers.tcl]
 # three gcell-layers over on met2, in the gcell row across the top edge of one SRAM where three nets
 # reach its met4 pins; with met3 at 0 the routes took other ways and none was over (R13h). That these
 # three go away with met3 rather than through a fix at the SRAM edge is how R13h came out, not a proof.
-set_global_routing_layer_adjustment met1 0.40
-set_global_routing_layer_adjustment met2 0.30
+# On the revised RTL at the 46% outline, 0.40 and 0.30 left 930 gcell-layers over on the tree database,
+# one track over in each of the gcells where the band's datapath meets the openings' cells, and met1 at
+# 0.35 left 370 (R28). On the same database (run R29), 0.35 and 0.25 still left 430 after 20 passes,
+# most of them in the band, and 0.25 and 0.20 left 23, all at the level buffers' east edge, which the
+# floorplan now keeps free. These values hold back a quarter of met1 and a fifth of met2 for the pins
+# and the rails; the detailed router, which needs that reserve, is their test (R29).
+set_global_routing_layer_adjustment met1 0.25
+set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.05
 set_global_routing_layer_adjustment met5 0.05
