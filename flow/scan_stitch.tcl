@@ -58,22 +58,75 @@ namespace eval scan_stitch {
         dict set domain_of $inst $root
     }
 
-    # First stages of synchronizers: D from a flop of the other clock, or tied to a constant (reset synchronizers)
+    # Stages of synchronizers. A first stage takes D from a flop of the other clock, or from a constant
+    # (reset synchronizers); the data input is followed back through up to three levels of logic, since
+    # a reset copy takes the other domain's released reset through reset_sync's test-mode bypass mux.
+    # A later stage takes D straight from an earlier stage.
+    proc source_flop {net} {
+        variable domain_of
+        while {$net ne "NULL"} {
+            set driver [driver_of $net]
+            if {$driver eq ""} {
+                return ""
+            }
+            set source [$driver getInst]
+            if {[dict exists $domain_of $source]} {
+                return $source
+            }
+            if {![regexp {__[a-z0-9]*(buf|dly)[a-z0-9]*_[0-9]+$} [[$source getMaster] getName]]} {
+                return ""
+            }
+            set net [[$source findITerm A] getNet]
+        }
+        return ""
+    }
+
     proc first_stage {inst} {
         variable domain_of
-        set net [[$inst findITerm D] getNet]
-        if {$net eq "NULL"} {
-            return 0
+        set own [dict get $domain_of $inst]
+        set nets [list [[$inst findITerm D] getNet]]
+        for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
+            set next {}
+            foreach net $nets {
+                if {$net eq "NULL"} {
+                    continue
+                }
+                set driver [driver_of $net]
+                if {$driver eq ""} {
+                    continue
+                }
+                set source [$driver getInst]
+                if {[string match *conb* [[$source getMaster] getName]]} {
+                    return 1
+                }
+                if {[dict exists $domain_of $source]} {
+                    if {[dict get $domain_of $source] ne $own} {
+                        return 1
+                    }
+                    continue
+                }
+                if {[[$source getMaster] isSequential]} {
+                    continue
+                }
+                foreach iterm [$source getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        lappend next [$iterm getNet]
+                    }
+                }
+            }
+            set nets $next
         }
-        set driver [driver_of $net]
-        if {$driver eq ""} {
-            return 0
+        return 0
+    }
+
+    proc sync_stage {inst} {
+        for {set depth 0} {$depth < 4 && $inst ne ""} {incr depth} {
+            if {[first_stage $inst]} {
+                return 1
+            }
+            set inst [source_flop [[$inst findITerm D] getNet]]
         }
-        set source [$driver getInst]
-        if {[string match *conb* [[$source getMaster] getName]]} {
-            return 1
-        }
-        return [expr {[dict exists $domain_of $source] && [dict get $domain_of $source] ne [dict get $domain_of $inst]}]
+        return 0
     }
 
     # Snake order: rows bottom to top, alternate rows run east to west
@@ -143,8 +196,9 @@ namespace eval scan_stitch {
     proc stitch {chain index} {
         variable block
 
-        # A synchronizer's first stage must not end a chain, or its output would reach a port.
-        for {set k [expr {[llength $chain] - 1}]} {$k > 0 && [first_stage [lindex $chain $k]]} {incr k -1} {}
+        # No synchronizer stage ends a chain, or its output would reach a port: each stage but the last
+        # must feed only the next one.
+        for {set k [expr {[llength $chain] - 1}]} {$k > 0 && [sync_stage [lindex $chain $k]]} {incr k -1} {}
         set chain [concat [lreplace $chain $k $k] [list [lindex $chain $k]]]
 
         set scan_in [find_port "scan_in\[$index\]"]

@@ -46,6 +46,16 @@ scheme = "qualified"
 from = ["u_bs_out.g_entry*"]
 reason = "FIFO words, read only after their write pointer has passed the synchronizer"
 
+# Shift mode holds test_mode at 1, so each reset port passes reset_sync's bypass and clears every flop
+# of its domain directly (the engine's reset description for test); this entry takes those paths first
+# in that mode. The tester drives the reset ports as static signals, changed only between shift and
+# capture sequences.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "transport_rst_n"]
+reason = "test mode: reset ports drive the flops of their own domain directly past the synchronizers, as static tester inputs"
+
 # Resets: each input is asserted asynchronously and released through the two-flop reset synchronizer of
 # its own domain; the released reset of each domain is then copied into the other domain through a
 # two-flop synchronizer on the flops' data input, reset by that domain's own reset
