@@ -1,3 +1,7 @@
+# Rows of the band's north middle kept free for this global placement (flow/band_rows.tcl)
+source [file join [file dirname [info script]] band_rows.tcl]
+band_rows::add
+
 # Buffer trees on the widest nets ahead of timing-driven global placement
 # The placer's timing passes resize virtually and re-estimate every net on each resized cell, which
 # stalls on scan_en and the clocks at this size. The trees are kept through the placer's buffer

@@ -11,3 +11,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set ::prebuffer_clocks 1
 source [file join [file dirname [info script]] prebuffer.tcl]
+
+# The rows blocked for global placement are given back before detailed placement (flow/band_rows.tcl)
+source [file join [file dirname [info script]] band_rows.tcl]
+band_rows::release
