@@ -550,9 +550,18 @@ README's results table and in signoff/pending.
        repair, one o211ai_2 driving 0.884 pF into a load 253 um away) and, on clock nets, the worst
        hold miss. The repair after global routing buffers the detours and stalls at -1.56 ns.
      - serious
-     - Open. The cause is the area's demand against its tracks (its cells cover 53% of it against
-       47% in the rest of the band), so the mend lies in the placement of that area, not in the
-       repair after routing; the router's -critical_nets_percentage option changed no route.
+     - Mended in the flow, not yet signed off. The cause is the area's demand against its tracks (its
+       cells cover 53% of it against 47% in the rest of the band); the router's
+       -critical_nets_percentage option changed no route. A hard placement blockage on one row in
+       four over x 1,000 to 1,750 um, y 1,500 um up, holds the area's cells to the other rows
+       through the main global placement and is taken out before detailed placement
+       (flow/band_rows.tcl).
      - Run R31: scripts/route_detours.py on the global routes of the tree database, 237 nets over
        twice their half-perimeter plus 200 um, 218 of them with their pins in that area, 11 clock
-       nets; 166 after the repairs.
+       nets; 166 after the repairs. Run R32: on R31's routed layout all 104 routing violations lie
+       in x 976 to 1,551 um, y 1,503 to 2,002 um, and the sign-off command's worst setup path
+       (-6.403 ns, one o211ai_4 driving 628.6 fF) and hold path (-1.430 ns at ff, a capture clock
+       net of 1.19 pF) run on detoured nets; trial hot1 left 6 gcell-layers over after 20 extra
+       passes on the placement against 805. Run R33 (the flow with the band rows): no overflow
+       after 13 extra passes on the tree database, 13 detoured nets and none a clock net, repair
+       at global routing to -0.474 ns with hold met. Its detailed routing and sign-off are open.

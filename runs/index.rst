@@ -403,3 +403,21 @@ standard cells only.
      - -2.38 with no repair; -0.540 after the repairs on one scan input (RSZ-0064)
      - none after 44 extra passes (59.76%, 19.22 m); 237 nets routed over twice their half-perimeter plus 200 um, 166 after the repairs
      - detailed routing: 245,666, 163,713, 153,723 and 50,839 violations after passes 0 to 3, 104 after the last (pass 20: 97 on met1, 7 on met2); 647 antenna nets
+   * - R32
+     - 510583d's RTL at a424811: finish and `make signoff` on R31's routed layout (the sign-off command stopped by the kernel for want of memory before its verdict); crossing faults mended for the next layout; trial hot1 (band rows) on R31's placement
+     - 263,853 synthesized (510583d)
+     - c3: 2,150,830 placed (45.3%); final database 51.7% of the free core with the tree, repair and antenna cells
+     - sign-off command -6.403 at ss (2,249 of 60,487 endpoints); hot1 placed -0.583 (estimates)
+     - -1,589 (sign-off command); hot1 placed -161.9
+     - sign-off command -4.026 at ss, -1.430 at ff
+     - hot1: 6 after 20 extra passes on the placement (c3: 805)
+     - 104 routing violations (R31), 647 antenna nets; DRC deck and LVS as in the record
+   * - R33
+     - 510583d's RTL at b73c45c (band rows, scan chains off synchronizer stages): placement, tree and global-routing stage; detailed routing started
+     - 263,853 synthesized (510583d)
+     - not measured on this placement
+     - -0.603 placed, -0.526 after the tree, -2.324 at global routing after repair_design, -0.474 after repair_timing (estimates)
+     - -140.6 placed, -71.0 after the tree, -374.4 after the repair at global routing
+     - tree and global routing: met with the 80 ps margin (943 and 141 hold buffers)
+     - none after 13 extra passes (57.63%, 18.55 m); 13 detoured nets
+     - not yet routed

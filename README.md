@@ -7,34 +7,31 @@ it with CAVLC and writes each picture as Annex B slice NAL units on a 32-bit bit
 engines at 8 sample lanes carry 1080i60 or 1080p30. The block is hardened as one level on sky130hd with ten
 sky130_sram_1kbyte_1rw1r_32x256_8 macros.
 
-![Placement of the venc level (run R30, c3): ten SRAMs in two columns of five along the short edges, the logic spread evenly over the band between them](doc/images/placement.png)
+![Routed layout of the venc level (R31's layout after the finish stage, run R32): ten SRAMs in two columns of five along the short edges, the logic and its wires in the band between them](runs/r32_layout.png)
 
 The design is described in doc/spec.rst (function, pipeline, budgets, floorplan), doc/interface.rst (ports,
 formats and behaviour at the ports) and doc/design_review.rst (faults found in the plan and their tests).
 Run records are in runs/.
 
-**Status: not signed off; the revised RTL is frozen at 510583d and is being laid out.** The only
-layout taken to a sign-off verdict is the first pass (R19, R20: SIGNOFF FAIL), on the RTL frozen
-at 4ba6e25 and a 25% outline. That netlist did not route at the 46% outline (R21), so the datapath
-was revised (one shared quantizer, a two-row 8x8 path, 8 sample lanes and a fifth engine on the
-chip; runs R22 to R26), and three faults were mended with bench runs that fail before the mend
-(packet range checks, the source port through a transport reset, slices of slice_mbs macroblocks).
-Every bench run matches the model word for word.
+**Status: not signed off; the revised RTL is frozen at 510583d and is being laid out.** The first
+pass (R19, R20: SIGNOFF FAIL) was on the RTL frozen at 4ba6e25 and a 25% outline. That netlist did
+not route at the 46% outline (R21), so the datapath was revised (one shared quantizer, a two-row 8x8
+path, 8 sample lanes and a fifth engine on the chip; runs R22 to R26), and three faults were mended
+with bench runs that fail before the mend (packet range checks, the source port through a
+transport reset, slices of slice_mbs macroblocks). Every bench run matches the model word for word.
 
-On the 46% outline, rows of SRAMs along the long edges left a band whose wire ran mostly east to
-west, and the detailed router could not build the met1 wiring that global routing then needed (R29:
-320,376 violations after three passes). The SRAMs now stand in columns along the short edges, with
-each supply's met4 straps twice as far apart, and global routing of the placement leaves a seventh
-of the overflow it left on the rows (1,199 against 8,391 after ten extra passes, R30). The placement of that floorplan (45.3%, -0.615 ns) and its
-tree (-0.532 ns, hold met) are the flow's, and global routing of the tree database ends without
-overflow after 44 extra passes (R30, R31). It clears the last overflow of the band's north middle
-by detours of several millimetres on 237 nets, which carry the worst setup paths and, on clock
-nets, the worst hold miss: -14.962 ns with no repair, -1.559 ns after the stage's repairs, hold
--0.540 ns on one scan input (R31, review row R48; the cure lies in that area's placement).
-Detailed routing of that database ran its 21 passes (R31: 245,666 violations after the first,
-104 after the last, all on met1 and met2; 647 antenna nets); the finish stage and the sign-off
-run are open.
-
+The revised RTL's first full layout (R31, column floorplan) was routed to 104 violations and taken
+through the finish stage and `make signoff` (R32). The sign-off command was stopped by the kernel
+for want of memory before its verdict; what it reported is a layout far from closure: setup
+-6.403 ns and hold -4.026 ns at ss (-1.430 ns at ff), 7,365 pins over the slew limit, 647 antenna
+nets, and two crossing faults. Both timing misses, and all 104 routing violations, come from nets
+that global routing had detoured around an area of the band's north middle whose cells asked for
+more wire than its tracks hold (review row R48). The crossing faults (a scan chain ending on a
+synchronizer's first stage; the test-mode reset bypass unlisted) are mended in the flow and the
+sign-off configuration. With one row in four of that area kept free through global placement, the
+flow's global routing ends without overflow after 13 extra passes and without detours, and its
+repair reaches -0.474 ns with hold met (R33, against -1.559 ns and a hold miss on R31's). R33's
+detailed routing, finish and sign-off are open.
 
 ## Targets and results
 
@@ -53,22 +50,22 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%); of the six survivors (5, 13, 25, 28, 103, 105), five are killed by unit benches that pass on the RTL and fail on the same change made in a copy, and 28 is proven equivalent at stage C's ports by an unbounded proof (`make mutant-survivors`; rows in signoff/pending) | `make ci` (`signoff run --only ...,mutants`) on 75bafc6's sources; `make mutant-survivors`, d9dac75 |
 | Four-state reset check | no unknown control output | pass | `make ci` (`make four-state`), 75bafc6 |
 | Cells | at most 330,000 (twice the corrected plan of 165,000) | 263,853 synthesized flat | R28, 510583d |
-| Utilization | 46% of the free core at RTL freeze, no other value at any stage | 45.3% placed (2,150,830 um2 over 4,743,548 um2), floorplan check pass (netlist cells with the placement-buffer allowance 45.3%) | R30 (c3), 510583d at cdb74ae |
+| Utilization | 46% of the free core at RTL freeze, no other value at any stage | 45.3% placed (2,150,830 um2 over 4,743,548 um2), floorplan check pass (netlist cells with the placement-buffer allowance 45.3%). The same check on R31's final database fails: netlist cells with the allowance 47.7% (placed cells 51.7%), since the tree, the repairs and 15,726 antenna diodes outgrow the allowance (`make signoff`, final-checks) | R30 (c3), 510583d at cdb74ae; R32, a424811 |
 | Outline | 1.4:1 rectangle, die at most 7,750,000 um2 | 3,062.68 x 2,189.60 um (1.399:1), 6,706,044 um2, sized from R26's placed area | R26, d9dac75; R30 |
 | Macro arrangement, pins, grid layers, scan chains | macros facing the logic, pins by side, met1 to met5, grid on met4 and met5, eight chains | pass: two columns of five, port 0's address edges to the band, eight chains (4,267 or 4,268 flops and 59) | R30 (c3), `make check-floorplan`, cdb74ae |
 | Constraints | both modes constrained, every exception with a reason | early check on the column floorplan's legalized global placement: placement, exceptions, constrained and sdc pass (lock not compared in that checkout) | `make ci-early` in a clone of 809750c, R30 |
-| Scan chains shift | every chain, by the project's own simulation | first pass, R19: 8 chains (4,407 or 4,408 flops each and 59) on the routed netlist, no mismatch | R19 (`make signoff`, scan-final), cf90bc7 at 959ecad; R17, c86aea2 |
-| Gate-level bench | the bench on the synthesized and final netlists | synthesized netlist of 510583d's RTL: 11 of 11 runs pass from four seeds each; its final netlist not run yet (no final layout). First pass: 24 of 24 items | R29 (`signoff run --only gatesim`, d502f8c); R19, sign-off command, cf90bc7 at 959ecad; R17 |
-| Final netlist equal to the synthesized one | proved | first pass, R19: pass with scan_en and test_mode at 0 (scan outputs not compared): 30,911 of 30,911 registers' next states, 35 outputs and 570 macro inputs | R19, sign-off command, cf90bc7 at 959ecad; R17 |
+| Scan chains shift | every chain, by the project's own simulation | R31's final netlist: 8 chains (4,267 or 4,268 flops and 59), every chain shifts (`make signoff`, scan-final). First pass, R19: 8 chains, no mismatch | R32, a424811; R19, cf90bc7 at 959ecad |
+| Gate-level bench | the bench on the synthesized and final netlists | R31's final netlist: 22 of 22 items pass (sign-off command, gatesim, in the run that was stopped before its verdict); synthesized netlist of 510583d: 11 of 11 runs from four seeds each | R32, a424811; R29 (`signoff run --only gatesim`, d502f8c) |
+| Final netlist equal to the synthesized one | proved | R31's final netlist: equiv 6 of 6 items pass with scan_en and test_mode at 0 (scan outputs not compared; sign-off command, run stopped before its verdict). First pass, R19: pass | R32, a424811; R19, cf90bc7 at 959ecad |
 | Final netlist equal to the RTL | proved, or random cycles where the proof is incomplete | first pass: pass on R19's final layout: 28,374 of 32,281 register next states proved, the other 3,907 of 96,890 compare points on 64 random runs of 20,000 cycles without a difference (not a full proof); R17's final layout had left 8,588 next states not shown equal | R19, sign-off command, cf90bc7 at 959ecad; R17 |
-| Core clock | 75 MHz at ss 1.60 V 100 C, placed within 5% (-0.67 ns) | -0.615 ns placed and repaired, TNS -167.4 ns (estimates: SRAM paths use the typical view). First pass, R19 (cf90bc7): -3.929 ns worst setup at ss in func mode on the routed layout, 2,480 of 62,430 endpoints (sign-off command) | R30 (c3), 510583d at cdb74ae; R19 |
-| Core clock after the clock tree | 75 MHz | -0.532 ns after the tree stage's repair at placement parasitics, TNS -92.9 ns, hold repaired with 502 buffers; at global-routing parasitics -14.962 ns with no repair, -3.946 ns after the slew and capacitance repair and -1.559 ns after the timing repair, TNS -1,174.9 ns (estimates). First pass, R19: -1.740 ns after the tree, -2.162 ns after the repair at global routing; recovery -0.462 ns at ss from core_rst_n (sign-off command) | R30 (c3), 510583d at 20fb9dd; R31, fee7c02; R19, cf90bc7 |
+| Core clock | 75 MHz at ss 1.60 V 100 C, placed within 5% (-0.67 ns) | -0.603 ns placed and repaired with the band rows, TNS -140.6 ns (R33); -0.615 ns, TNS -167.4 ns without them (R30, c3); estimates: SRAM paths use the typical view. Routed: R31's layout -6.403 ns worst setup at ss in func mode, 2,249 of 60,487 endpoints, 1,589 ns in all (sign-off command, slack, run stopped before its verdict) | R33, 510583d at b73c45c; R30, cdb74ae; R32, a424811 |
+| Core clock after the clock tree | 75 MHz | with the band rows: -0.526 ns after the tree (StTNS -71.0 ns), -2.324 ns at global-routing parasitics after the slew and capacitance repair, -0.474 ns after the timing repair, StTNS -374.4 ns, 1,651 endpoints (R33, estimates); without them -0.532, -3.946 and -1.559 ns (R30, R31); the routed layout of R31 timed by the sign-off command: -6.403 ns at ss | R33, b73c45c; R30, R31, fee7c02; R32, a424811 |
 | Transport clock | 50 MHz | first RTL (4ba6e25): +6.577 ns placed, ideal clocks; revised RTL not reported apart from the core clock yet | R07 |
-| Hold | at ff with 50 ps | revised RTL: repaired with an 80 ps margin after the tree (estimate, R30); after the repair at global routing -0.540 ns at ff on u_enc_seq.u_refs.chroma_right[111]/SCD, whose capture clock net is detoured (estimate, R31). First pass, R19: -0.0077 ns at ss on one endpoint in both modes, +0.0012 ns at tt, +0.0084 ns at ff (sign-off command) | R30; R31, fee7c02; R19, cf90bc7 at 959ecad |
+| Hold | at ff with 50 ps | with the band rows: met with the 80 ps margin after the tree and after the repair at global routing (943 and 141 hold buffers; estimates, R33). R31's routed layout: -1.430 ns at ff, -2.455 ns at tt, -4.026 ns at ss into u_enc_seq.u_refs.chroma_right[85], whose capture clock net carries 1.19 pF (sign-off command, 259 endpoints at ff) | R33, b73c45c; R32, a424811 |
 | Port budgets | 8.7 ns (source), 9 ns (bitstream) | first pass, R19: constrained (sign-off command: constrained, exceptions and SDC pass); on R19's routed layout the source port registers are clocked 6.83 to 6.88 ns late at ss and the bitstream port registers 0.56 to 1.73 ns (`make clock-report`); the sign-off command finds 3 of 48 core_clk port registers more than 0.5 ns from the mean clock arrival at ss (0.824 ns), none at tt (0.464) and ff (0.311), and the transport_clk port registers within 0.141 ns | R19, cf90bc7 at 959ecad; R17 |
 | Clock trees | SRAM clock pins balanced with the flops; clock-tree slew within the SDC's 1.5 ns; the specification's 150 ps at tt | revised RTL: not measured on its trees yet. First pass, R19: clock-pin slew at tt 79.9 ps at worst, none over 150 ps (sign-off command); worst clock-tree slew 1.018 ns at ss; core_clk at the registers 5.94 to 9.38 ns at ss (`make clock-report`) | R19, cf90bc7 at 959ecad |
 | Static IR drop | 3% a rail with 6 mW a macro | revised RTL and grid (met4 straps 108.8 um apart): not measured yet. First pass, R19 (met4 straps 54.4 um apart): 1.04% on VDD (18.7 mV) and 1.02% on VSS (18.4 mV) at worst, beside u_nbr_store.u_rb3.u_ram, fed at the 60 pin shapes of each supply on met5; an estimate, since the SRAM power is only what its Liberty states (sign-off command, ir check pass) | R19, cf90bc7 at 959ecad; R17 |
-| Global routing | no overflow before detailed routing | column floorplan, tree database, met1 and met2 at 0.40 and 0.30: none after 44 extra passes, 59.76% of the tracks, 19.22 m (30 passes had left 22 gcell-layers over, and 0.45 and 0.30 left 172); the last overflow is cleared by detours: 237 nets over twice their half-perimeter plus 200 um, 166 after the repairs (R31, review row R48). Rows (R29): none at 0.25 and 0.20, but detailed routing did not converge. First pass, R19: none on 30.58 m | R30, 510583d at 8c6afca; R31, fee7c02; R29; R19, cf90bc7 |
+| Global routing | no overflow before detailed routing | with the band rows (tree database, met1 and met2 at 0.40 and 0.30): none after 13 extra passes, 57.63% of the tracks, 18.55 m; 13 nets over twice their half-perimeter plus 200 um, none a clock net (R33). Without them: none after 44 extra passes, by detours on 237 nets (166 after the repairs, 11 clock nets; R31, review row R48). First pass, R19: none on 30.58 m | R33, b73c45c; R31, fee7c02; R19, cf90bc7 |
 | DRC, LVS, antennas | clean | revised RTL: detailed routing of the column floorplan ended after its 21 passes with 104 violations (97 on met1, 7 on met2) and 647 antenna nets in the router's check (R31); the antenna repair at global routing left 24 nets over the kit's ratios on the global routes (R31). R29's detailed routing on the rows was stopped in its fourth pass at 409,128, 338,814 and 320,376 violations after passes 0 to 2. First pass, R19 (cf90bc7): LVS clean; the kit's DRC deck one m5.2 marker (a 1.39 um notch on met5); 1,167 nets with antenna violations | R31, 510583d at fee7c02; R29, 510583d; R19, sign-off command, cf90bc7 at 959ecad |
 
 ## RTL freeze
