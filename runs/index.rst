@@ -411,13 +411,13 @@ standard cells only.
      - -1,589 (sign-off command); hot1 placed -161.9
      - sign-off command -4.026 at ss, -1.430 at ff
      - hot1: 6 after 20 extra passes on the placement (c3: 805)
-     - 104 routing violations (R31), 647 antenna nets; DRC deck and LVS as in the record
+     - 104 routing violations (R31), 647 antenna nets; DRC deck (separate `signoff run --only`, stopped at the session's end): 39 m1.2 and 1 m2.2 spacing markers in the band's north middle, SRAMs as black boxes; LVS not reported
    * - R33
-     - 510583d's RTL at b73c45c (band rows, scan chains off synchronizer stages): placement, tree and global-routing stage; detailed routing started
+     - 510583d's RTL at b73c45c (band rows, scan chains off synchronizer stages): placement, tree, global-routing stage and detailed routing
      - 263,853 synthesized (510583d)
      - not measured on this placement
      - -0.603 placed, -0.526 after the tree, -2.324 at global routing after repair_design, -0.474 after repair_timing (estimates)
      - -140.6 placed, -71.0 after the tree, -374.4 after the repair at global routing
      - tree and global routing: met with the 80 ps margin (943 and 141 hold buffers)
      - none after 13 extra passes (57.63%, 18.55 m); 13 detoured nets
-     - not yet routed
+     - detailed routing: no violations after 17 passes (219,853, 144,190, 139,997 and 39,306 after passes 0 to 3), 2 h 17 min; 514 antenna nets

@@ -9,7 +9,8 @@ The sign-off command did not reach a verdict: the kernel stopped its process for
 after 5,624 s of checks (its process held 24.4 GB; the global-routing stage of R33, 8.4 GB at its
 peak, and the command's own timing sessions ran beside it). What it printed before that is below;
 the other checks were not reported from this run. A second run of the layout checks alone
-(`signoff run --only ...` into a folder of its own) is described at the end where it finished.
+(`signoff run --only ...` into a folder of its own) was stopped before its end; what it printed is
+at the end of this record.
 
 Finish stage
 ------------
@@ -119,3 +120,21 @@ the main global placement only; R33 is that flow's run.
 
 Pictures: r32_layout.png (the final database with its signal wires, `make pictures PICTURE_ROUTED=1`,
 scaled to 800 pixels with ImageMagick).
+
+Layout checks alone
+-------------------
+
+`signoff run signoff/venc.toml --only macros,ir,lvs,drc,routing,clocks,rtl,sdc,constrained,exceptions
+-j 1` into a folder of its own, on the same layout. It was stopped at the end of the session, with
+the routing check running; only the DRC deck's result had been printed::
+
+    OPEN  drc          3 of 5 items passed, 3606 s
+            fail rule/m1.2: 39 of 'm1.2 : min. m1 spacing : 0.14um' at (979.45, 1967.88),
+                 (1309.97, 1951.27), (1457.16, 1946.17) and 36 more
+            fail rule/m2.2: 1 at (1440.19, 1844.80)
+            note: black boxes, not checked inside: sky130_sram_1kbyte_1rw1r_32x256_8
+            note: density was not checked
+
+The markers lie in the band's north middle, where the router's own last pass left its 104
+violations (97 on met1, 7 on met2). macros, ir, lvs, routing, clocks, rtl, sdc, constrained and
+exceptions were not reported from this layout.

@@ -63,4 +63,29 @@ Detailed routing
 ----------------
 
 `make route FLOW_VARIANT=v33 FLOW_CORES=10` started at 07:44 on R33's 5_1_grt.odb (sha1 starting
-3c24b0df).
+3c24b0df) and ended after 2 h 17 min (8,238 s, peak 15.7 GB): no violations after the
+router's 17 passes (0 to 16), against 104 left after R31's 21 passes. Violations after each pass, from
+the stage log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - passes
+     - R33 (band rows)
+     - R31
+   * - 0 to 3
+     - 219,853; 144,190; 139,997; 39,306
+     - 245,666; 163,713; 153,723; 50,839
+   * - 4 to 11
+     - 11,018; 4,206; 2,196; 1,385; 823; 575; 248; 91
+     - not copied here (R31's record)
+   * - 12 to 16
+     - 9; 1; 1; 1; 0
+     - 273 after pass 12, 104 after pass 20
+
+Wire length 14.27 m (met1 4.24 m, met2 4.34 m, met3 3.84 m, met4 1.65 m, met5 0.21 m) and 2,231,408
+vias. The router's antenna check after the last pass lists 514 nets and 744 pins over the kit's
+ratios (R31: 647 nets); the repair after detailed routing is off in the flow. The routed database
+5_2_route.odb has sha1 starting 5392d60d. The finish stage and `make signoff` on this layout make run
+R34.
+

@@ -30,8 +30,9 @@ more wire than its tracks hold (review row R48). The crossing faults (a scan cha
 synchronizer's first stage; the test-mode reset bypass unlisted) are mended in the flow and the
 sign-off configuration. With one row in four of that area kept free through global placement, the
 flow's global routing ends without overflow after 13 extra passes and without detours, and its
-repair reaches -0.474 ns with hold met (R33, against -1.559 ns and a hold miss on R31's). R33's
-detailed routing, finish and sign-off are open.
+repair reaches -0.474 ns with hold met (R33, against -1.559 ns and a hold miss on R31's), and
+detailed routing ends with no violations after 17 passes (514 antenna nets in the router's check).
+R33's finish and sign-off are run R34.
 
 ## Targets and results
 
@@ -54,7 +55,9 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 | Outline | 1.4:1 rectangle, die at most 7,750,000 um2 | 3,062.68 x 2,189.60 um (1.399:1), 6,706,044 um2, sized from R26's placed area | R26, d9dac75; R30 |
 | Macro arrangement, pins, grid layers, scan chains | macros facing the logic, pins by side, met1 to met5, grid on met4 and met5, eight chains | pass: two columns of five, port 0's address edges to the band, eight chains (4,267 or 4,268 flops and 59) | R30 (c3), `make check-floorplan`, cdb74ae |
 | Constraints | both modes constrained, every exception with a reason | early check on the column floorplan's legalized global placement: placement, exceptions, constrained and sdc pass (lock not compared in that checkout) | `make ci-early` in a clone of 809750c, R30 |
+| Clock-domain crossings | every crossing and asynchronous input listed with its scheme, and built that way | R31's layout: fail, 7 of 9 items: chain 7 ended on the first stage of the core reset's copy into the transport domain, which so also drove scan_out[7], and the test-mode reset bypass was unlisted in shift mode (2,802 crossings). Mended at 75fffab (chain ends, an entry for the bypass): `signoff run --only crossings` on the same layout with the entry passes 9 of 10, the chain end left; R33's chain 7 ends on u_bs_out.read_ptr[2] | R32, a424811 and 75fffab |
 | Scan chains shift | every chain, by the project's own simulation | R31's final netlist: 8 chains (4,267 or 4,268 flops and 59), every chain shifts (`make signoff`, scan-final). First pass, R19: 8 chains, no mismatch | R32, a424811; R19, cf90bc7 at 959ecad |
+| Hand-off views | GDS, LEF, netlist, SPEF, Liberty at each corner, SDC per mode, read back as an integrator would | R31's layout: built; layout against abstract, DEF and netlist pass; the Liberty models' port slacks at a small top differ from the block's own by more than 20 ps on 43 of 172 at ss (largest 0.2255 ns), 32 at tt and 19 at ff (`make signoff`, handoff-check fail; the cause is not read yet) | R32, a424811 |
 | Gate-level bench | the bench on the synthesized and final netlists | R31's final netlist: 22 of 22 items pass (sign-off command, gatesim, in the run that was stopped before its verdict); synthesized netlist of 510583d: 11 of 11 runs from four seeds each | R32, a424811; R29 (`signoff run --only gatesim`, d502f8c) |
 | Final netlist equal to the synthesized one | proved | R31's final netlist: equiv 6 of 6 items pass with scan_en and test_mode at 0 (scan outputs not compared; sign-off command, run stopped before its verdict). First pass, R19: pass | R32, a424811; R19, cf90bc7 at 959ecad |
 | Final netlist equal to the RTL | proved, or random cycles where the proof is incomplete | first pass: pass on R19's final layout: 28,374 of 32,281 register next states proved, the other 3,907 of 96,890 compare points on 64 random runs of 20,000 cycles without a difference (not a full proof); R17's final layout had left 8,588 next states not shown equal | R19, sign-off command, cf90bc7 at 959ecad; R17 |
@@ -66,7 +69,7 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 | Clock trees | SRAM clock pins balanced with the flops; clock-tree slew within the SDC's 1.5 ns; the specification's 150 ps at tt | revised RTL: not measured on its trees yet. First pass, R19: clock-pin slew at tt 79.9 ps at worst, none over 150 ps (sign-off command); worst clock-tree slew 1.018 ns at ss; core_clk at the registers 5.94 to 9.38 ns at ss (`make clock-report`) | R19, cf90bc7 at 959ecad |
 | Static IR drop | 3% a rail with 6 mW a macro | revised RTL and grid (met4 straps 108.8 um apart): not measured yet. First pass, R19 (met4 straps 54.4 um apart): 1.04% on VDD (18.7 mV) and 1.02% on VSS (18.4 mV) at worst, beside u_nbr_store.u_rb3.u_ram, fed at the 60 pin shapes of each supply on met5; an estimate, since the SRAM power is only what its Liberty states (sign-off command, ir check pass) | R19, cf90bc7 at 959ecad; R17 |
 | Global routing | no overflow before detailed routing | with the band rows (tree database, met1 and met2 at 0.40 and 0.30): none after 13 extra passes, 57.63% of the tracks, 18.55 m; 13 nets over twice their half-perimeter plus 200 um, none a clock net (R33). Without them: none after 44 extra passes, by detours on 237 nets (166 after the repairs, 11 clock nets; R31, review row R48). First pass, R19: none on 30.58 m | R33, b73c45c; R31, fee7c02; R19, cf90bc7 |
-| DRC, LVS, antennas | clean | revised RTL: detailed routing of the column floorplan ended after its 21 passes with 104 violations (97 on met1, 7 on met2) and 647 antenna nets in the router's check (R31); the antenna repair at global routing left 24 nets over the kit's ratios on the global routes (R31). R29's detailed routing on the rows was stopped in its fourth pass at 409,128, 338,814 and 320,376 violations after passes 0 to 2. First pass, R19 (cf90bc7): LVS clean; the kit's DRC deck one m5.2 marker (a 1.39 um notch on met5); 1,167 nets with antenna violations | R31, 510583d at fee7c02; R29, 510583d; R19, sign-off command, cf90bc7 at 959ecad |
+| DRC, LVS, antennas | clean | with the band rows: detailed routing ends with no violations after 17 passes, 514 antenna nets and 744 pins in the router's check (R33, b73c45c). Without them: detailed routing of the column floorplan ended after its 21 passes with 104 violations (97 on met1, 7 on met2) and 647 antenna nets in the router's check (R31); the antenna repair at global routing left 24 nets over the kit's ratios on the global routes (R31). R29's detailed routing on the rows was stopped in its fourth pass at 409,128, 338,814 and 320,376 violations after passes 0 to 2. First pass, R19 (cf90bc7): LVS clean; the kit's DRC deck one m5.2 marker (a 1.39 um notch on met5); 1,167 nets with antenna violations | R33, b73c45c; R31, 510583d at fee7c02; R29, 510583d; R19, sign-off command, cf90bc7 at 959ecad |
 
 ## RTL freeze
 
