@@ -63,5 +63,9 @@ signoff-checks:
 	if [ $$run_status -ne 0 ]; then echo "== signoff-run FAILED"; status=1; fi; \
 	exit $$status
 
+# SIGNOFF_RECORD=1 has the command write its main figures to runs/signoff.csv (--record), for a
+# layout whose figures moved; the file is then committed.
+SIGNOFF_RECORD ?= 0
+
 signoff-run:
-	$(SIGNOFF) run signoff/venc.toml -j $(SIGNOFF_RUN_CORES)
+	$(SIGNOFF) run signoff/venc.toml -j $(SIGNOFF_RUN_CORES) $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
