@@ -564,4 +564,23 @@ README's results table and in signoff/pending.
        net of 1.19 pF) run on detoured nets; trial hot1 left 6 gcell-layers over after 20 extra
        passes on the placement against 805. Run R33 (the flow with the band rows): no overflow
        after 13 extra passes on the tree database, 13 detoured nets and none a clock net, repair
-       at global routing to -0.474 ns with hold met. Its detailed routing and sign-off are open.
+       at global routing to -0.474 ns with hold met; detailed routing with no violations after 17
+       passes. Run R34 (its finish and sign-off; the command stopped before its verdict): worst
+       setup -2.397 ns and hold -0.203 ns at ss, -0.084 ns at ff (sign-off command, timing checks
+       run alone); the setup path runs about 2 mm from the cost unit at (663, 770) um to the
+       predictor at (1,618, 1,871) um, and both hold paths end in that area; no clock-tree pin
+       over 1.5 ns (`make clock-report`).
+   * - R49
+     - The hand-off models' port slacks differ from the block's own by more than the read-back's
+       20 ps at 24 to 49 of 172 ports (up to 0.114 ns at ss), and ten ports meet logic with no
+       buffer. On the final database 62 of the 80 port buffers stand more than 500 um from their
+       pins (up to 1,797 um; src_ready's output buffer 1,764 um, the bitstream outputs' 1,400 to
+       1,640 um), and scan_in[2] to scan_in[6] drive a scan flop's SCD with no port buffer over
+       1.1 to 1.8 mm of wire that the antenna repair gave 30 to 55 diodes each. A port that drives
+       a long net from its pin is what a Liberty model with one lumped load cannot stand for.
+     - moderate
+     - Open. The mend is in the flow: port buffers held beside their pins through placement, and
+       a buffer on each scan input and reset port; the read-back's tolerance stays.
+     - Run R34: `make signoff` (handoff-check fail at all three corners; the sign-off command's
+       electrical check, port_buffers: 10 ports), and an odb script of the session on the final
+       database for the buffer distances.

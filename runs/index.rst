@@ -421,3 +421,12 @@ standard cells only.
      - tree and global routing: met with the 80 ps margin (943 and 141 hold buffers)
      - none after 13 extra passes (57.63%, 18.55 m); 13 detoured nets
      - detailed routing: no violations after 17 passes (219,853, 144,190, 139,997 and 39,306 after passes 0 to 3), 2 h 17 min; 514 antenna nets
+   * - R34
+     - 510583d's RTL at 36cdcb4: finish and `make signoff` on R33's routed layout (the sign-off command stopped by the kernel for want of memory before its verdict); the timing checks, then the layout checks, run alone with `signoff run --only`
+     - 263,853 synthesized (510583d)
+     - 45.4% placed with the allowance (pass); final database 47.8% with the allowance, 51.6% placed cells (fail)
+     - sign-off command -2.397 at ss in func mode (1,740 of 60,487 endpoints); +2.158 at tt, +2.944 at ff
+     - -751.1 (sign-off command)
+     - sign-off command -0.203 at ss, -0.161 at tt, -0.084 at ff
+     - as R33
+     - 514 antenna nets (sign-off command); DRC deck no marker, LVS pass (SRAMs black boxes); routing check not reported

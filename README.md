@@ -7,7 +7,7 @@ it with CAVLC and writes each picture as Annex B slice NAL units on a 32-bit bit
 engines at 8 sample lanes carry 1080i60 or 1080p30. The block is hardened as one level on sky130hd with ten
 sky130_sram_1kbyte_1rw1r_32x256_8 macros.
 
-![Routed layout of the venc level (R31's layout after the finish stage, run R32): ten SRAMs in two columns of five along the short edges, the logic and its wires in the band between them](runs/r32_layout.png)
+![Routed layout of the venc level (R33's layout after the finish stage, run R34): ten SRAMs in two columns of five along the short edges, the logic and its wires in the band between them](runs/r34_layout.png)
 
 The design is described in doc/spec.rst (function, pipeline, budgets, floorplan), doc/interface.rst (ports,
 formats and behaviour at the ports) and doc/design_review.rst (faults found in the plan and their tests).
@@ -20,19 +20,25 @@ path, 8 sample lanes and a fifth engine on the chip; runs R22 to R26), and three
 with bench runs that fail before the mend (packet range checks, the source port through a
 transport reset, slices of slice_mbs macroblocks). Every bench run matches the model word for word.
 
-The revised RTL's first full layout (R31, column floorplan) was routed to 104 violations and taken
-through the finish stage and `make signoff` (R32). The sign-off command was stopped by the kernel
-for want of memory before its verdict; what it reported is a layout far from closure: setup
--6.403 ns and hold -4.026 ns at ss (-1.430 ns at ff), 7,365 pins over the slew limit, 647 antenna
-nets, and two crossing faults. Both timing misses, and all 104 routing violations, come from nets
-that global routing had detoured around an area of the band's north middle whose cells asked for
-more wire than its tracks hold (review row R48). The crossing faults (a scan chain ending on a
-synchronizer's first stage; the test-mode reset bypass unlisted) are mended in the flow and the
-sign-off configuration. With one row in four of that area kept free through global placement, the
-flow's global routing ends without overflow after 13 extra passes and without detours, and its
-repair reaches -0.474 ns with hold met (R33, against -1.559 ns and a hold miss on R31's), and
-detailed routing ends with no violations after 17 passes (514 antenna nets in the router's check).
-R33's finish and sign-off are run R34.
+The revised RTL's first full layout (R31, column floorplan) routed to 104 violations, and its
+sign-off (R32) read setup -6.403 ns and hold -4.026 ns at ss, on nets that global routing had
+detoured around an area of the band's north middle whose cells asked for more wire than its tracks
+hold (review row R48). With one row in four of that area kept free through global placement (R33),
+global routing ends without overflow or detours, and detailed routing with no violations after 17
+passes. That layout went through the finish stage and `make signoff` (R34), but the kernel stopped
+the sign-off command for want of memory after two hours (four checks at a time; the Makefile's
+default is two), so there is no verdict. What the command reported on it, from that run and from
+a run of the timing checks alone: lock, design, size, bench, structure, coverage, equivalence,
+placement, grid, gate-level bench, macros, crossings (10 of 10), power, parasitics, corners and IR
+drop (0.89%) pass; open are setup -2.397 ns at ss (1,740 endpoints), hold -0.203 ns at ss and
+-0.084 ns at ff, 5,929 pins over the slew limit and 934 over capacitance at ss, 10 unbuffered
+ports, core_clk port-register skew (0.926 ns at ss) and 514 antenna nets. The kit's DRC deck finds
+no marker and LVS passes (SRAMs as black boxes); the routing check, rtl, sdc, constrained and
+exceptions have not reported on this layout. No repair has yet seen the routed wires: the
+repair stage on the routed layout (flow/eco.tcl) is the next step. Of the project's own steps,
+scan shift, the clock report (no clock pin over 1.5 ns), four-state, latencies and withdrawn-macro
+check pass; the hand-off models' read-back (port buffers standing far from their pins) and the
+floorplan check on the final database (47.8% with the allowance) fail.
 
 ## Targets and results
 
@@ -51,25 +57,25 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%); of the six survivors (5, 13, 25, 28, 103, 105), five are killed by unit benches that pass on the RTL and fail on the same change made in a copy, and 28 is proven equivalent at stage C's ports by an unbounded proof (`make mutant-survivors`; rows in signoff/pending) | `make ci` (`signoff run --only ...,mutants`) on 75bafc6's sources; `make mutant-survivors`, d9dac75 |
 | Four-state reset check | no unknown control output | pass | `make ci` (`make four-state`), 75bafc6 |
 | Cells | at most 330,000 (twice the corrected plan of 165,000) | 263,853 synthesized flat | R28, 510583d |
-| Utilization | 46% of the free core at RTL freeze, no other value at any stage | 45.3% placed (2,150,830 um2 over 4,743,548 um2), floorplan check pass (netlist cells with the placement-buffer allowance 45.3%). The same check on R31's final database fails: netlist cells with the allowance 47.7% (placed cells 51.7%), since the tree, the repairs and 15,726 antenna diodes outgrow the allowance (`make signoff`, final-checks) | R30 (c3), 510583d at cdb74ae; R32, a424811 |
+| Utilization | 46% of the free core at RTL freeze, no other value at any stage | 45.4% placed with the band rows (netlist cells with the placement-buffer allowance, floorplan check pass; R34 on R33's placement), 45.3% on R30's c3. The same check on the final database fails: 47.8% with the allowance (placed cells 51.6%), from global routing on, since the repairs' upsized cells, the tree's inverters and 16,252 antenna diodes outgrow an allowance sized on a placement (`make signoff`, final-checks; R32: 47.7%) | R34, 36cdcb4; R30 (c3), 510583d at cdb74ae |
 | Outline | 1.4:1 rectangle, die at most 7,750,000 um2 | 3,062.68 x 2,189.60 um (1.399:1), 6,706,044 um2, sized from R26's placed area | R26, d9dac75; R30 |
 | Macro arrangement, pins, grid layers, scan chains | macros facing the logic, pins by side, met1 to met5, grid on met4 and met5, eight chains | pass: two columns of five, port 0's address edges to the band, eight chains (4,267 or 4,268 flops and 59) | R30 (c3), `make check-floorplan`, cdb74ae |
 | Constraints | both modes constrained, every exception with a reason | early check on the column floorplan's legalized global placement: placement, exceptions, constrained and sdc pass (lock not compared in that checkout) | `make ci-early` in a clone of 809750c, R30 |
-| Clock-domain crossings | every crossing and asynchronous input listed with its scheme, and built that way | R31's layout: fail, 7 of 9 items: chain 7 ended on the first stage of the core reset's copy into the transport domain, which so also drove scan_out[7], and the test-mode reset bypass was unlisted in shift mode (2,802 crossings). Mended at 75fffab (chain ends, an entry for the bypass): `signoff run --only crossings` on the same layout with the entry passes 9 of 10, the chain end left; R33's chain 7 ends on u_bs_out.read_ptr[2] | R32, a424811 and 75fffab |
-| Scan chains shift | every chain, by the project's own simulation | R31's final netlist: 8 chains (4,267 or 4,268 flops and 59), every chain shifts (`make signoff`, scan-final). First pass, R19: 8 chains, no mismatch | R32, a424811; R19, cf90bc7 at 959ecad |
-| Hand-off views | GDS, LEF, netlist, SPEF, Liberty at each corner, SDC per mode, read back as an integrator would | R31's layout: built; layout against abstract, DEF and netlist pass; the Liberty models' port slacks at a small top differ from the block's own by more than 20 ps on 43 of 172 at ss (largest 0.2255 ns), 32 at tt and 19 at ff (`make signoff`, handoff-check fail; the cause is not read yet) | R32, a424811 |
-| Gate-level bench | the bench on the synthesized and final netlists | R31's final netlist: 22 of 22 items pass (sign-off command, gatesim, in the run that was stopped before its verdict); synthesized netlist of 510583d: 11 of 11 runs from four seeds each | R32, a424811; R29 (`signoff run --only gatesim`, d502f8c) |
-| Final netlist equal to the synthesized one | proved | R31's final netlist: equiv 6 of 6 items pass with scan_en and test_mode at 0 (scan outputs not compared; sign-off command, run stopped before its verdict). First pass, R19: pass | R32, a424811; R19, cf90bc7 at 959ecad |
+| Clock-domain crossings | every crossing and asynchronous input listed with its scheme, and built that way | R33's layout: pass, 10 of 10 items (reset bypass in shift mode listed with its reason; chain 7 ends on u_bs_out.read_ptr[2]). R31's layout had failed 7 of 9 (a chain ending on a synchronizer's first stage, the bypass unlisted), mended at 75fffab | R34 (`signoff run --only` of the timing checks), 36cdcb4; R32, a424811 |
+| Scan chains shift | every chain, by the project's own simulation | R33's final netlist: 8 chains (4,267 or 4,268 flops and 59), every chain shifts, 0 mismatches (`make signoff`, scan-final). R31's: the same | R34, 36cdcb4; R32, a424811 |
+| Hand-off views | GDS, LEF, netlist, SPEF, Liberty at each corner, SDC per mode, read back as an integrator would | R33's layout: built; layout against abstract, DEF and netlist pass; the Liberty models' port slacks at a small top differ from the block's own by more than 20 ps on 49 of 172 at ss (largest 0.1143 ns), 40 at tt and 24 at ff (`make signoff`, handoff-check fail). The ports that differ drive long nets from their pins: 62 of 80 port buffers stand over 500 um from their pins (up to 1,797 um), and scan_in[2] to [6] have no port buffer, with 1.1 to 1.8 mm nets and 30 to 55 antenna diodes each (review row R49) | R34, 36cdcb4; R32, a424811 |
+| Gate-level bench | the bench on the synthesized and final netlists | R33's final netlist: 22 of 22 items pass (sign-off command, gatesim, in the run that was stopped before its verdict); synthesized netlist of 510583d: 11 of 11 runs from four seeds each | R34, 36cdcb4; R29 (`signoff run --only gatesim`, d502f8c) |
+| Final netlist equal to the synthesized one | proved | R33's final netlist: equiv 6 of 6 items pass with scan_en and test_mode at 0 (scan outputs not compared; sign-off command, run stopped before its verdict). R31's and R19's: pass | R34, 36cdcb4; R32, a424811; R19, cf90bc7 at 959ecad |
 | Final netlist equal to the RTL | proved, or random cycles where the proof is incomplete | first pass: pass on R19's final layout: 28,374 of 32,281 register next states proved, the other 3,907 of 96,890 compare points on 64 random runs of 20,000 cycles without a difference (not a full proof); R17's final layout had left 8,588 next states not shown equal | R19, sign-off command, cf90bc7 at 959ecad; R17 |
-| Core clock | 75 MHz at ss 1.60 V 100 C, placed within 5% (-0.67 ns) | -0.603 ns placed and repaired with the band rows, TNS -140.6 ns (R33); -0.615 ns, TNS -167.4 ns without them (R30, c3); estimates: SRAM paths use the typical view. Routed: R31's layout -6.403 ns worst setup at ss in func mode, 2,249 of 60,487 endpoints, 1,589 ns in all (sign-off command, slack, run stopped before its verdict) | R33, 510583d at b73c45c; R30, cdb74ae; R32, a424811 |
-| Core clock after the clock tree | 75 MHz | with the band rows: -0.526 ns after the tree (StTNS -71.0 ns), -2.324 ns at global-routing parasitics after the slew and capacitance repair, -0.474 ns after the timing repair, StTNS -374.4 ns, 1,651 endpoints (R33, estimates); without them -0.532, -3.946 and -1.559 ns (R30, R31); the routed layout of R31 timed by the sign-off command: -6.403 ns at ss | R33, b73c45c; R30, R31, fee7c02; R32, a424811 |
+| Core clock | 75 MHz at ss 1.60 V 100 C, placed within 5% (-0.67 ns) | Routed, with the band rows: -2.397 ns worst setup at ss in func mode, 1,740 of 60,487 endpoints, 751.1 ns in all (sign-off command, slack, in a run of the timing checks alone; R31's layout: -6.403 ns). Placed: -0.603 ns with the band rows, TNS -140.6 ns (R33); -0.615 ns without them (R30, c3). Estimates: SRAM paths use the typical view | R34, 36cdcb4; R33, b73c45c; R32, a424811; R30, cdb74ae |
+| Core clock after the clock tree | 75 MHz | with the band rows: -0.526 ns after the tree (StTNS -71.0 ns), -2.324 ns at global-routing parasitics after the slew and capacitance repair, -0.474 ns after the timing repair, StTNS -374.4 ns, 1,651 endpoints (R33, estimates); on the routed wires -2.397 ns at ss (sign-off command, R34); without the band rows -0.532, -3.946 and -1.559 ns (R30, R31) and -6.403 ns routed (R32) | R34, 36cdcb4; R33, b73c45c; R30, R31, fee7c02; R32, a424811 |
 | Transport clock | 50 MHz | first RTL (4ba6e25): +6.577 ns placed, ideal clocks; revised RTL not reported apart from the core clock yet | R07 |
-| Hold | at ff with 50 ps | with the band rows: met with the 80 ps margin after the tree and after the repair at global routing (943 and 141 hold buffers; estimates, R33). R31's routed layout: -1.430 ns at ff, -2.455 ns at tt, -4.026 ns at ss into u_enc_seq.u_refs.chroma_right[85], whose capture clock net carries 1.19 pF (sign-off command, 259 endpoints at ff) | R33, b73c45c; R32, a424811 |
-| Port budgets | 8.7 ns (source), 9 ns (bitstream) | first pass, R19: constrained (sign-off command: constrained, exceptions and SDC pass); on R19's routed layout the source port registers are clocked 6.83 to 6.88 ns late at ss and the bitstream port registers 0.56 to 1.73 ns (`make clock-report`); the sign-off command finds 3 of 48 core_clk port registers more than 0.5 ns from the mean clock arrival at ss (0.824 ns), none at tt (0.464) and ff (0.311), and the transport_clk port registers within 0.141 ns | R19, cf90bc7 at 959ecad; R17 |
-| Clock trees | SRAM clock pins balanced with the flops; clock-tree slew within the SDC's 1.5 ns; the specification's 150 ps at tt | revised RTL: not measured on its trees yet. First pass, R19: clock-pin slew at tt 79.9 ps at worst, none over 150 ps (sign-off command); worst clock-tree slew 1.018 ns at ss; core_clk at the registers 5.94 to 9.38 ns at ss (`make clock-report`) | R19, cf90bc7 at 959ecad |
-| Static IR drop | 3% a rail with 6 mW a macro | revised RTL and grid (met4 straps 108.8 um apart): not measured yet. First pass, R19 (met4 straps 54.4 um apart): 1.04% on VDD (18.7 mV) and 1.02% on VSS (18.4 mV) at worst, beside u_nbr_store.u_rb3.u_ram, fed at the 60 pin shapes of each supply on met5; an estimate, since the SRAM power is only what its Liberty states (sign-off command, ir check pass) | R19, cf90bc7 at 959ecad; R17 |
+| Hold | at ff with 50 ps | R33's routed layout: -0.084 ns at ff, -0.161 ns at tt, -0.203 ns at ss (14, 36 and 21 endpoints), worst u_enc_seq.u_r4.recon[77] to u_enc_seq.u_refs.chroma_right[137] (sign-off command, slack); met with the 80 ps margin at global routing on estimated wires (943 and 141 hold buffers; R33). R31's routed layout: -1.430 ns at ff | R34, 36cdcb4; R33, b73c45c; R32, a424811 |
+| Port budgets | 8.7 ns (source), 9 ns (bitstream) | constrained (early check pass on the legalized placement, R30; on R33's routed layout the sign-off command's sdc, constrained and exceptions checks have not reported yet). R33's routed layout: the source input registers clocked 5.225 to 5.548 ns at ss, the bitstream output registers 2.270 to 2.636 ns and bitstream_ready's 1.425 to 2.716 ns (`make clock-report`); the sign-off command finds 3 of 48 core_clk port registers more than 0.5 ns from the mean arrival at ss (0.926 ns, u_enc_seq.u_src.block[3416]); 62 of 80 port buffers stand over 500 um from their pins | R34, 36cdcb4; R30, 809750c |
+| Clock trees | SRAM clock pins balanced with the flops; clock-tree slew within the SDC's 1.5 ns; the specification's 150 ps at tt | R33's routed layout: worst clock-tree slew 0.931 ns at ss, none of 55,203 clock pins over 1.5 ns (R31's: 26 over, worst 4.387 ns); core_clk at its registers 4.069 to 7.028 ns at ss, 1.744 to 2.885 ns at ff (`make clock-report`); sign-off command clocks 14 of 16 items, clock-pin slew among those that pass (148.9 ps at worst, the command's figure), the two misses being the port-register skew at ss (0.926 ns in func mode, 1.401 ns in shift mode against 1.2; Port budgets row). First pass, R19: clock-pin slew at tt 79.9 ps at worst | R34, 36cdcb4; R32, a424811; R19, cf90bc7 at 959ecad |
+| Static IR drop | 3% a rail with 6 mW a macro | R33's layout (met4 straps 108.8 um apart): 0.892% on VDD (16.1 mV, at clkbuf_split_5166) and 0.838% on VSS (15.1 mV) at worst, fed at the 44 pin shapes of each supply on met5, at 258.7 mW in all (88.9 mW in the SRAMs); an estimate, since the SRAM power is only what its Liberty and the 6 mW a macro state (sign-off command, ir and power pass, in a run of the timing checks alone). First pass, R19 (straps 54.4 um apart): 1.04% and 1.02% | R34, 36cdcb4; R19, cf90bc7 at 959ecad |
 | Global routing | no overflow before detailed routing | with the band rows (tree database, met1 and met2 at 0.40 and 0.30): none after 13 extra passes, 57.63% of the tracks, 18.55 m; 13 nets over twice their half-perimeter plus 200 um, none a clock net (R33). Without them: none after 44 extra passes, by detours on 237 nets (166 after the repairs, 11 clock nets; R31, review row R48). First pass, R19: none on 30.58 m | R33, b73c45c; R31, fee7c02; R19, cf90bc7 |
-| DRC, LVS, antennas | clean | with the band rows: detailed routing ends with no violations after 17 passes, 514 antenna nets and 744 pins in the router's check (R33, b73c45c). Without them: detailed routing of the column floorplan ended after its 21 passes with 104 violations (97 on met1, 7 on met2) and 647 antenna nets in the router's check (R31); the antenna repair at global routing left 24 nets over the kit's ratios on the global routes (R31). R29's detailed routing on the rows was stopped in its fourth pass at 409,128, 338,814 and 320,376 violations after passes 0 to 2. First pass, R19 (cf90bc7): LVS clean; the kit's DRC deck one m5.2 marker (a 1.39 um notch on met5); 1,167 nets with antenna violations | R33, b73c45c; R31, 510583d at fee7c02; R29, 510583d; R19, sign-off command, cf90bc7 at 959ecad |
+| DRC, LVS, antennas | clean | with the band rows: detailed routing ends with no violations after 17 passes (R33, b73c45c); the sign-off command's antenna check finds 514 nets over the kit's ratios, worst _000180_ on met2, ratio 683.47 against 400 (R34, 36cdcb4); the kit's DRC deck on its GDS: no marker (density not checked by the command; SRAMs black boxes); LVS: pass, 10 of 10 items (SRAMs black boxes); the routing check did not report before the run was stopped (R34, `signoff run --only` of the layout checks). Without them: detailed routing of the column floorplan ended after its 21 passes with 104 violations (97 on met1, 7 on met2) and 647 antenna nets in the router's check (R31); the antenna repair at global routing left 24 nets over the kit's ratios on the global routes (R31). R29's detailed routing on the rows was stopped in its fourth pass at 409,128, 338,814 and 320,376 violations after passes 0 to 2. First pass, R19 (cf90bc7): LVS clean; the kit's DRC deck one m5.2 marker (a 1.39 um notch on met5); 1,167 nets with antenna violations | R33, b73c45c; R31, 510583d at fee7c02; R29, 510583d; R19, sign-off command, cf90bc7 at 959ecad |
 
 ## RTL freeze
 
