@@ -111,9 +111,12 @@ killer pointed at it first (oom_score_adj 1000)::
 
 The kit's DRC deck finds nothing on R33's GDS (R31's: 39 m1.2 and one m2.2 marker in the band's
 north middle), so the only failure is the open-item row that described R19's marker; the row is
-removed. LVS passes with the SRAMs as black boxes. The routing check was running at 19:28, and
-the run was stopped at the end of the session; routing, rtl, sdc, constrained and exceptions were
-not reported from this layout.
+removed. LVS passes with the SRAMs as black boxes. The run was stopped at 19:50, before landing,
+while the routing check was checking its tile 37 again in parts (tile37-1, tile37-2); routing,
+rtl, sdc, constrained and exceptions were not reported from this layout. The tool's own report of
+that tile (routing/tile37.rpt, 87 markers; tile37-1.rpt, 39 Metal Spacing and one NS Metal) lists
+li1 spacing markers whose only source is one net each (prebuf_231797_0_* nets) at x 1,144.66 to
+1,144.83 um; they were not read further, and the kit's DRC deck finds no marker on the GDS.
 
 Project steps beside the command
 --------------------------------
