@@ -91,6 +91,8 @@ export PLACE_DENSITY = 0.50
 # get their buffer trees by location first (flow/place_gp.tcl).
 export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(VENC_ROOT)/flow/place_gp.tcl
+# Ports are buffered in that script, with each buffer fixed beside its pin (flow/port_buffers.tcl).
+export DONT_BUFFER_PORTS = 1
 # No routability mode either. It inflates the cells of congested bins and raises its own target
 # density each round to make room for them (0.50 to 0.69 in the round R26 kept), which packed the
 # source block register's region to 70% of the rows; the tree stage then took it to 90-95% and global

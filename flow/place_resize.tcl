@@ -15,3 +15,8 @@ source [file join [file dirname [info script]] prebuffer.tcl]
 # The rows blocked for global placement are given back before detailed placement (flow/band_rows.tcl)
 source [file join [file dirname [info script]] band_rows.tcl]
 band_rows::release
+
+# The port buffers, fixed beside their pins for global placement, are legalized with the other cells
+# (flow/port_buffers.tcl).
+source [file join [file dirname [info script]] port_buffers.tcl]
+port_buffers::release

@@ -49,6 +49,7 @@ utl::info FLW 955 "[llength $::sram_clock_pins] SRAM clock pins held off the tre
 # synchronizer flops and their test bypass move next to the pin, the buffers in between go, and the
 # bypass output gets a buffer chain to the reset tree that placement built.
 source [file join [file dirname [info script]] relay.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 # The buffers that a net reaches through buffer chains, and the other input pins there, each with the
 # net it sits on
@@ -100,6 +101,9 @@ foreach port {core_rst_n transport_rst_n} {
     set box [$bterm getBBox]
     set x [expr {max([$core xMin] + [ord::microns_to_dbu 10], min([$core xMax] - [ord::microns_to_dbu 30], [$box xMin]))}]
     set y [expr {max([$core yMin], min([$core yMax] - [ord::microns_to_dbu 10], [$box yMin]))}]
+    # The port keeps a buffer, beside its pin and ahead of the moved cells (flow/port_buffers.tcl)
+    port_buffers::insert $port sky130_fd_sc_hd__buf_4 port_$port
+    incr x [ord::microns_to_dbu 6]
     set moved {}
     foreach iterm $loads {
         set inst [$iterm getInst]

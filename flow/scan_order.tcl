@@ -8,6 +8,8 @@
 # that crossed the congested part of the core (R12, R13b); the groups now follow one another by
 # distance.
 
+source [file join [file dirname [info script]] port_buffers.tcl]
+
 namespace eval scan_order {
     variable block [ord::get_db_block]
 
@@ -65,7 +67,10 @@ namespace eval scan_order {
 
     set relinked 0
     for {set index 0} {$index < 8} {incr index} {
-        set source [[$block findBTerm "scan_in\[$index\]"] getNet]
+        # The chain starts behind the port's buffer, which stands beside the pin; one is put there if
+        # the port has none (flow/port_buffers.tcl). Buffers that repairs put between the two are
+        # passed over like those on the links, and go with them.
+        set source [port_buffers::insert "scan_in\[$index\]" sky130_fd_sc_hd__buf_4 scan_in_$index]
         set chain {}
         set net $source
         while {1} {

@@ -72,8 +72,8 @@ outline: synth
 STAGE_INPUTS = $(PYTHON) scripts/stage_inputs.py $(FLOW_RESULTS)
 FLOORPLAN_INPUTS = flow/config.mk flow/scan.tcl flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl constraints/func.sdc
 PLACE_INPUTS = flow/config.mk flow/place_gp.tcl flow/prebuffer.tcl flow/scan_stitch.tcl flow/io_placement.tcl \
-    flow/place_resize.tcl flow/cell_padding.tcl flow/place_repair.tcl flow/band_rows.tcl
-CTS_INPUTS = flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_split.tcl flow/relay.tcl flow/scan_order.tcl flow/cell_padding.tcl
+    flow/place_resize.tcl flow/cell_padding.tcl flow/place_repair.tcl flow/band_rows.tcl flow/port_buffers.tcl
+CTS_INPUTS = flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_split.tcl flow/relay.tcl flow/scan_order.tcl flow/cell_padding.tcl flow/port_buffers.tcl
 GRT_INPUTS = flow/route.mk flow/global_route.tcl flow/post_global_route.tcl flow/dead_buffers.tcl flow/cell_padding.tcl
 ROUTE_INPUTS = flow/route.mk
 ECO_INPUTS = flow/route.mk flow/eco.mk flow/eco_extract.tcl flow/eco.tcl
