@@ -142,8 +142,11 @@ check-place:
 	PLACED_ODB=$(PLACED_ODB) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_LOGS=$(FLOW_LOGS) FLOW_PLATFORM=$(PLATFORM_COPY) \
 	    $(OPENROAD_CHECK) scripts/check_place.tcl
 
+# UTILIZATION_ODB: the database whose cells the floorplan check's utilization counts (default PLACED_ODB)
+UTILIZATION_ODB ?=
+
 check-floorplan:
-	PLACED_ODB=$(PLACED_ODB) FLOW_OUTLINE=$(FLOW_OUTLINE) FLOW_CONFIG=flow/config.mk \
+	PLACED_ODB=$(PLACED_ODB) UTILIZATION_ODB=$(UTILIZATION_ODB) FLOW_OUTLINE=$(FLOW_OUTLINE) FLOW_CONFIG=flow/config.mk \
 	    UTILIZATION_WAIVER="$(if $(filter 0.46,$(FLOW_UTILIZATION)),,$(FLOW_UTILIZATION_WAIVER))" \
 	    $(OPENROAD_CHECK) scripts/check_floorplan.tcl
 
@@ -157,13 +160,15 @@ ci-place: check-withdrawn outline
 place-trial:
 	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_PLATFORM=$(PLATFORM_COPY) $(OPENROAD_CHECK) flow/place_trial.tcl
 
-# The floorplan check and the clock report on the final layout, and the scan shift through its netlist
+# The floorplan check and the clock report on the final layout, and the scan shift through its netlist.
+# The floorplan check counts the utilization on the same layout's placed database (the target is the
+# placed design's), and checks everything else on the final one.
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 
 .PHONY: final-checks scan-final clock-report
 
 final-checks:
-	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(FINAL_ODB)
+	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(FINAL_ODB) UTILIZATION_ODB=$(FLOW_RESULTS)/3_place.odb
 
 scan-final:
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(FINAL_ODB) SCAN_DIR=$(CURDIR)/build/scan-final

@@ -1,6 +1,7 @@
 # Placed design and flow settings against the floorplan targets
 #
 # Usage: openroad -exit scripts/check_floorplan.tcl, with PLACED_ODB, FLOW_OUTLINE and FLOW_CONFIG in the environment.
+# UTILIZATION_ODB, when set, is the database whose cells the utilization counts (the placed one of a final layout).
 # UTILIZATION_WAIVER, when set, turns an outline sized off the target into a printed WAIVED line with its reason.
 
 set target_utilization 46.0
@@ -28,13 +29,32 @@ proc um {value} {
 
 # Instances by kind
 set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+
+# Utilization
+# The target holds for the placed design. On a final database the diodes, the tree's inverters and the
+# repairs' upsized cells of the later stages count too, so the final checks give the placed database
+# of the same layout as UTILIZATION_ODB, and every other check below reads PLACED_ODB.
+set utilization_block $block
+if {[info exists ::env(UTILIZATION_ODB)] && $::env(UTILIZATION_ODB) ne ""} {
+    set utilization_db [odb::dbDatabase_create]
+    odb::read_db $utilization_db $::env(UTILIZATION_ODB)
+    set utilization_block [[$utilization_db getChip] getBlock]
+    puts "utilization: read from $::env(UTILIZATION_ODB)"
+}
 set cell_area 0.0
 set buffer_area 0.0
-foreach inst [$block getInsts] {
+set macro_area 0.0
+foreach inst [$utilization_block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
-        lappend macros $inst
+        set box [$inst getBBox]
+        set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
     } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER} && ![string match *fill* [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
         if {[regexp {__(buf|bufbuf|clkbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$} [$master getName]]} {
@@ -42,14 +62,8 @@ foreach inst [$block getInsts] {
         }
     }
 }
-
-# Utilization
-set macro_area 0.0
-foreach inst $macros {
-    set box [$inst getBBox]
-    set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
-}
-set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
+set utilization_core [$utilization_block getCoreArea]
+set free_area [expr {[um [$utilization_core dx]] * [um [$utilization_core dy]] - $macro_area}]
 set placed_utilization [expr {100.0 * $cell_area / $free_area}]
 puts [format "utilization: placed cells %.0f um2 over a free core of %.0f um2 = %.1f%%" $cell_area $free_area $placed_utilization]
 
