@@ -10,3 +10,21 @@ set antenna_rounds $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 repair_antennas -iterations $antenna_rounds -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+# Slew and capacitance again, with the diodes in
+# The repairs of this stage run before the diodes above, which load the nets that they protect: on R33's
+# routed layout the sign-off command read 5,929 pins over the slew limit at ss (the worst, 3.689 ns, at
+# the diode pins of one net) and 934 over their capacitance limits (run R34). repair_design now runs
+# once more on the global routes with the diodes, with 20% margins on both limits for the difference
+# between these estimates and the extracted wires, inside an incremental global route, and a last
+# antenna round follows for the nets that its buffers split.
+estimate_parasitics -global_routing
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_diodes.rpt
+repair_antennas -iterations 1 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_final.log
