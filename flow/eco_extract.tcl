@@ -7,6 +7,10 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_route.sdc
+# The antenna check of the routed wires, for the repair (flow/eco.tcl)
+if {$::env(ECO_CORNER) eq "slow"} {
+    check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas_before.log
+}
 set level [dict get {slow max fast min} $::env(ECO_CORNER)]
 define_process_corner -ext_model_index 0 $level
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$level.calibre

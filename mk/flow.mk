@@ -101,9 +101,10 @@ route: grt
 	$(ORFS) route
 
 # Timing and antenna repair on the routed layout at extracted parasitics (flow/eco.tcl). It reads the
-# routed database 5_3_fillcell.odb and writes 5_4_eco.odb beside it; the finish stage does not read
-# that yet, since the trial on R19's layout (run R20) ended with a worse worst path than it started
-# from. The two extractions run side by side, each in a session of its own.
+# routed database 5_3_fillcell.odb and writes 5_4_eco.odb beside it, which then takes the place of
+# 5_route.odb, the finish stage's input. The two extractions run side by side, each in a session of its
+# own. A routed layout made again (its results removed by the route stage's input check) is repaired
+# again, since the check removes 5_4_* with it.
 eco: route
 	$(STAGE_INPUTS) eco '5_4_*' $(ECO_INPUTS)
 	if [ ! -f $(FLOW_RESULTS)/5_4_eco.odb ]; then \
@@ -117,8 +118,11 @@ eco: route
 	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_SETTINGS) run || exit 1; \
 	  test -s $(FLOW_RESULTS)/5_4_eco.odb || exit 1; \
 	fi
+	if ! cmp -s $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb; then \
+	  cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb; \
+	fi
 
-finish: route
+finish: eco
 	$(STAGE_INPUTS) finish '6_*' $(ROUTE_INPUTS)
 	$(ORFS) finish
 
