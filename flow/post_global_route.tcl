@@ -18,13 +18,30 @@ check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 # once more on the global routes with the diodes, with 20% margins on both limits for the difference
 # between these estimates and the extracted wires, inside an incremental global route, and a last
 # antenna round follows for the nets that its buffers split.
-estimate_parasitics -global_routing
-set ::env(SLEW_MARGIN) 20
-set ::env(CAP_MARGIN) 20
-global_route -start_incremental
-repair_design_helper
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_diodes.rpt
-repair_antennas -iterations 1 -ratio_margin 30
-check_placement -verbose
+# In its first run (R35) the estimate from the global routes stopped the stage right after the antenna
+# repair with EST-0104 (inconsistent parasitics state), and the stage wrote no database. The estimate
+# is now tried from the global routes, then from placement; if neither can be made, the repair is left
+# out with a warning, and the stage's database is written as before.
+set parasitics ""
+foreach source {-global_routing -placement} {
+    if {[catch {estimate_parasitics $source} message]} {
+        utl::warn FLW 987 "estimate_parasitics $source after the antenna repair failed: $message"
+    } else {
+        set parasitics $source
+        break
+    }
+}
+if {$parasitics eq ""} {
+    utl::warn FLW 988 "no parasitics after the antenna repair: slew and capacitance not repaired with the diodes"
+} else {
+    utl::info FLW 989 "repair with the diodes at parasitics from estimate_parasitics $parasitics"
+    set ::env(SLEW_MARGIN) 20
+    set ::env(CAP_MARGIN) 20
+    global_route -start_incremental
+    repair_design_helper
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_diodes.rpt
+    repair_antennas -iterations 1 -ratio_margin 30
+    check_placement -verbose
+}
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_final.log
