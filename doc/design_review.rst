@@ -579,8 +579,28 @@ README's results table and in signoff/pending.
        1.1 to 1.8 mm of wire that the antenna repair gave 30 to 55 diodes each. A port that drives
        a long net from its pin is what a Liberty model with one lumped load cannot stand for.
      - moderate
-     - Open. The mend is in the flow: port buffers held beside their pins through placement, and
-       a buffer on each scan input and reset port; the read-back's tolerance stays.
+     - Mended in the flow (691a2f3), not yet signed off: the 88 port buffers stand fixed on the
+       row next to their pins through the main global placement and are legalized with the other
+       cells (flow/port_buffers.tcl); scan_en gets its buffer there too, the resets keep one beside
+       the pin ahead of their synchronizers, and each scan chain starts behind its scan_in buffer.
+       The read-back's tolerance stays.
      - Run R34: `make signoff` (handoff-check fail at all three corners; the sign-off command's
        electrical check, port_buffers: 10 ports), and an odb script of the session on the final
-       database for the buffer distances.
+       database for the buffer distances. Run R35 (scripts/port_buffer_report.py): on the placed
+       database 88 ports with a buffer, the farthest 28.6 um from its pin, and the two clocks and
+       test_mode without one (clock buffers and test_mode's buffers go in at the tree stage). The
+       read-back and the electrical check have not run on a layout with the mend.
+   * - R50
+     - The repairs at global routing run before the antenna repair of the same stage, whose diodes
+       load the nets that they protect (16,252 on R33's layout, 30 to 55 on some nets), so slew
+       and capacitance are never repaired with the diodes in. No stage after global routing
+       repairs them.
+     - serious
+     - Mended in the flow (15bdca7), not yet signed off: repair_design runs once more after the
+       diodes, on the global routes, with 20% margins on slew and capacitance for the difference
+       between the estimates and the extracted wires, and one more antenna round follows. The
+       repair on the routed layout (flow/eco.tcl) sizes up the drivers of what is still over.
+     - Run R34: 5,929 pins over the slew limit at ss on R33's routed layout (the worst, 3.689 ns
+       against 1.5, at _264974_/A and the diode pin ANTENNA_4372/DIODE of the same net) and 934
+       over their capacitance limits (sign-off command, timing checks run alone). The mended
+       stage's figures are in run R35.

@@ -430,3 +430,12 @@ standard cells only.
      - sign-off command -0.203 at ss, -0.161 at tt, -0.084 at ff
      - as R33
      - 514 antenna nets (sign-off command); DRC deck no marker, LVS pass (SRAMs black boxes); routing check not reported
+   * - R35
+     - 510583d's RTL, flow at 691a2f3 to bc0f220 (port buffers beside their pins, repair with the diodes at global routing), from an empty build folder: placement, tree, global routing (first run stopped by EST-0104 after the antenna repair, run again)
+     - 263,853 synthesized (510583d)
+     - 44.3% with the allowance on CI's legalized global placement (pass)
+     - -0.616 placed, -0.462 after the tree, -0.540 after the repair at global routing (estimates)
+     - -182.8 placed, -75.7 after the tree, -400.3 after the repair at global routing
+     - tree and global routing: met with the 80 ps margin (751 and 74 hold buffers)
+     - none (18.55 m)
+     - not routed in detail in this record

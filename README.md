@@ -23,22 +23,28 @@ transport reset, slices of slice_mbs macroblocks). Every bench run matches the m
 The revised RTL's first full layout (R31, column floorplan) routed to 104 violations, and its
 sign-off (R32) read setup -6.403 ns and hold -4.026 ns at ss, on nets that global routing had
 detoured around an area of the band's north middle whose cells asked for more wire than its tracks
-hold (review row R48). With one row in four of that area kept free through global placement (R33),
-global routing ends without overflow or detours, and detailed routing with no violations after 17
-passes. That layout went through the finish stage and `make signoff` (R34), but the kernel stopped
-the sign-off command for want of memory after two hours (four checks at a time; the Makefile's
-default is two), so there is no verdict. What the command reported on it, from that run and from
-a run of the timing checks alone: lock, design, size, bench, structure, coverage, equivalence,
-placement, grid, gate-level bench, macros, crossings (10 of 10), power, parasitics, corners and IR
-drop (0.89%) pass; open are setup -2.397 ns at ss (1,740 endpoints), hold -0.203 ns at ss and
--0.084 ns at ff, 5,929 pins over the slew limit and 934 over capacitance at ss, 10 unbuffered
-ports, core_clk port-register skew (0.926 ns at ss) and 514 antenna nets. The kit's DRC deck finds
-no marker and LVS passes (SRAMs as black boxes); the routing check, rtl, sdc, constrained and
-exceptions have not reported on this layout. No repair has yet seen the routed wires: the
-repair stage on the routed layout (flow/eco.tcl) is the next step. Of the project's own steps,
-scan shift, the clock report (no clock pin over 1.5 ns), four-state, latencies and withdrawn-macro
-check pass; the hand-off models' read-back (port buffers standing far from their pins) and the
-floorplan check on the final database (47.8% with the allowance) fail.
+hold (review row R48). With one row in four of that area kept free through global placement, the
+flow at b73c45c gives the last layout that went through the finish stage (R33): no overflow at global
+routing, no violations after 17 passes of detailed routing. `make signoff` on it (R34) never reached
+the sign-off command's verdict (the kernel stopped the command for want of memory at four checks at a
+time; the Makefile's default is two). What the command reported on that layout, from that run and
+from runs of its timing and layout checks alone: lock, design, size, bench, structure, coverage,
+equivalence, placement, grid, gate-level bench, macros, crossings (10 of 10), power, parasitics,
+corners, IR drop (0.89%), the kit's DRC deck (no marker) and LVS pass; open are setup -2.397 ns at ss
+(1,740 endpoints), hold -0.203 ns at ss and -0.084 ns at ff, 5,929 pins over the slew limit and 934
+over capacitance at ss, 10 unbuffered ports, core_clk port-register skew (0.926 ns at ss) and 514
+antenna nets; routing, rtl, sdc, constrained and exceptions did not report. Of the project's own steps,
+scan shift, the clock report, four-state, latencies and the withdrawn-macro check passed; the hand-off
+models' read-back and the floorplan check on the final database failed.
+
+The flow has since changed for those misses, and no layout of the changed flow has been through the
+finish stage or sign-off yet (run R35): port buffers stand beside their pins and every switching port
+has one (review row R49; on R35's placement the farthest buffer is 28.6 um from its pin, against up
+to 1,797 um on R33's layout); repair_design runs again at global routing once the antenna diodes are
+in (review row R50); the repair stage on the routed layout (flow/eco.tcl) now mends hold, slew,
+capacitance and antennas by edits in the database, since the resizer cannot work on a routed database
+in this OpenROAD, and the finish stage reads its result; final-checks counts the utilization on the
+placed database. The repair stage has been tried only on a small example block (R35).
 
 ## Targets and results
 
@@ -57,13 +63,13 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%); of the six survivors (5, 13, 25, 28, 103, 105), five are killed by unit benches that pass on the RTL and fail on the same change made in a copy, and 28 is proven equivalent at stage C's ports by an unbounded proof (`make mutant-survivors`; rows in signoff/pending) | `make ci` (`signoff run --only ...,mutants`) on 75bafc6's sources; `make mutant-survivors`, d9dac75 |
 | Four-state reset check | no unknown control output | pass | `make ci` (`make four-state`), 75bafc6 |
 | Cells | at most 330,000 (twice the corrected plan of 165,000) | 263,853 synthesized flat | R28, 510583d |
-| Utilization | 46% of the free core at RTL freeze, no other value at any stage | 45.4% placed with the band rows (netlist cells with the placement-buffer allowance, floorplan check pass; R34 on R33's placement), 45.3% on R30's c3. The same check on the final database fails: 47.8% with the allowance (placed cells 51.6%), from global routing on, since the repairs' upsized cells, the tree's inverters and 16,252 antenna diodes outgrow an allowance sized on a placement (`make signoff`, final-checks; R32: 47.7%) | R34, 36cdcb4; R30 (c3), 510583d at cdb74ae |
+| Utilization | 46% of the free core at RTL freeze, no other value at any stage | 45.4% placed with the band rows (netlist cells with the placement-buffer allowance, floorplan check pass; R34 on R33's placement), 45.3% on R30's c3. R35's placement: 44.3% on CI's legalized global placement. The same check on R33's final database failed: 47.8% with the allowance (placed cells 51.6%), from global routing on, since the repairs' upsized cells, the tree's inverters and 16,252 antenna diodes outgrow an allowance sized on a placement (`make signoff`, final-checks; R32: 47.7%); final-checks now counts the utilization on the placed database of the layout it checks (377551c), not yet run on a final layout | R34, 36cdcb4; R30 (c3), 510583d at cdb74ae; R35, 3b68352 |
 | Outline | 1.4:1 rectangle, die at most 7,750,000 um2 | 3,062.68 x 2,189.60 um (1.399:1), 6,706,044 um2, sized from R26's placed area | R26, d9dac75; R30 |
 | Macro arrangement, pins, grid layers, scan chains | macros facing the logic, pins by side, met1 to met5, grid on met4 and met5, eight chains | pass: two columns of five, port 0's address edges to the band, eight chains (4,267 or 4,268 flops and 59) | R30 (c3), `make check-floorplan`, cdb74ae |
 | Constraints | both modes constrained, every exception with a reason | early check on the column floorplan's legalized global placement: placement, exceptions, constrained and sdc pass (lock not compared in that checkout) | `make ci-early` in a clone of 809750c, R30 |
 | Clock-domain crossings | every crossing and asynchronous input listed with its scheme, and built that way | R33's layout: pass, 10 of 10 items (reset bypass in shift mode listed with its reason; chain 7 ends on u_bs_out.read_ptr[2]). R31's layout had failed 7 of 9 (a chain ending on a synchronizer's first stage, the bypass unlisted), mended at 75fffab | R34 (`signoff run --only` of the timing checks), 36cdcb4; R32, a424811 |
 | Scan chains shift | every chain, by the project's own simulation | R33's final netlist: 8 chains (4,267 or 4,268 flops and 59), every chain shifts, 0 mismatches (`make signoff`, scan-final). R31's: the same | R34, 36cdcb4; R32, a424811 |
-| Hand-off views | GDS, LEF, netlist, SPEF, Liberty at each corner, SDC per mode, read back as an integrator would | R33's layout: built; layout against abstract, DEF and netlist pass; the Liberty models' port slacks at a small top differ from the block's own by more than 20 ps on 49 of 172 at ss (largest 0.1143 ns), 40 at tt and 24 at ff (`make signoff`, handoff-check fail). The ports that differ drive long nets from their pins: 62 of 80 port buffers stand over 500 um from their pins (up to 1,797 um), and scan_in[2] to [6] have no port buffer, with 1.1 to 1.8 mm nets and 30 to 55 antenna diodes each (review row R49) | R34, 36cdcb4; R32, a424811 |
+| Hand-off views | GDS, LEF, netlist, SPEF, Liberty at each corner, SDC per mode, read back as an integrator would | R33's layout: built; layout against abstract, DEF and netlist pass; the Liberty models' port slacks at a small top differ from the block's own by more than 20 ps on 49 of 172 at ss (largest 0.1143 ns), 40 at tt and 24 at ff (`make signoff`, handoff-check fail). The ports that differ drive long nets from their pins: 62 of 80 port buffers stand over 500 um from their pins (up to 1,797 um), and scan_in[2] to [6] have no port buffer, with 1.1 to 1.8 mm nets and 30 to 55 antenna diodes each (review row R49). The flow now holds the buffers beside their pins (691a2f3): on R35's placement 88 ports with a buffer, the farthest 28.6 um from its pin; no hand-off views of such a layout yet | R34, 36cdcb4; R32, a424811; R35, 691a2f3 |
 | Gate-level bench | the bench on the synthesized and final netlists | R33's final netlist: 22 of 22 items pass (sign-off command, gatesim, in the run that was stopped before its verdict); synthesized netlist of 510583d: 11 of 11 runs from four seeds each | R34, 36cdcb4; R29 (`signoff run --only gatesim`, d502f8c) |
 | Final netlist equal to the synthesized one | proved | R33's final netlist: equiv 6 of 6 items pass with scan_en and test_mode at 0 (scan outputs not compared; sign-off command, run stopped before its verdict). R31's and R19's: pass | R34, 36cdcb4; R32, a424811; R19, cf90bc7 at 959ecad |
 | Final netlist equal to the RTL | proved, or random cycles where the proof is incomplete | first pass: pass on R19's final layout: 28,374 of 32,281 register next states proved, the other 3,907 of 96,890 compare points on 64 random runs of 20,000 cycles without a difference (not a full proof); R17's final layout had left 8,588 next states not shown equal | R19, sign-off command, cf90bc7 at 959ecad; R17 |
@@ -106,7 +112,7 @@ decoder of the model's streams), and the sky130A PDK with its SRAM macros under 
 | `make bench` | The top-level bench runs that design.json lists, on the RTL (Verilator) |
 | `make units` | Unit benches, including the fetch latency (at most 3) and loop latency (at most 13) |
 | `make place` | Synthesis, floorplan and placement by wire length with repair (ORFS); `make check-floorplan` checks the result |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | The clock tree, global and detailed routing, the timing and antenna repair on the routed layout at extracted parasitics (flow/eco.tcl), fill and GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | The clock tree, global and detailed routing, the hold, slew, capacitance and antenna repair on the routed layout at extracted parasitics by database edits (flow/eco.tcl, whose result the finish stage reads), fill and GDS |
 | `make clock-report` | Clock insertion delay and skew at the port registers, and the slew at every clock-tree pin against the SDC's limit, a session for each corner and mode |
 | `make final-timing` | Timing of the routed layout at the flow's extracted parasitics, both corners, with the worst paths and the slew and capacitance violators (own script) |
 | `make handoff` | GDS, LEF, netlist, and a SPEF and a Liberty model for each of ss, tt and ff of the final layout, and a stand-alone SDC for each mode; `make handoff-check` reads them back as an integrator would |
