@@ -596,11 +596,13 @@ README's results table and in signoff/pending.
        and capacitance are never repaired with the diodes in. No stage after global routing
        repairs them.
      - serious
-     - Mended in the flow (15bdca7), not yet signed off: repair_design runs once more after the
-       diodes, on the global routes, with 20% margins on slew and capacitance for the difference
-       between the estimates and the extracted wires, and one more antenna round follows. The
-       repair on the routed layout (flow/eco.tcl) sizes up the drivers of what is still over.
+     - Open. A repair_design once more after the diodes, on the global routes, with 20% margins on
+       slew and capacitance (15bdca7), stopped the stage with EST-0104 in both of its runs, and is
+       off (flow/post_global_route.tcl, VENC_REPAIR_WITH_DIODES). The repair on the routed layout
+       (flow/eco.tcl, 3b68352) sizes up the drivers of the nets over slew or capacitance at the
+       extracted wires instead; it has not run on this design.
      - Run R34: 5,929 pins over the slew limit at ss on R33's routed layout (the worst, 3.689 ns
        against 1.5, at _264974_/A and the diode pin ANTENNA_4372/DIODE of the same net) and 934
-       over their capacitance limits (sign-off command, timing checks run alone). The mended
-       stage's figures are in run R35.
+       over their capacitance limits (sign-off command, timing checks run alone). Run R35: the
+       repair after the diodes stopped with EST-0104 (inconsistent parasitics state), first in
+       estimate_parasitics -global_routing, then, with that estimate made, in the repair after it.

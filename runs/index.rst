@@ -431,7 +431,7 @@ standard cells only.
      - as R33
      - 514 antenna nets (sign-off command); DRC deck no marker, LVS pass (SRAMs black boxes); routing check not reported
    * - R35
-     - 510583d's RTL, flow at 691a2f3 to bc0f220 (port buffers beside their pins, repair with the diodes at global routing), from an empty build folder: placement, tree, global routing (first run stopped by EST-0104 after the antenna repair, run again)
+     - 510583d's RTL, flow at 691a2f3 to bc0f220 (port buffers beside their pins, repair with the diodes at global routing), from an empty build folder: placement, tree, global routing (two runs stopped by EST-0104 in the repair after the antenna diodes, a third without it)
      - 263,853 synthesized (510583d)
      - 44.3% with the allowance on CI's legalized global placement (pass)
      - -0.616 placed, -0.462 after the tree, -0.540 after the repair at global routing (estimates)

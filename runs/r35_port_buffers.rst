@@ -8,7 +8,8 @@ on this machine). The flow's changes against R33's (b73c45c):
   buffer beside the pin for both resets and each scan input after their cells move (691a2f3, review
   row R49);
 - at global routing, repair_design once more after the antenna diodes, with 20% margins on slew and
-  capacitance, then one more antenna round (15bdca7, bc0f220, review row R50);
+  capacitance, then one more antenna round (15bdca7, bc0f220, review row R50), which stopped the
+  stage twice and is now off;
 - the repair stage on the routed layout (flow/eco.tcl) works by database edits, and the finish stage
   reads its result (3b68352); not run on this design in R35;
 - final-checks counts the utilization on the placed database (377551c).
@@ -47,8 +48,8 @@ Stages
        slew at most 0.715 ns
      - not measured on the tree database
 
-Global routing, first run (15bdca7)
------------------------------------
+Global routing, first and second runs (15bdca7, bc0f220)
+--------------------------------------------------------
 
 Pin access 496 s, global routing 300 s (18.55 m of wire, no overflow left), repair_design 615 slew
 and 171 capacitance violations (569 resized, 261 buffers), repair_timing to -0.540 ns (StTNS -400.3,
@@ -57,7 +58,11 @@ margin. The antenna repair's five rounds put in 10,310, 3,214, 1,388, 747 and 45
 3,720 jumpers, and left 26 nets (27 pins) over. The new repair with the diodes then stopped the stage
 at its first command, estimate_parasitics -global_routing, with EST-0104 (inconsistent parasitics
 state), and no database was written. bc0f220 tries the estimate from placement next, and leaves the
-repair out with a warning if neither works. The stage ran again from the tree database.
+repair out with a warning if neither works. The stage ran again from the tree database with the same
+figures up to the antenna repair; the estimate from the global routes was then made (FLW-0989), and
+the stage stopped again with EST-0104 in the repair that followed, after 60 minutes. The repair after
+the diodes is now off (VENC_REPAIR_WITH_DIODES, flow/post_global_route.tcl), and the stage ran a
+third time as R33's did.
 
 The repair stage on a small routed block
 ----------------------------------------

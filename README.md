@@ -40,8 +40,8 @@ models' read-back and the floorplan check on the final database failed.
 The flow has since changed for those misses, and no layout of the changed flow has been through the
 finish stage or sign-off yet (run R35): port buffers stand beside their pins and every switching port
 has one (review row R49; on R35's placement the farthest buffer is 28.6 um from its pin, against up
-to 1,797 um on R33's layout); repair_design runs again at global routing once the antenna diodes are
-in (review row R50); the repair stage on the routed layout (flow/eco.tcl) now mends hold, slew,
+to 1,797 um on R33's layout); a repair_design at global routing once the antenna diodes are
+in was tried and stopped the stage twice (EST-0104), so it is off (review row R50); the repair stage on the routed layout (flow/eco.tcl) now mends hold, slew,
 capacitance and antennas by edits in the database, since the resizer cannot work on a routed database
 in this OpenROAD, and the finish stage reads its result; final-checks counts the utilization on the
 placed database. The repair stage has been tried only on a small example block (R35).
