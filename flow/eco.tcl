@@ -174,10 +174,29 @@ proc legalize_changes {} {
 }
 
 # Global and detailed routing of the open nets, closing the incremental global route of the round
+# The router can stop with DRT-1231 on a pin, of a net that was not changed, that no longer has an
+# access point ('signoff help closing', ECOs on sky130hd: destroying those nets' wires and routing again
+# served). Up to three such pins are taken so, one a try; any other stop ends the stage.
 proc route_changes {round} {
+    global block
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion_$round.rpt -verbose
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    for {set try 0} {1} {incr try} {
+        if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt \
+                -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
+            break
+        }
+        if {$try >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+            utl::error FLW 974 "detailed routing of the engineering change stopped (round $round): $message"
+        }
+        set slash [string last / $pin]
+        set inst [find_either Inst [string range $pin 0 [expr {$slash - 1}]]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+            utl::error FLW 991 "detailed routing of the engineering change stopped (round $round) at $pin, whose net has no wire to take off: $message"
+        }
+        utl::warn FLW 990 "round $round: no access point at $pin; its net [[$iterm getNet] getName] is routed again"
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+    }
     if {![design_is_routed]} {
         utl::error FLW 975 "nets are left unrouted after the engineering change (round $round)"
     }
@@ -348,6 +367,7 @@ proc repair_electrical {report_file} {
         incr swapped
     }
     utl::info FLW 986 "slew and capacitance: [dict size $drivers] drivers, $swapped one size up, $left already largest"
+    return $swapped
 }
 
 # The conb padding, as at every legalization
@@ -357,7 +377,13 @@ set diode_count 0
 # Round 0: the edits for timing, slew, capacitance and the routed layout's antenna pins
 snapshot
 global_route -start_incremental
-repair_electrical $::env(REPORTS_DIR)/5_4_eco_electrical_before.rpt
+# One size up may not be enough, and a larger driver loads the net before it: up to three passes, each
+# on the violators that the timer reports after the last.
+set report_file $::env(REPORTS_DIR)/5_4_eco_electrical_before.rpt
+for {set pass 1} {$pass <= 3 && [repair_electrical $report_file] > 0} {incr pass} {
+    set report_file $::env(REPORTS_DIR)/5_4_eco_electrical_pass$pass.rpt
+    report_check_types -max_slew -max_capacitance -violators -digits 3 > $report_file
+}
 repair_hold
 report_state edited
 add_diodes $::env(REPORTS_DIR)/5_4_eco_antennas_before.log
