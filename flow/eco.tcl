@@ -4,9 +4,9 @@
 # layout hold was met with its 80 ps margin at global routing, and the sign-off command read -0.203 ns
 # at ss on the routed wires (run R34). This stage reads the routed wires as extracted with the rules
 # that sign-off uses (max at the slow corner, min at the fast one; flow/eco_extract.tcl), and mends
-# them by hand-made edits in the database: delay cells ahead of the endpoints that miss hold, drivers
-# one size up where slew or capacitance is over, and a diode beside each gate pin over an antenna
-# ratio. It legalizes only the changed cells and routes again only the nets whose pins changed, inside
+# them by edits in the database: port registers' clock pins moved to tree nets nearer their mean
+# arrival (flow/clock_trim.tcl), delay cells ahead of the endpoints that miss hold, drivers one size up
+# where slew or capacitance is over, and a diode beside each gate pin over an antenna ratio. It legalizes only the changed cells and routes again only the nets whose pins changed, inside
 # an incremental global route, as 'signoff help closing' gives an ECO round on sky130hd. The finish
 # stage reads its result (mk/flow.mk).
 #
@@ -377,6 +377,10 @@ set diode_count 0
 # Round 0: the edits for timing, slew, capacitance and the routed layout's antenna pins
 snapshot
 global_route -start_incremental
+# Port registers' clock arrivals near their mean (flow/clock_trim.tcl), ahead of the repairs that
+# read the new arrivals
+source [file join [file dirname [info script]] clock_trim.tcl]
+clock_trim::run $::env(ECO_CLOCK_TRIM_MARGIN) $::env(ECO_CLOCK_TRIM_REACH) $::env(ECO_CLOCK_TRIM_MAX_LOADS)
 # One size up may not be enough, and a larger driver loads the net before it: up to three passes, each
 # on the violators that the timer reports after the last.
 set report_file $::env(REPORTS_DIR)/5_4_eco_electrical_before.rpt

@@ -76,7 +76,7 @@ PLACE_INPUTS = flow/config.mk flow/place_gp.tcl flow/prebuffer.tcl flow/scan_sti
 CTS_INPUTS = flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_split.tcl flow/relay.tcl flow/scan_order.tcl flow/cell_padding.tcl flow/port_buffers.tcl
 GRT_INPUTS = flow/route.mk flow/global_route.tcl flow/post_global_route.tcl flow/dead_buffers.tcl flow/cell_padding.tcl
 ROUTE_INPUTS = flow/route.mk
-ECO_INPUTS = flow/route.mk flow/eco.mk flow/eco_extract.tcl flow/eco.tcl
+ECO_INPUTS = flow/route.mk flow/eco.mk flow/eco_extract.tcl flow/eco.tcl flow/clock_trim.tcl flow/port_registers.tcl
 include flow/eco.mk
 
 floorplan: outline
