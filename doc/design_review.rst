@@ -606,3 +606,21 @@ README's results table and in signoff/pending.
        over their capacitance limits (sign-off command, timing checks run alone). Run R35: the
        repair after the diodes stopped with EST-0104 (inconsistent parasitics state), first in
        estimate_parasitics -global_routing, then, with that estimate made, in the repair after it.
+   * - R51
+     - Registers on port paths are clocked too far from their mean clock arrival for the sign-off
+       command's clocks check (3% of the period or 500 ps): on R33's routed layout 3 of 48 core_clk
+       port registers were up to 0.926 ns from the mean at ss in func mode (limit 0.5 ns, worst
+       u_enc_seq.u_src.block[3416]), and 138 of the 29,875 scan flops, which scan_en reaches in
+       shift mode, up to 1.401 ns (limit 1.2 ns). The core_clk tree's insertion delay spreads over
+       about 2.6 ns at ss, and the func-mode set holds the scan chains' first and last flops,
+       which sit wherever the chain order puts them. On R36's tree database the three late
+       registers hang on nets of the split buffers that flow/clock_split.tcl adds after the tree.
+     - moderate
+     - Mended in the flow, not yet measured on a routed layout: the repair stage on the routed
+       layout moves each register outside its limit less 0.15 ns, by its own clock pin or by the
+       pin of a tree cell above it, onto a tree net of the same clock domain (the same clock gate
+       above it and the same number of inverters) nearer the mean (flow/clock_trim.tcl, 411b7cd).
+     - Run R34 (sign-off command, clocks, on R33's layout). Run R36: on the tree database at
+       placement estimates, 3 of 50 func-mode core_clk port registers over 0.5 ns (worst
+       0.773 ns) and none of 29,875 over 1.2 ns in shift mode; a trial session of the moves on
+       that database brought the func-mode worst to 0.318 ns.
