@@ -439,3 +439,12 @@ standard cells only.
      - tree and global routing: met with the 80 ps margin (751 and 74 hold buffers)
      - none (18.55 m)
      - not routed in detail in this record
+   * - R36
+     - 510583d's RTL, flow at 411b7cd (repair stage in passes, clock moves at the port registers), from an empty build folder: placement, tree, global routing, detailed routing to its pass 1 (the session ended, the build folder was lost)
+     - 263,853 synthesized (510583d)
+     - not measured on this placement
+     - -0.616 placed, -0.462 after the tree, -0.540 after the repair at global routing (estimates)
+     - -182.8 placed, -75.7 after the tree, -400.3 after the repair at global routing
+     - tree and global routing: met with the 80 ps margin (751 and 74 hold buffers)
+     - none after 12 extra passes (57.65%, 18.55 m)
+     - detailed routing: 220,370 and 144,273 violations after passes 0 and 1; not finished
