@@ -448,3 +448,12 @@ standard cells only.
      - tree and global routing: met with the 80 ps margin (751 and 74 hold buffers)
      - none after 12 extra passes (57.65%, 18.55 m)
      - detailed routing: 220,370 and 144,273 violations after passes 0 and 1; not finished
+   * - R37
+     - 510583d's RTL, flow at 3600777 (R36's), from an empty build folder: placement, tree, global routing, detailed routing stopped in its pass 4 before the session's end
+     - 263,853 synthesized (510583d)
+     - not measured on this placement
+     - -0.616 placed, -0.462 after the tree, -0.540 after the repair at global routing (estimates)
+     - -182.8 placed, -75.7 after the tree, -400.3 after the repair at global routing
+     - tree and global routing: met with the 80 ps margin (751 and 74 hold buffers)
+     - none after 12 extra passes (57.65%, 18.55 m)
+     - detailed routing: 220,370, 144,273, 137,392 and 38,256 violations after passes 0 to 3; not finished

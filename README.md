@@ -33,8 +33,11 @@ the drivers of nets over slew or capacitance and adds antenna diodes, all by edi
 and routes the changed nets again; the finish stage reads its result. final-checks counts the
 utilization on the placed database. Run R36 took the changed flow from an empty build folder
 through synthesis, placement, the tree stage and global routing (figures in the table below), and
-ended in detailed routing when its session ended, with its build folder lost. Run R37 takes the same
-flow again from an empty build folder.
+ended in detailed routing when its session ended, with its build folder lost. Run R37 took the same
+flow again from an empty build folder, gave the same figures through global routing, and was stopped
+in detailed routing's pass 4 at 12:04, before its session's end. Neither run reached the repair stage on the
+routed layout, so flow/eco.tcl and flow/clock_trim.tcl have not run on this design; both ran to their
+end, with nothing to mend, on a small routed block of the flow's examples (R37).
 
 Kept in the tree and out of the flow: the repair_design after the antenna diodes at global routing
 (flow/post_global_route.tcl), which runs only with VENC_REPAIR_WITH_DIODES=1. It ran by default at
@@ -74,8 +77,8 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 | Port budgets | 8.7 ns (source), 9 ns (bitstream) | constrained (early check, Constraints row). R33's routed layout: core_clk port registers up to 0.926 ns from their mean clock arrival at ss in func mode (3 of 48, worst u_enc_seq.u_src.block[3416]; limit 0.5 ns) and 1.401 ns in shift mode (138 of 29,875; limit 1.2 ns) (sign-off command, clocks). R36's tree database at placement estimates: 3 of 50 over 0.5 ns in func mode (worst 0.773 ns), none over 1.2 ns in shift mode (worst 1.048 ns); the repair stage moves such registers' clock pins (flow/clock_trim.tcl, 411b7cd), which took the func-mode worst to 0.318 ns in a trial session on that database; not yet run on routed wires | R34, 36cdcb4; R36, 411b7cd |
 | Clock trees | SRAM clock pins balanced with the flops; clock-tree slew within the SDC's 1.5 ns; the specification's 150 ps at tt | R33's routed layout: clock-pin slew 148.9 ps at tt at worst (sign-off command, clocks, 14 of 16 items; the two misses are in the Port budgets row); worst clock-tree slew 0.931 ns at ss, none of 55,203 pins over 1.5 ns (`make clock-report`). R36's tree database: worst 0.715 ns at ss, placement estimates | R34, 36cdcb4; R36, 411b7cd |
 | Static IR drop | 3% a rail with 6 mW a macro | R33's layout: 0.892% on VDD (16.1 mV) and 0.838% on VSS (15.1 mV) at worst, fed at the 44 pin shapes of each supply on met5, at 258.7 mW in all (88.9 mW in the SRAMs); an estimate, since the SRAM power is only what its Liberty and the 6 mW a macro state (sign-off command, ir and power pass) | R34, 36cdcb4 |
-| Global routing | no overflow before detailed routing | R36: none after 12 extra passes on the tree database, 57.65% of the tracks, 18.55 m | R36, 411b7cd |
-| DRC, LVS, antennas | clean | R33's layout: detailed routing ended with no violations after 17 passes; the sign-off command's antenna check finds 514 nets over the kit's ratios (worst on met2, ratio 683.47 against 400); the kit's DRC deck on its GDS: no marker (SRAMs black boxes); LVS pass, 10 of 10 items; the routing check did not report. R36: detailed routing 220,370 and 144,273 violations after passes 0 and 1, not finished | R33, b73c45c; R34, 36cdcb4; R36, 411b7cd |
+| Global routing | no overflow before detailed routing | R36 and R37: none after 12 extra passes on the tree database, 57.65% of the tracks, 18.55 m | R36, 411b7cd; R37, 3600777 |
+| DRC, LVS, antennas | clean | R33's layout: detailed routing ended with no violations after 17 passes; the sign-off command's antenna check finds 514 nets over the kit's ratios (worst on met2, ratio 683.47 against 400); the kit's DRC deck on its GDS: no marker (SRAMs black boxes); LVS pass, 10 of 10 items; the routing check did not report. R36 and R37: detailed routing 220,370 and 144,273 violations after passes 0 and 1 (both runs), 137,392 and 38,256 after passes 2 and 3 (R37; R33's layout: 139,997 and 39,306), not finished | R33, b73c45c; R34, 36cdcb4; R36, 411b7cd; R37, 3600777 |
 
 ## RTL freeze
 
@@ -122,4 +125,6 @@ settings live in flow/route.mk, so that a change there redoes only the routing s
 `make signoff` from an empty folder takes longer than one working session at this size (R19: about
 five and a half hours to the GDS at twelve to fifteen threads, then 3 h 23 min for the project's steps
 and the sign-off command at four checks at a time); started again in the same folder, it goes on from
-the last finished stage, which is how R19's ran to its verdict.
+the last finished stage, which is how R19's ran to its verdict. On R37's machine the stages through
+global routing took 2 h 38 min and each of the router's first passes about 38 minutes; a stage that
+is stopped leaves nothing behind, so a session that cannot finish a stage gains nothing from it.
