@@ -40,6 +40,14 @@ Stages
      - stopped in pass 4; 38,256 violations after pass 3
      - from 09:16: pin access 14 min 14 s, passes 0 to 3 about 37 to 38 min each
 
+Port buffers
+------------
+
+scripts/port_buffer_report.py on R37's tree database (4_cts.odb) and on its global-routing database
+(5_1_grt.odb) gives the same on both: 90 ports with a buffer, none over 500 um from its pin, the
+farthest 28.6 um; test_mode is listed as a port without one, with two cell pins (the heads of its
+two relay chains, beside its pin, as on R36's tree database).
+
 Detailed routing
 ----------------
 

@@ -66,7 +66,7 @@ checks) and the commit it was run on. Figures that rest on the typical-only SRAM
 | Constraints | both modes constrained, every exception with a reason | early check on the legalized global placement: placement, sdc, constrained and exceptions pass; on a routed layout the sdc, constrained and exceptions checks have not reported yet | `make ci` in a clean clone (R35), 3b68352 |
 | Clock-domain crossings | every crossing and asynchronous input listed with its scheme, and built that way | R33's layout: pass, 10 of 10 items | R34 (`signoff run --only` of the timing checks), 36cdcb4 |
 | Scan chains shift | every chain, by the project's own simulation | R33's final netlist: 8 chains (4,267 or 4,268 flops and 59), every chain shifts, 0 mismatches | R34 (`make signoff`, scan-final), 36cdcb4 |
-| Hand-off views | GDS, LEF, netlist, SPEF, Liberty at each corner, SDC per mode, read back as an integrator would | R33's layout: built; layout against abstract, DEF and netlist pass; the Liberty models' port slacks at a small top differ from the block's own by more than 20 ps on 49 of 172 ports at ss (largest 0.1143 ns), 40 at tt and 24 at ff (handoff-check fail), on ports whose buffers stood up to 1,797 um from their pins (review row R49). The flow now holds each port buffer beside its pin: on R36's tree database 90 ports meet one buffer, the farthest 28.6 um from its pin; test_mode meets the heads of its two relay chains beside its pin. No hand-off views of such a layout yet | R34, 36cdcb4; R36, 411b7cd |
+| Hand-off views | GDS, LEF, netlist, SPEF, Liberty at each corner, SDC per mode, read back as an integrator would | R33's layout: built; layout against abstract, DEF and netlist pass; the Liberty models' port slacks at a small top differ from the block's own by more than 20 ps on 49 of 172 ports at ss (largest 0.1143 ns), 40 at tt and 24 at ff (handoff-check fail), on ports whose buffers stood up to 1,797 um from their pins (review row R49). The flow now holds each port buffer beside its pin: on R36's tree database and on R37's tree and global-routing databases 90 ports meet one buffer, the farthest 28.6 um from its pin; test_mode meets the heads of its two relay chains beside its pin. No hand-off views of such a layout yet | R34, 36cdcb4; R36, 411b7cd; R37, 3600777 |
 | Gate-level bench | the bench on the synthesized and final netlists | R33's final netlist: 22 of 22 items pass (sign-off command, gatesim); synthesized netlist of 510583d: 11 of 11 runs from four seeds each | R34, 36cdcb4; R29 (`signoff run --only gatesim`, d502f8c) |
 | Final netlist equal to the synthesized one | proved | R33's final netlist: equiv 6 of 6 items pass with scan_en and test_mode at 0 (scan outputs not compared) | R34, 36cdcb4 |
 | Final netlist equal to the RTL | proved, or random cycles where the proof is incomplete | not reported for the RTL frozen at 510583d: the sign-off command's rtl check did not report on R33's layout | R34, 36cdcb4 |
